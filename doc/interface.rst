@@ -126,7 +126,8 @@ asynchronous to each other.
      - out
      - 8
      -
-     - scan chain outputs, 0 in functional use
+     - scan chain outputs; each carries the last flop of its chain and
+       has no meaning in functional use
 
 Every output comes straight from a flop, and no path runs from an input port
 to an output port. ``scan_en`` and ``test_mode`` must be 0 in functional use.
@@ -338,7 +339,8 @@ prior-clear pending bit. Both bits read back in CTRL until the core takes them
 (see `Snapshots`_), and writing 0 to them has no effect.
 
 STATUS.BUSY is 1 from the end of a write that sets CTRL.START until the frame
-that it starts has ended, and while any frame runs. In detail it is the OR of
+that it starts has ended (or until a snapshot with ENABLE = 0 drops the START),
+and while any frame runs. In detail it is the OR of
 the start-pending bit, the start bit of the snapshot that the core is taking,
 and the core's busy level brought through a synchronizer. STATUS.CORE_RESET is
 1 while the core domain is in reset, seen through a synchronizer.

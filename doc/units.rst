@@ -197,16 +197,21 @@ b div 4 (words 0 to 511 in ``u_sram_0``), byte b mod 4.
 The prior of block (r, c) is read on cell row 4r, once per block, at least two
 cycles before the penalty is needed. It is rewritten by the smoother about a
 block row later. ``ofe_prior`` keeps the valid flag: cleared by reset and by a
-frame that starts with ``frame_prior_valid`` = 0, set when all 4,096 words of
-a frame have been written.
+frame that starts with ``frame_prior_valid`` = 0, set when all 4,096 blocks of
+a frame have been written. ``ofe_frame_ctrl`` drives ``frame_prior_valid`` to 0
+for the first frame that starts after any snapshot that carried PRIOR_CLEAR,
+also one that started no frame.
 
 Smoother and output
 -------------------
 
-``ofe_smoother`` keeps two block rows of (dx, dy, confidence) in flops. It
-emits block (r, c) as soon as the result of block (min(r+1, 63), min(c+1, 63))
-has arrived, so one result causes at most four emissions (the last block of
-the frame). Each emission writes the prior store and pushes one word into the
+``ofe_smoother`` keeps two block rows of (dx, dy, confidence) in flops. For
+rows 0 to 62 it emits block (r, c) as soon as the result of block
+(r+1, min(c+1, 63)) has arrived, so one result causes at most two emissions.
+Row 63 is emitted only after the last result of the frame, in block order, each
+word once the flow FIFO has a free entry; emitting it with row 62 would break
+block raster order (the result of block (63, 1) would send (62, 0) and then
+(63, 0)). Each emission writes the prior store and pushes one word into the
 flow FIFO.
 
 ``ofe_output`` holds the flow FIFO (8 words) and drives ``flow_valid`` and
@@ -217,12 +222,18 @@ the words that the next slot's result will cause, computed by
 .. code-block:: text
 
    slot of cell (x, y) completes block (R, C) if x mod 4 = 3 and y mod 4 = 3
-   rows r' in {R-1} (if R >= 1), plus {63} if R = 63
-   cols c' in {C-1} (if C >= 1), plus {63} if C = 63
-   slot_words = |rows| x |cols|, and 0 for every other slot
+   slot_words = 0 if R = 0 or C = 0
+              = 2 if R >= 1 and C = 63
+              = 1 otherwise
+   and 0 for every other slot
+
+This counts the words of rows 0 to 62 (4,032 a frame). The 64 words of row 63
+follow after the last slot, when no slot can be started, so they wait for
+FIFO room instead of taking credit.
 
 ``slot_credit_ok`` is 1 when the free FIFO entries cover the words owed by
-started slots plus ``slot_words``. It signals ``frame_words_done`` to
+started slots plus ``slot_words``. ``fifo_room`` tells the smoother that an
+entry is free beyond those owed, for the words of row 63. It signals ``frame_words_done`` to
 ``ofe_frame_ctrl`` when the 4,096th word of the frame has been accepted.
 
 Control and crossings

@@ -1,0 +1,225 @@
+Occupancy-flow engine: design review
+====================================
+
+The plan was reviewed before design work, against the requirements alone.
+The review worked concrete cases through the plan step by step: area and pin
+counts against the floorplan, timing budgets across the boundaries and
+corners, the clock and power plans, and the design's own hazards, including
+resets and crossings. Nothing was run at review time, so every failing case
+below was worked out by hand, and each finding names the test or run that
+must now cover it. A second pass over the corrected plan found four more
+cases (R2-1 to R2-4). Their fixes changed the reset scheme, the busy status
+and the snapshot registers, and that change is reviewed again in the same way.
+Its results form the last group of the table.
+
+Severity is serious where the case breaks the function, a port contract or a
+sign-off limit, and minor where it breaks a status, a figure or the plan's
+own consistency. Tests are runs of the top-level testbench (``+test=NAME``).
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 6 38 8 32 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - **Plan**
+     -
+     -
+     -
+     -
+   * - S1
+     - Trial synthesis at 27 lanes gives 44,000 cells, the lane count is then
+       picked by cell count alone as 21 (C = 4), and a frame takes 263,184
+       cycles against the goal of 200,000.
+     - serious
+     - Only 27 and 41 lanes meet the goal. LANES is 41 if that count is
+       nearer 36,000 cells, else 27, and the planned size is corrected to the
+       measured count.
+     - trial synthesis run record (counts at 27 and 41), ``+test=workload``
+       (``bench_frame_cycles``)
+   * - S2
+     - The constraints set 1.113 late and 0.95 early on every instance at ss,
+       so the SRAMs, which have a typical view only, get 5% early where 10% is
+       needed, and the constraint check fails in every mode and corner.
+     - serious
+     - The Grade 1 tightening script sets the SRAM instances to 10% both ways
+       with the Grade 1 6% on the same sides (1.166 late at ss, 0.846 early at
+       ff), and 5% both ways on the rest.
+     - early sign-off in CI, both modes
+   * - S3
+     - A prior SRAM flush with the east edge leaves ``csb1`` and ``addr1``
+       unreachable, and an SRAM in R90 turns its met4 supply bars parallel to
+       the met5 straps.
+     - serious
+     - R0, MX, MY or R180 only. At least 60 um of channel on all four faces,
+       the core edge included. Paired rows flipped so that read faces share
+       the middle channel. Priors stacked at the east edge with full channels.
+     - floorplan check in CI, trial placement run record (no global route
+       overflow at the macro faces)
+   * - S4
+     - At ss only a large inverter right at the pin meets the 0.04 ns slew
+       limit on the 6.9 fF address and mask pins, so buffering cannot close
+       the 220 pins.
+     - serious
+     - The limit is the edge of the view's table. If a cell meets it at ss
+       with real wire, the pins are driven that way. Otherwise they are listed
+       as macro pins with that reason, held to 1.0 ns, and SRAM timing is
+       marked as an estimate.
+     - trial placement run record (placed slews)
+   * - S5
+     - The bridge starts a read of ID in the cycle ``presetn`` rises. The
+       slave leaves reset two cycles later and sees only the access phase, so
+       ``pready`` never rises or ID reads 0.
+     - serious
+     - Every transfer has one wait state, and the slave acts on the first
+       access-phase cycle that it sees out of reset.
+     - ``+test=apb``, ``+test=reset_apb`` (a read and a write started in each
+       of the first four cycles after ``presetn`` rises)
+   * - S6
+     - With ``rst_n`` held, ``presetn`` is released and PENALTY = 5 and CTRL =
+       ENABLE, CONTINUOUS, START are written. ``rst_n`` then rises and the
+       engine stays idle with lambda 0.
+     - serious
+     - A four-phase snapshot handshake started by the core, a start-pending
+       bit on the APB side, and writes accepted at any time.
+     - ``+test=reset_held`` (frame after the release checked with lambda 5)
+   * - S7
+     - An empty block with lambda 0 has 81 equal costs, k = 0 wins, and
+       (-4, -4) is sent and stored as the prior. Lambda 15 then holds it
+       there.
+     - serious
+     - Among equal costs the smaller \|dx\| + \|dy\| wins, then the lower k,
+       so an empty block gets (0, 0).
+     - ``+test=empty`` (lambda 0 and 15)
+   * - S8
+     - ``rst_n`` pulses after 30,000 beats. The next start takes beat 30,000
+       as cell (0, 0), and every later frame straddles two source frames.
+     - serious
+     - No fix in the engine, since neither stream carries a frame marker. A
+       sticky status bit records the core reset, and the integration notes
+       require the neighbours to restart at a frame boundary.
+     - ``+test=restart``, ``+test=reset_core``
+   * - S9
+     - ``rst_n`` falls 9 ns into a cycle with ``grid_valid`` and
+       ``grid_ready`` high, and ``grid_ready`` falls at 9.5 ns, past the
+       7.5 ns that the output budget allows.
+     - serious
+     - Port handshake flops reset from the synchronized reset, and the clocks
+       run during reset. Replaced by the fix of R2-2.
+     - ``+test=reset_core``, ``+test=reset_apb``
+   * - M1
+     - At 41 lanes the argmin gets a line every cycle, eight in eight
+       cycles, and the 81st cost would need a ninth.
+     - minor
+     - Cost 80 joins the first line as an eleventh input.
+     - ``+test=workload`` at the chosen LANES
+   * - M2
+     - The tracker stalls with 7 of the 8 FIFO entries full or owed. A slot
+       that completes a block in column 63 owes 2 more words, starts, and one
+       word is lost.
+     - minor
+     - The credit counts the words of the slot being started.
+     - ``+test=stalls`` (long and short stalls)
+   * - M3
+     - The plan numbered the cost lines in two ways, so the cost engine and
+       the argmin could disagree on which costs a line holds.
+     - minor
+     - Line 8b + m holds costs 10m to 10m + 9 of block b.
+     - ``+test=workload``
+   * - M4
+     - The port table's budgets for ``scan_in`` and ``scan_out`` differed
+       from the limits, so constraints written from it would fail the
+       constraint check.
+     - minor
+     - 5.0 ns on the scan ports in ``func``, 10 ns on every port in
+       ``shift``.
+     - early sign-off in CI
+   * - M5
+     - A read of STATUS right after a write of CTRL.START arrives before the
+       core's busy has crossed and returns BUSY = 0.
+     - minor
+     - BUSY includes the start-pending bit. Found incomplete in R2-1.
+     - ``+test=apb``
+   * - M6
+     - PENALTY is written twice within 50 ns while a frame starts, and the
+       core samples the held value while it changes.
+     - minor
+     - The held registers do not change while the request is high.
+     - ``+test=apb``
+   * - M7
+     - The grid was sized for 10 mW per SRAM, but sign-off adds about 4.4 mW
+       of the view's own clock energy to each.
+     - minor
+     - The grid is sized for about 14.4 mW per SRAM and the figure is
+       recorded.
+     - sign-off run (static IR drop)
+   * - M8
+     - The text put the lanes against the keep-out, and the drawing put other
+       logic there.
+     - minor
+     - The drawing has the lanes against the keep-out's west and south sides.
+     - trial placement run record (lane cells beside the keep-out)
+   * - **Second pass**
+     -
+     -
+     -
+     -
+   * - R2-1
+     - After every start STATUS.BUSY reads 0 for about three ``pclk``
+       cycles. The APB side copies the start, clears the pending bit and
+       answers. The answer needs two ``clk`` flops and the core one more edge
+       to set busy, and two ``pclk`` flops bring busy back about 75 ns later.
+       Back-to-back polling lands a read in that gap.
+     - minor
+     - BUSY also includes the held start bit while the answer is high, and
+       the core raises busy at least 8 ``clk`` cycles before it lowers a
+       request whose snapshot starts a frame.
+     - ``+test=apb`` (STATUS polled back to back after CTRL.START)
+   * - R2-2
+     - ``rst_n`` falls 5 ns after a ``clk`` edge. The input logic is cleared
+       at once, but ``grid_ready``, reset synchronously, stays 1 until the
+       next edge, where the neighbour counts a beat as accepted. The
+       asynchronous assertion can also change the D input of these flops
+       inside their setup window.
+     - serious
+     - Both resets are synchronized for assertion and release through two
+       flops, and every flop of a domain takes the synchronized reset. The
+       handshake flops and the logic behind them enter reset at the same
+       edge, and the reset changes only just after an edge. The clocks run
+       during reset, and the minimum lengths (8 ``clk``, 4 ``pclk`` cycles)
+       count them.
+     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_min``
+   * - R2-3
+     - ``presetn`` clears the held snapshot registers asynchronously just
+       before the core's sampling edge, so the core takes a mix of old and
+       reset values.
+     - serious
+     - The held snapshot registers have no reset and load only on a new
+       request.
+     - ``+test=reset_apb``, ``+test=reset_min`` (``presetn`` in each phase of
+       the snapshot)
+   * - R2-4
+     - The sign of the flow vector is undefined. Block matching sends the
+       search displacement (-1 for an object moving +1), and the tracker
+       expects the motion (+1).
+     - serious
+     - dx and dy are the motion from the previous frame to the current one
+       (an object at x = 10 and then x = 11 gives dx = +1). Displacement
+       (dx, dy) compares the current cell (x, y) with the previous cell
+       (x - dx, y - dy), so the prior store also holds motion and nothing is
+       negated at the output.
+     - ``+test=workload``, ``+test=prior_clear``
+   * - **Review of the changed plan**
+     -
+     -
+     -
+     -
+   * - (pending)
+     - Placeholder. The findings of the review of the changed resets, busy
+       status and snapshot registers are entered here.
+     -
+     -
+     -

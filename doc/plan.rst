@@ -1,0 +1,574 @@
+Occupancy-flow engine: plan
+===========================
+
+The occupancy-flow engine (OFE) estimates motion between two evidential
+occupancy grids. The grid-update block streams 256 x 256 cells a frame, one
+cell a beat, and each cell carries the occupied and free masses of this frame
+and of the previous one. For every 4 x 4 cell block we search the previous
+frame over +/-4 cells in x and y (81 displacements), add a penalty for
+distance from the block's vector of the last frame, take the cheapest
+displacement, smooth the vector field with a confidence-weighted 3 x 3 average
+and send one 16-bit flow word per block to the tracker. The block is one flat
+level, ``ofe``, in sky130 with the sky130_fd_sc_hd library and ten
+sky130_sram_2kbyte_1rw1r_32x512_8 SRAMs. It must close at 80 MHz at ss,
+1.60 V, 100 C with the Grade 1 derates, and hold at ff.
+
+Data moves from west to east. Beats enter on the west edge and are written
+into the history SRAMs, which keep nine rows of the previous frame and five of
+the current one. A 9 x 9 window of previous-frame cells, held in flops, is
+read out of them and feeds the matching lanes. Each lane handles one
+displacement a cycle and sums absolute mass differences over a cell row of a
+block. The row sums go to the cost engine, which adds them into the cost rows
+held in four SRAMs. After the last cell row of a block row the finished costs
+go to the argmin, which picks the best of the 81. The smoother then averages
+the vectors, writes each result to the prior store for the next frame and
+hands it to the flow FIFO on the east edge. The registers sit on APB on their
+own clock, on the south edge with the clocks, resets and scan pins.
+
+What is seen at the ports and registers is specified in *Occupancy-flow
+engine: interface*, and the contract between the RTL units in *Occupancy-flow
+engine: units and their interfaces*. This plan does not repeat their tables.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Shift
+     - Drives
+   * - ``clk``
+     - 12.5 ns (80 MHz)
+     - 40 ns (25 MHz)
+     - datapath, SRAMs, frame control
+   * - ``pclk``
+     - 25 ns (40 MHz)
+     - 40 ns (25 MHz)
+     - APB registers, interrupt, APB side of the crossings
+
+The two clocks are asynchronous. Every crossing is either a level through a
+two-flop synchronizer (busy, core in reset) or a four-phase handshake started
+by the core (the configuration snapshot, frame-done). The data of a handshake
+is held in registers that do not change while the other side samples them.
+
+STATUS.BUSY is the OR of the start-pending bit, the held start bit while the
+answer is high, and the core's busy level through a synchronizer. The core
+raises busy at least eight ``clk`` cycles (100 ns) before it lowers a request
+whose snapshot starts a frame, and the answer falls only after the APB side
+has seen the request fall. The busy synchronizer takes at most three ``pclk``
+cycles (75 ns), so the synchronized busy is already high when the held start
+bit drops out, and a poll right after a start never reads 0.
+
+Resets
+~~~~~~
+
+Each domain has an active-low reset, ``rst_n`` for ``clk`` and ``presetn`` for
+``pclk``. The reset input is taken through two flops in its own domain, for
+assertion as well as for release, and every flop of the domain takes the
+synchronized reset. A domain therefore enters and leaves reset as a whole,
+just after one of its clock edges.
+
+Synchronizing the assertion is less usual, and we do it for two reasons.
+First, a port handshake flop and the logic behind it must enter reset at the
+same edge. If the logic were cleared at once while ``grid_ready`` waited for
+the next edge, the neighbour would count one more beat as accepted than the
+engine keeps. Second, a reset that asserts anywhere in the cycle can change
+the D input of a flop inside its setup window, and that flop can go
+metastable. With the reset changing only just after a clock edge, the reset
+net is timed like any other path, with recovery and removal checks at the
+flops.
+
+The price is that a domain enters reset two edges late and that its clock
+must run while the reset is asserted. The SoC must keep both clocks running
+during reset, and the minimum lengths in *Occupancy-flow engine: interface*,
+section *Resets* (8 ``clk`` cycles for ``rst_n``, 4 ``pclk`` cycles for
+``presetn``), count the clock cycles needed. The two synchronizer flops
+themselves have no reset. The held snapshot registers on the APB side have
+none either, and load only when a new request arrives, so an APB reset can
+never change a snapshot that the core is taking.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+There are two modes. In ``func`` both ``scan_en`` and ``test_mode`` are held
+at 0. In ``shift`` both are held at 1, both resets at their inactive level,
+and both clocks run at 25 MHz. Capture at speed is not a target.
+
+With ``test_mode`` at 1 the reset synchronizers are bypassed, so the reset
+ports drive the domain resets directly and the tester controls them. Full
+scan uses mux-D scan flops (sdfxtp, sdfrtp). Synthesis maps to plain flops,
+and the flow swaps every flop for its scan twin, with the scan enable on
+``scan_en``. After global placement it stitches eight chains by location and
+connects them to ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0 to 6 hold the
+``clk`` flops, in bands of equal length from west to east, and chain 7 holds
+the ``pclk`` flops. No chain crosses clocks, so no lockup latch is needed.
+Clock gates are sdlclkp cells behind a wrapper, with the test enable on
+``scan_en``, so every gated flop shifts.
+
+Data flow and units
+-------------------
+
+The engine works in cell slots of C = ceil(81 / LANES) cycles. In a slot it
+takes one beat, loads one window column and matches one cell, four rows and
+four columns behind the input. The C cycles of a slot are consecutive and a
+started slot always runs to the end, so no SRAM pipeline ever stalls. Flow
+control acts only between slots. A slot starts when its beat is there and the
+flow FIFO has room for the words that the slots in flight, and the slot
+itself, can produce.
+
+The units, in the order the data passes them, are ``ofe_input``,
+``ofe_history``, ``ofe_window``, ``ofe_lane`` (LANES instances), ``ofe_cost``,
+``ofe_argmin``, ``ofe_smoother``, ``ofe_prior`` and ``ofe_output``, with
+``ofe_frame_ctrl`` driving the slot signals and ``ofe_apb`` and ``ofe_cdc`` on
+the register side. Their signals and timing are in *Occupancy-flow engine:
+units and their interfaces*, sections *Slots* to *Control and crossings*. The
+cost function, tie rule, smoothing and sign of the vector are defined in
+*Occupancy-flow engine: interface*, section *Matching*. The vector is the
+motion from the previous frame to the current one, the prior store holds the
+same quantity, and nothing is negated on the way out.
+
+Sizes and margins
+-----------------
+
+Frame time and lane count
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame begins with a fill of 1,024 beats (rows 0 to 3) at one a cycle, then
+four lead-in slots that prime the window, then one slot a cell. A frame
+therefore takes 1,024 + 4C + 65,536C cycles from its first beat to its last
+slot.
+
+.. list-table:: Frame time by lane count
+   :header-rows: 1
+
+   * - LANES
+     - C
+     - Cycles to the last slot
+     - Within 200,000
+   * - 18 to 20
+     - 5
+     - 328,724
+     - no
+   * - 21 to 26
+     - 4
+     - 263,184
+     - no
+   * - 27 to 40
+     - 3
+     - 197,644
+     - yes, 2,356 left
+   * - 41
+     - 2
+     - 132,104
+     - yes, 67,896 left
+
+The goal is 200,000 cycles (2.5 ms) from one frame start to the next. At 27
+lanes the slots end at 1,024 + 4 x 3 + 65,536 x 3 = 197,644 cycles, and
+2,356 cycles remain for the drain and the restart. In that time the lane,
+cost, argmin and smoother pipelines empty, the last words of the frame leave,
+and the snapshot that starts the next frame goes to the APB side and back
+(about ten ``clk`` cycles). We expect this to take a few hundred cycles at
+most. The sustained workload run measures the whole period as
+``bench_frame_cycles``, and that figure is pending until the testbench runs.
+
+Only 27 and 41 lanes are worth building. Any count from 28 to 40 still needs
+three cycles a cell and only adds lanes that idle in the third phase, since
+81 = 3 x 27. Forty-one is the smallest count that gives two cycles a cell.
+One cycle a cell would need 81 lanes and breaks the cost-row limit below.
+
+The lane count is chosen by trial synthesis. We synthesize at 27 and at 41
+lanes and take 41 if its cell count is nearer 36,000, and otherwise 27. The
+planned size is then corrected to the measured count, and the RTL keeps
+accepting LANES from 18 to 41.
+
+**Pending:** the trial synthesis cell counts at 27 and 41 lanes have not been
+measured yet. The choice, and every figure below that rests on the cell
+count, waits for the trial synthesis run record.
+
+Memories
+~~~~~~~~
+
+Each SRAM has 512 words of 32 bits, port 0 (read-write) and port 1 (read). In
+every unit we read on port 1 and write on port 0. A read address is
+registered in the SRAM, the data is valid after the falling edge and is
+registered at the next rising edge, two cycles after the request.
+
+.. list-table:: SRAM use
+   :header-rows: 1
+
+   * - Unit
+     - SRAMs
+     - Words used
+     - Reads (port 1)
+     - Writes (port 0)
+   * - history
+     - 4
+     - 1,792 of 2,048
+     - 9 words per two slots, at most 4 from one SRAM
+     - 2 words per two beats
+   * - cost rows
+     - 4
+     - 512 lines of 512
+     - 8 lines per block in 4C cycles
+     - 8 lines per block in 4C cycles
+   * - prior
+     - 2
+     - 1,024 of 1,024
+     - 1 per block, on cell row 4r
+     - 1 byte per block
+
+*History.* A row of 256 cells at 16 bits a cell, two cells a word, takes 128
+words. Nine previous-frame rows (y-4 to y+4) and five current-frame rows (y to
+y+4) take 9 x 128 + 5 x 128 = 1,792 of the 2,048 words in the four SRAMs.
+Window columns advance by one cell a slot, so one word of a row serves two
+slots. Per two slots the window needs one word from each of eight stored
+previous-frame rows (row y+4 comes from the beat just taken) and the matching
+needs one word of current row y, nine reads in all. One SRAM holds four rows,
+so it serves at most four of them, against 2C read cycles (six at 27 lanes,
+four at 41). Beats are written in pairs, one word into each of the two row
+buffers every two beats, so even the fill at one beat a cycle needs at most
+one write a cycle on a port.
+
+*Cost rows.* The four cost SRAMs share one address and form a 128-bit line.
+A block row has 64 blocks of 8 lines each, 512 lines, which fill the SRAMs
+exactly. A line holds ten 12-bit costs in 120 of its 128 bits, so eight lines
+hold costs 0 to 79 and cost 80 of each block sits in a 64 x 12 register file.
+Each line is read, added to the ten row sums with saturation at 4,095 and
+written back in the cycle after the registered read. On the first cell row of
+a block row a line is written without a read, and on the last the finished
+costs go to the argmin instead of back to memory. A block takes eight line
+updates while the lanes work through its four cells of a row, that is in 4C
+cycles. At two cycles a cell that is one read and one write every cycle,
+which is the limit of one read port and one write port. The engine never
+reads and writes one address in the same cycle.
+
+The hand-off register is reloaded every 4C cycles. If the eight reads of a
+block are issued from its hand-off on, the last add falls in cycle 9 after
+it. At 27 lanes that is inside the 12 cycles before the next hand-off. At 41
+lanes the next hand-off comes after 8 cycles, so the reads of a block must be
+issued two cycles before its hand-off, or the adds of lines 6 and 7 would use
+the next block's sums.
+
+*Prior.* A block's prior is one byte ({dx, dy}), so 4,096 blocks take 4,096
+bytes, 1,024 words over the two SRAMs, four blocks a word, written with the
+byte mask. Each block is read once on cell row 4r and rewritten by the
+smoother about a block row later, so the store is updated in place. The load
+on either port is far below one access a cycle.
+
+Flops
+~~~~~
+
+.. list-table:: Largest flop groups
+   :header-rows: 1
+
+   * - Group
+     - Size
+     - Flops
+   * - window
+     - 81 cells x 16 bits
+     - 1,296
+   * - hand-off register
+     - 81 row sums x 12 bits
+     - 972
+   * - lane accumulators (27 lanes)
+     - 27 x 3 x 12 bits
+     - 972
+   * - cost 80 register file
+     - 64 x 12 bits
+     - 768
+   * - smoother rows
+     - 2 x 64 blocks x 16 bits
+     - 2,048
+
+These groups hold 6,056 flops before the lane pipeline registers and the
+control are counted, and all of them become scan flops. The window is the
+widest fan-out. Each window cell feeds one lane, and the current cell feeds
+all of them.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The derates are set for every corner, early and late, on cells and nets.
+Standard cells get 5% OCV both ways with the Grade 1 6% on the late side at
+ss and on the early side at ff. The SRAM has a typical view only, so its
+instances get 10% both ways with the same Grade 1 factors. An instance derate
+replaces the design's, so the SRAM values are set on their own.
+
+.. list-table:: Derates
+   :header-rows: 1
+
+   * - Corner
+     - Cells late
+     - Cells early
+     - SRAM late
+     - SRAM early
+   * - ss, 1.60 V, 100 C
+     - 1.113
+     - 0.95
+     - 1.166
+     - 0.90
+   * - ff, 1.95 V, -40 C
+     - 1.05
+     - 0.893
+     - 1.10
+     - 0.846
+
+A register-to-register path at ss has 12.5 - 0.35 = 12.15 ns, which is
+12.15 / 1.113 = 10.9 ns of library delay. The lane datapath, the saturating
+add, the argmin compare tree and the smoother's divide are each pipelined to
+fit it. Hold is met at ff with 50 ps of uncertainty.
+
+SRAM read data arrives about 0.6 ns after the falling edge (0.38 to 0.53 ns in
+the typical view, times 1.166), that is at about 6.85 ns. That leaves
+12.5 - 6.85 - 0.35 = 5.3 ns, roughly 5 ns after setup, so every SRAM output is
+registered in a flop beside the macro with no logic in between, within the
+view's 27.6 fF output load. The cost update then has a whole cycle for the
+saturating add and the write to port 0, including the wire round the macro
+end. All SRAM timing rests on the typical-only view and is an estimate.
+
+.. list-table:: Port budgets (our side, from the mean clock arrival)
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+   * - grid in, ``grid_ready``
+     - 12.5 - 5.0 - 0.35 = 7.15 ns
+   * - flow out, ``flow_ready``
+     - 12.5 - 6.3 - 0.35 = 5.85 ns
+   * - APB in, APB out and ``irq``
+     - 25 - 11 - 0.35 = 13.65 ns each way
+   * - scan ports in ``func``
+     - 12.5 - 5.0 - 0.35 = 7.15 ns (chain 7, 25 - 5.0 - 0.35 = 19.65 ns)
+   * - every port in ``shift``
+     - 40 - 10 - 0.35 = 29.65 ns
+
+Every port is registered, so these budgets hold one flop and the wire to the
+pin. With 11 ns on each side of a 25 ns APB cycle, every transfer has one wait
+state. Paths between ``clk`` and ``pclk`` and from the reset ports to the
+first synchronizer stage are bounded to 12.5 ns without clock latency and
+have no hold check.
+
+The SRAM view limits the slew on address and mask pins (22 a macro, 220 in
+all) to 0.04 ns, the edge of its characterized table. At ss only a large
+driver right at the pin reaches that, so these pins are driven from flops
+beside the macro. Trial placement reports their slew with real wire. If a cell
+meets 0.04 ns there at ss, the pins are driven that way. Otherwise they are
+listed as macro pins with that reason and held to the design's 1.0 ns, and
+SRAM timing stays marked as an estimate. This waits for the trial placement
+run record.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 3:2 rectangle sized for 45% starting utilization. We count
+utilization as the standard-cell area of the synthesized netlist, with every
+flop counted as its scan twin, plus the SRAM area, over the core area less the
+keep-out. For a width W = 1.5 H and a keep-out of (W / 5)\ :sup:`2` =
+0.09 H\ :sup:`2`, the free core area is 1.41 H\ :sup:`2` (the core margins of a
+few micrometres are left out here).
+
+.. list-table:: First estimate of the outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells, about 36,000
+     - 0.45 mm\ :sup:`2`
+   * - SRAMs, 10 x 683.1 x 416.54 um
+     - 2.85 mm\ :sup:`2`
+   * - placed area
+     - 3.30 mm\ :sup:`2`
+   * - free core area at 45%
+     - 3.30 / 0.45 = 7.33 mm\ :sup:`2`
+   * - height
+     - sqrt(7.33 / 1.41) = 2.28 mm
+   * - outline
+     - 3,420 x 2,280 um
+   * - keep-out
+     - 684 x 684 um
+
+The SRAMs are 86% of the placed area, so the outline depends little on the
+cell count. A cell area 10% over the estimate moves each side by less than 1%.
+The floorplan script computes the outline from the netlist in the same way
+(with the core margins), and the outline is fixed at RTL freeze from the
+measured area. Until then 3,420 x 2,280 um is an estimate.
+
+Keep-out
+~~~~~~~~
+
+A square of one fifth of the width (684 um on the first estimate) in the
+north-east corner is kept for the SoC's thermal sensor and process monitor. It
+is blocked for cells, wires and power on every layer. Rows, rails and straps
+stop at its edge. Grade 1 wants the sensor beside the hottest logic, so the
+lanes are placed against its west and south sides.
+
+Macros
+~~~~~~
+
+Every face of the SRAM carries signal pins. In R0 port 0 data and two port 1
+address bits are on the south face, port 1 data on the north, port 0 controls
+on the west and port 1 controls on the east. The rules follow from that:
+
+* The SRAMs are placed only in R0, MX, MY or R180, so that their met4 supply
+  bars stay vertical under the met5 straps.
+* Every macro keeps a channel of at least 60 um on all four faces, the core
+  edge included.
+* SRAMs come in pairs of rows, and the upper row is flipped (MX), so that
+  both rows' read data opens into the channel between them, where the read
+  registers sit. Writes reach the outer faces round the macro ends, which the
+  whole cycle of the write path allows.
+
+The placement follows the data. The history SRAMs sit in the north-west, next
+to the input stage at the west face, and their read channel opens east
+towards the window. The window and lanes fill the area between the history
+and the keep-out and wrap its south-west corner. The cost SRAMs sit in the
+south, below the lanes, with the hand-off register and the adders on their
+north side. The argmin, smoother and flow FIFO lie east of the cost SRAMs, and
+the two prior SRAMs are stacked against the east edge below the keep-out,
+next to the flow pins. The prior is read for the penalty only once a block,
+so its distance from the lanes costs little. APB, frame control and the
+crossings take the south-west corner beside the south pins. The floorplan
+script finds the macros by instance name and places them by these rules.
+
+.. code-block:: text
+
+     2280 +----------------------------------------------+---------------+
+          |  H0 (MX)        H1 (MX)    |                  |              |
+          |  ---- history read ------  |  window          |   keep-out   |
+     grid |  H2 (R0)        H3 (R0)    |                  |  684 x 684   |
+     (W)  |                            |      lanes       |              |
+          |  input stage               |                  +--------------+ 1596
+          |                                                              |
+          |                         lanes                                |
+          |                                                              | flow
+     ~1020|          hand-off register, cost adders        argmin,       | (E)
+          |  APB,      C0 (MX)       C1 (MX)               smoother,     |
+          |  frame     ---- cost read ------               flow FIFO     |
+          |  control,  C2 (R0)       C3 (R0)               P0 (MX)       |
+          |  crossings                                     --------      |
+          |                                                P1 (R0)       |
+        0 +------ clk, pclk, resets, APB, irq, scan_in, scan_out (S) ----+
+          0                                                            3420
+
+Positions are in micrometres on the first estimate and the drawing is not to
+scale. Dashed lines are the read channels between flipped pairs.
+
+Pins
+~~~~
+
+The grid pins are on the west edge and the flow pins on the east edge, below
+the keep-out and 60 um clear of it. Every other pin is on the south edge. Pins
+on the west and east edges are on met3 and pins on the south edge on met2.
+
+Power grid
+----------
+
+Signals use met1 to met4, and power uses met4 and met5. The grid has met1
+rails on every row, vertical met4 straps and horizontal met5 straps, and its
+block pins are on met5. The SRAMs' own met4 rings are strapped from the met5
+straps above them.
+
+The static drop is limited to 3% per rail, 48 mV at 1.60 V, at ss. The block
+is flat, so the 48 mV is not shared with a lower level. The
+specification gives 10 mW per SRAM at 80 MHz, and sign-off adds the view's
+own clock energy of about 4.4 mW (two clock pins of the typical view at
+80 MHz), so the grid is sized for about 14.4 mW per SRAM, 144 mW for the ten.
+That figure rests on the typical-only view and is an estimate. The power of
+the standard cells comes from the activity of the sustained workload run, and
+the drop is known only after the first sign-off run.
+
+Clock tree
+----------
+
+The clock pins are on the south edge, and both trees are rooted there. The
+``clk`` tree is the large one. Its sinks are the flops and the twenty SRAM
+clock pins, and it has to climb about 2 mm to the history and the lanes. The
+``pclk`` tree serves the south-west corner only.
+
+Trunk nets, from the root to the last level before the leaf buffers, run on
+met3 and met4 at twice minimum width and spacing. The leaf nets use the
+ordinary rules. The limit on clock nets is 0.5 ns of transition. A script of
+our own reads the routed database and measures every trunk net of both clocks
+for layer, width and spacing. Every trunk net must be measured, not a
+sample.
+
+Clock gates are sdlclkp cells behind the wrapper, placed at unit level (for
+example the window's gate, which opens once a slot). Their test enable is on
+``scan_en``. The tree is built through them, and the trunk rule applies to
+the nets above the leaf buffers whether or not a gate lies on the way.
+
+Constraints
+-----------
+
+There is one constraint file per mode, ``func`` and ``shift``, arranged by
+clock and interface. Both read the shared port groups and the Grade 1
+tightening script. Only that script sets derates, transition limits and the
+clock trunk rule, and the flow sources it as well, so no other file repeats
+those values.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+     - Port delays
+   * - ``func``
+     - ``clk`` 12.5 ns, ``pclk`` 25 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - grid 5.0 ns, flow 6.3 ns, APB 11 ns, scan 5.0 ns
+   * - ``shift``
+     - both 40 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1, resets inactive
+     - 10 ns on every port
+
+Every input is driven by a buf_2 and every output loaded with 10 fF in both
+modes. The crossings and reset ports are bounded as described under timing
+budgets. Every other exception in the files has its reason written beside
+it.
+
+Sign-off
+--------
+
+The installed sign-off command runs on the block's configuration in
+``signoff/``, which includes the specification's limits. It checks the
+testbench on RTL and netlists, equivalence, clock-domain crossings, timing in
+both modes at both corners, electrical limits, the layout, the power grid,
+IR drop, DRC and LVS. Our own scripts cover what it does not measure:
+
+* a scan shift simulation through all eight chains,
+* a short four-state simulation in which no control output is unknown after
+  reset,
+* the measurement of every clock trunk net,
+* the floorplan check (utilization, keep-out, pin sides, macro orientation
+  and channels, scan chains, routing layers).
+
+On every landing CI runs ``signoff run --only lock,design,bench``, the flow
+through global placement with the equivalence check of its last netlist, the
+early sign-off on the placed database and the floorplan check. ``make
+signoff`` builds from a clean checkout to GDS and runs the sign-off command
+and these scripts. Until one such run passes, each miss stands in the pending
+list of ``signoff/`` with its figure.
+
+.. list-table:: Figures that wait for a run
+   :header-rows: 1
+
+   * - Figure
+     - Run
+   * - cell count at 27 and 41 lanes, choice of LANES
+     - trial synthesis
+   * - measured area and outline
+     - trial synthesis, then the floorplan at RTL freeze
+   * - slew at SRAM address and mask pins
+     - trial placement
+   * - ``bench_frame_cycles``
+     - sustained workload in the testbench
+   * - static IR drop
+     - first sign-off run
+   * - clock trunk layers and widths
+     - first routed run
