@@ -189,7 +189,7 @@ own consistency. Tests are runs of the top-level testbench (``+test=NAME``).
        flops, and every flop of a domain takes the synchronized reset. The
        handshake flops and the logic behind them enter reset at the same
        edge, and the reset changes only just after an edge. The clocks run
-       during reset, and the minimum lengths (8 ``clk``, 4 ``pclk`` cycles)
+       during reset, and the minimum lengths (8 ``clk``, 8 ``pclk`` cycles)
        count them.
      - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_min``
    * - R2-3
@@ -217,9 +217,57 @@ own consistency. Tests are runs of the top-level testbench (``+test=NAME``).
      -
      -
      -
-   * - (pending)
-     - Placeholder. The findings of the review of the changed resets, busy
-       status and snapshot registers are entered here.
-     -
-     -
-     -
+   * - C-1
+     - A ``presetn`` of 4 ``pclk`` cycles falls just after the APB side has
+       answered a request with START. The core takes the snapshot and starts
+       a frame, but holds the request high for an open-ended time. The APB
+       side leaves reset, sees the request still high, takes it for a new one,
+       answers again and clears a START written right after the reset, or
+       counts a frame end twice.
+     - serious
+     - The core lowers the request exactly 8 ``clk`` cycles after taking the
+       snapshot, and ``presetn`` lasts at least 8 ``pclk`` cycles, so the APB
+       side leaves reset only after the old request is low.
+     - ``+test=reset_min`` (``presetn`` swept over the snapshot handshake)
+   * - C-2
+     - The level synchronizers take the reset. A STATUS read in the first two
+       cycles after ``presetn`` returns BUSY = 0 during a running frame, and
+       CORE_RESET = 0 while the core is in reset.
+     - serious
+     - The level synchronizers between the domains have no reset, so they
+       hold the other side's level when a reset ends. A core reset that begins
+       during an APB reset sets no IRQ_STATUS bit, and STATUS shows it.
+     - ``+test=reset_apb``
+   * - C-3
+     - A flop that loads a new value at the edge where its domain enters
+       reset shows it for 1 to 2 ns before the asynchronous clear, a runt
+       pulse that the other domain or a port may or may not catch.
+     - minor
+     - Flops that drive a port handshake, ``irq`` or a crossing take a
+       synchronous reset from the first synchronizer stage, so they clear at
+       the same edge without a pulse.
+     - ``+test=reset_core``, ``+test=reset_apb`` (outputs change only at
+       edges)
+   * - C-4
+     - ``presetn`` rises just before an edge that the first synchronizer stage
+       misses. A transfer whose access phase starts then gets two wait states,
+       against "exactly one" in the specification.
+     - minor
+     - The specification now gives one extra wait state for each access
+       cycle before the APB logic leaves reset.
+     - ``+test=reset_apb`` (transfers in the first four cycles after
+       ``presetn``)
+   * - C-5
+     - Row 63 is paced by FIFO room alone. With the tracker stalled and one
+       free entry, four words enter the pipelined divide and three find the
+       FIFO full.
+     - serious
+     - A row 63 word is issued only when there is room and no other row 63
+       word is in the smoother's pipeline.
+     - ``+test=stalls``
+   * - C-6
+     - Two block rows of smoother storage hold 128 entries, but 130 are live
+       when the result of block (5, 10) arrives.
+     - minor
+     - The smoother keeps a few entries more than two rows.
+     - ``+test=workload``

@@ -242,7 +242,7 @@ Best displacement and confidence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The best displacement k* has the lowest cost. Among equal costs the one with
-the smaller |dx| + |dy| wins, and among those the lower k. A block with no
+the smaller ``|dx| + |dy|`` wins, and among those the lower k. A block with no
 evidence and no penalty therefore gets (0, 0). The confidence is
 
 .. code-block:: text
@@ -360,8 +360,8 @@ writes and answers with ``pslverr`` = 1.
 APB transfers
 ~~~~~~~~~~~~~
 
-Every transfer has exactly one wait state and takes three ``pclk`` cycles:
-setup, then two access cycles. The engine acts at the first rising edge of
+Once the APB logic is out of reset, every transfer has exactly one wait
+state and takes three ``pclk`` cycles: setup, then two access cycles. The engine acts at the first rising edge of
 ``pclk``, with its APB logic out of reset, at which ``psel`` and ``penable``
 are 1 and ``pready`` is 0. At that edge it performs the write, or loads
 ``prdata`` for a read, and raises ``pready`` (and ``pslverr`` if the offset is
@@ -370,9 +370,9 @@ where ``pready`` falls again. ``prdata`` holds the read value until the next
 read and is 0 after reset.
 
 Because the engine acts on the access phase alone, a transfer whose setup
-cycle fell while the APB logic was still in reset completes normally, with its
-one wait state, as long as its access phase lasts until the logic leaves
-reset.
+cycle fell while the APB logic was still in reset completes normally. If its
+access phase began before the logic left reset (up to two ``pclk`` edges after
+``presetn`` rises), it gets one extra wait state for each such cycle.
 
 Frames
 ------
@@ -440,11 +440,16 @@ The clock must run while its reset is asserted.
      - two synchronizer stages, then the core-reset flag must be low for more
        than two ``pclk`` cycles so that the APB side sees it
    * - ``presetn``
-     - 4 ``pclk`` cycles (100 ns)
-     - two synchronizer stages, with margin for a reset pulse that just misses
-       an edge
+     - 8 ``pclk`` cycles (200 ns)
+     - two synchronizer stages, then the APB logic must stay in reset until a
+       request that it answered just before has been lowered (the core lowers
+       it within 10 ``clk`` cycles, 125 ns, of seeing the answer)
 
-A shorter pulse may be seen or missed.
+A shorter pulse may be seen or missed. The flops that drive a port handshake,
+``irq`` or a signal into the other clock domain are reset synchronously, at
+the same edge at which the rest of the domain enters reset, so they never show
+a short pulse at that edge. The synchronizers between the domains have no
+reset and always hold the level of the other side.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -454,7 +459,9 @@ the port, and its data is then dropped. From just after that edge
 ``grid_ready`` and ``flow_valid`` are 0, and they stay 0 until a frame starts
 after the reset. The frame in progress ends without a FRAME_DONE, the prior
 store becomes invalid, and IRQ_STATUS.CORE_RESET is set on the APB side. The
-APB registers, pending bits and FRAME_COUNT keep their values. The next beat
+APB registers, pending bits and FRAME_COUNT keep their values. A core reset
+that begins while the APB logic is itself in reset sets no IRQ_STATUS bit,
+and STATUS.CORE_RESET shows it. The next beat
 taken after the following start is cell (0, 0), so the grid-update block and
 the tracker must be restarted at a frame boundary whenever ``rst_n`` is
 asserted alone.
@@ -473,7 +480,9 @@ A reset during a snapshot
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The request travels from the core to the APB side, and the answer back, as
-four-phase levels, each through a two-flop synchronizer. The table says what a
+four-phase levels, each through a two-flop synchronizer. The core lowers the
+request exactly 8 ``clk`` cycles after it takes a snapshot, and raises busy at
+that same edge if the snapshot starts a frame. The table says what a
 reset of either side in each phase keeps and loses.
 
 .. list-table::

@@ -83,9 +83,13 @@ flops.
 The price is that a domain enters reset two edges late and that its clock
 must run while the reset is asserted. The SoC must keep both clocks running
 during reset, and the minimum lengths in *Occupancy-flow engine: interface*,
-section *Resets* (8 ``clk`` cycles for ``rst_n``, 4 ``pclk`` cycles for
+section *Resets* (8 ``clk`` cycles for ``rst_n``, 8 ``pclk`` cycles for
 ``presetn``), count the clock cycles needed. The two synchronizer flops
-themselves have no reset. The held snapshot registers on the APB side have
+themselves have no reset, and neither have the level synchronizers between the
+domains, so they hold the true level of the other side when a reset ends.
+Flops that drive a port handshake, ``irq`` or a crossing take a synchronous
+reset from the first synchronizer stage, so they clear at the same edge as the
+rest of the domain without a runt pulse. The held snapshot registers on the APB side have
 none either, and load only when a new request arrives, so an APB reset can
 never change a snapshot that the core is taking.
 

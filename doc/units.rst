@@ -133,7 +133,7 @@ Lanes, cost rows and argmin
 ``ofe_lane`` (LANES instances) selects, differences and accumulates, in three
 pipeline stages. Each lane keeps C accumulators, one a phase, that sum the four
 cells of a block's cell row. On the first cell row of a block row (y mod 4 = 0)
-the first cell of each block also adds lambda (|dx - pdx| + |dy - pdy|).
+the first cell of each block also adds ``lambda (|dx - pdx| + |dy - pdy|)``.
 
 ``ofe_cost`` takes the 81 row sums (12 bits each) into its hand-off register
 after the fourth cell of a block, and then updates that block's cost lines
@@ -211,7 +211,11 @@ rows 0 to 62 it emits block (r, c) as soon as the result of block
 Row 63 is emitted only after the last result of the frame, in block order, each
 word once the flow FIFO has a free entry; emitting it with row 62 would break
 block raster order (the result of block (63, 1) would send (62, 0) and then
-(63, 0)). Each emission writes the prior store and pushes one word into the
+(63, 0)). A row 63 word is issued only when ``fifo_room`` is 1 and no other
+row 63 word is still in the smoother's pipeline, so words in the divide are
+never more than the free entries. The stored rows need a few entries more than
+two block rows: when the result of (5, 10) arrives, row 3 columns 9 to 63, all
+of row 4 and row 5 columns 0 to 10 are live, 130 entries. Each emission writes the prior store and pushes one word into the
 flow FIFO.
 
 ``ofe_output`` holds the flow FIFO (8 words) and drives ``flow_valid`` and
@@ -242,6 +246,17 @@ Control and crossings
 ``ofe_frame_ctrl`` runs IDLE, FILL, RUN, DRAIN, FLUSH and DONE and the core
 side of the snapshot handshake. ``ofe_apb`` holds the registers and the APB
 side of the handshake. ``ofe_cdc`` holds the level synchronizers between the
-two (request, answer, busy, core in reset). The core raises busy at least
-eight ``clk`` cycles before it lowers a request whose snapshot started a
-frame.
+two (request, answer, busy, core in reset). These synchronizers have no
+reset. The core lowers the request exactly eight ``clk`` cycles after it takes
+the snapshot, and raises busy at that edge when the snapshot starts a frame.
+
+Reset style
+-----------
+
+``ofe_reset_sync`` gives two outputs: ``rst_n_out`` (second stage) for the
+asynchronous reset pins of the domain, and ``rst_n_early`` (first stage), one
+cycle ahead, for the synchronous reset term of the flops that drive a port
+handshake (``grid_ready``, ``flow_valid``, ``pready``), ``irq``, ``prdata``,
+``pslverr`` and the signals into the other domain (request, answer, busy,
+done flag, core active). Those flops then clear at the same edge after which
+the rest of the domain enters reset, and never show a runt pulse.
