@@ -268,7 +268,7 @@ frame (four at a corner, six on an edge, nine inside):
    out = (round(SX / W), round(SY / W))            otherwise
 
 Rounding is to the nearest integer, with halves away from zero:
-round(n / d) = sign(n) * floor((2 |n| + d) / (2 d)) for d > 0. For example
+``round(n / d) = sign(n) * floor((2 |n| + d) / (2 d))`` for d > 0. For example
 SX = 5 and W = 2 gives 3, and SX = -5 and W = 2 gives -3. The result always
 lies between -4 and +4. The flow word of block (r, c) holds the smoothed
 vector and the block's own confidence w(r, c).
