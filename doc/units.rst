@@ -194,8 +194,11 @@ b div 4 (words 0 to 511 in ``u_sram_0``), byte b mod 4.
      - in
      - write of a smoothed vector from the smoother
 
-The prior of block (r, c) is read on cell row 4r, once per block, at least two
-cycles before the penalty is needed. It is rewritten by the smoother about a
+The prior of block (r, c) is read once per block, at the first cell of the
+block before it in raster order (block (0, 0): three cycles after
+``frame_start``), so that it is registered before the block's first cell. For
+block (r, 0) that is cell (252, 4r - 1), because the first cell of a row can
+follow the last cell of the row before with no gap. It is rewritten by the smoother about a
 block row later. ``ofe_prior`` keeps the valid flag: cleared by reset and by a
 frame that starts with ``frame_prior_valid`` = 0, set when all 4,096 blocks of
 a frame have been written. ``ofe_frame_ctrl`` drives ``frame_prior_valid`` to 0
