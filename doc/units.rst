@@ -208,40 +208,39 @@ also one that started no frame.
 Smoother and output
 -------------------
 
-``ofe_smoother`` keeps two block rows of (dx, dy, confidence) in flops. For
-rows 0 to 62 it emits block (r, c) as soon as the result of block
-(r+1, min(c+1, 63)) has arrived, so one result causes at most two emissions.
-Row 63 is emitted only after the last result of the frame, in block order, each
-word once the flow FIFO has a free entry; emitting it with row 62 would break
+``ofe_smoother`` keeps two block rows and three entries of (dx, dy,
+confidence) in flops, 131 entries, because when the result of (5, 10) arrives
+row 3 columns 9 to 63, all of row 4 and row 5 columns 0 to 10 are still
+needed. For rows 0 to 62 it emits block (r, c) as soon as the result of block
+(r+1, min(c+1, 63)) has arrived. Row 63 is emitted only after the last result
+of the frame, in block order, because emitting it with row 62 would break
 block raster order (the result of block (63, 1) would send (62, 0) and then
-(63, 0)). A row 63 word is issued only when ``fifo_room`` is 1 and no other
-row 63 word is still in the smoother's pipeline, so words in the divide are
-never more than the free entries. The stored rows need a few entries more than
-two block rows: when the result of (5, 10) arrives, row 3 columns 9 to 63, all
-of row 4 and row 5 columns 0 to 10 are live, 130 entries. Each emission writes the prior store and pushes one word into the
+(63, 0)). Each emission writes the prior store and pushes one word into the
 flow FIFO.
 
-``ofe_output`` holds the flow FIFO (8 words) and drives ``flow_valid`` and
-``flow_data`` from flops. For the credit rule it takes ``slot_words`` (0 to 4),
-the words that the next slot's result will cause, computed by
-``ofe_frame_ctrl`` from that slot's cell:
+``ofe_output`` holds the flow FIFO (8 words, the output register included) and
+drives ``flow_valid`` and ``flow_data`` from flops. For the credit rule it
+takes ``slot_words`` (0 to 4), the words that the next slot's result would
+cause if every block were emitted as soon as its neighbours are known,
+computed by ``ofe_frame_ctrl`` from that slot's cell:
 
 .. code-block:: text
 
    slot of cell (x, y) completes block (R, C) if x mod 4 = 3 and y mod 4 = 3
-   slot_words = 0 if R = 0 or C = 0
-              = 2 if R >= 1 and C = 63
-              = 1 otherwise
-   and 0 for every other slot
-
-This counts the words of rows 0 to 62 (4,032 a frame). The 64 words of row 63
-follow after the last slot, when no slot can be started, so they wait for
-FIFO room instead of taking credit.
+   rows r' in {R-1} (if R >= 1), plus {63} if R = 63
+   cols c' in {C-1} (if C >= 1), plus {63} if C = 63
+   slot_words = |rows| x |cols|, and 0 for every other slot
 
 ``slot_credit_ok`` is 1 when the free FIFO entries cover the words owed by
-started slots plus ``slot_words``. ``fifo_room`` tells the smoother that an
-entry is free beyond those owed, for the words of row 63. It signals ``frame_words_done`` to
-``ofe_frame_ctrl`` when the 4,096th word of the frame has been accepted.
+started slots plus ``slot_words``. Because row 63 waits for the last result,
+the smoother hands back one word of credit with ``defer_word`` for each result
+(63, C) with C >= 1 and once after (63, 63), 64 in all, so the owed count
+never blocks the last slots. It then claims one word with ``flush_claim`` for
+each row 63 word before that word enters its pipeline, when
+``flush_credit_ok`` says that a free entry is not owed. Words inside the
+smoother's divide are therefore always covered by free entries.
+``frame_words_done`` pulses when the 4,096th word of the frame has been
+accepted at the port.
 
 Control and crossings
 ---------------------
