@@ -1,0 +1,14 @@
+# Tool commands and options of the flow. The flow's Makefile uses only these variables.
+
+FLOW_THREADS ?= 8
+FLOW_CPUS ?= 0-7
+
+# Synthesis: gatesyn, driven by tools/synth.tcl
+SYNTH_RUN = taskset -c $(FLOW_CPUS) gatesyn tools/synth.tcl
+
+# Layout: laypnr, which runs OpenROAD's Tcl, one script per stage
+LAYOUT_RUN = taskset -c $(FLOW_CPUS) laypnr -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+# Pictures: OpenROAD's own reader of DEF, off screen, then ImageMagick to 800 pixels wide
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+PICTURE_SCALE = convert -resize 800x
