@@ -1,0 +1,197 @@
+# Floorplan: outline from the netlist's area, SRAMs, keep-out and pins
+
+source flow/common.tcl
+load_design $::env(NETLIST)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Area, with every flop counted as its scan twin
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  foreach {plain scan} $scan_flops {
+    if {[string match ${plain}_* $name]} {
+      set master [$db findMaster [string map [list $plain $scan] $name]]
+    }
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master getName] eq $sram_master} {
+    set sram_area [expr {$sram_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Outline
+# The die is a 3:2 rectangle. Utilization counts the core less the keep-out, so the height is found by bisection.
+proc free_core_area {height} {
+  global die_aspect core_margin_x core_margin_y keepout_share
+  set width [expr {$die_aspect * $height}]
+  set keepout [expr {$keepout_share * $width}]
+  set core [expr {($width - 2 * $core_margin_x) * ($height - 2 * $core_margin_y)}]
+  expr {$core - ($keepout - $core_margin_x) * ($keepout - $core_margin_y)}
+}
+set needed [expr {($cell_area + $sram_area) / $target_utilization}]
+set low 100.0
+set high 20000.0
+while {$high - $low > 0.01} {
+  set middle [expr {($low + $high) / 2}]
+  if {[free_core_area $middle] < $needed} { set low $middle } else { set high $middle }
+}
+set row_height 2.72
+set site_width 0.46
+set core_height [expr {ceil(($high - 2 * $core_margin_y) / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+set core_width [expr {ceil(($die_aspect * $die_height - 2 * $core_margin_x) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set core_left $core_margin_x
+set core_right [expr {$die_width - $core_margin_x}]
+set core_bottom $core_margin_y
+set core_top [expr {$die_height - $core_margin_y}]
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform_dir/make_tracks.tcl
+
+# Keep-out
+# The north-east square is closed to cells, wires and power on every layer, for the SoC's thermal sensor.
+set keepout_side [expr {$keepout_share * $die_width}]
+set keepout [list [expr {$die_width - $keepout_side}] [expr {$die_height - $keepout_side}] $die_width $die_height]
+set keepout_dbu [lmap value $keepout { expr {round($value * $dbu)} }]
+odb::dbBlockage_create $block {*}$keepout_dbu
+foreach layer [[$db getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer {*}$keepout_dbu
+  }
+}
+
+# Rows under the keep-out are cut back to its west side, so that no tap or rail lands in it
+set keepout_x [lindex $keepout_dbu 0]
+set keepout_y [lindex $keepout_dbu 1]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keepout_y || [$box xMax] <= $keepout_x} continue
+  set row_site [$row getSite]
+  set origin [$row getOrigin]
+  set spacing [$row getSpacing]
+  set sites [expr {($keepout_x - [lindex $origin 0]) / $spacing}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $row_site {*}$origin $orient HORIZONTAL $sites $spacing
+}
+
+# SRAM placement
+# Rows of SRAMs come in pairs. The upper one is mirrored (MX) so that both read faces (port 1 data,
+# north in R0) open into the channel between them. Top edges sit just above the 6.9 um grid, which routes.
+set sram_width [expr {double([[$db findMaster $sram_master] getWidth]) / $dbu}]
+set sram_height [expr {double([[$db findMaster $sram_master] getHeight]) / $dbu}]
+proc snap_top {top direction} {
+  global macro_row_grid macro_top_offset
+  set steps [expr {($top - $macro_top_offset) / $macro_row_grid}]
+  set steps [expr {$direction eq "up" ? ceil($steps) : floor($steps)}]
+  expr {$steps * $macro_row_grid + $macro_top_offset}
+}
+proc snap_x {x direction} {
+  global site_width
+  set steps [expr {$direction eq "up" ? ceil($x / $site_width) : floor($x / $site_width)}]
+  expr {$steps * $site_width}
+}
+
+# History: north-west, by the grid pins
+set upper_top [snap_top [expr {$core_top - $macro_channel}] down]
+set lower_top [snap_top [expr {$upper_top - $sram_height - $read_channel}] down]
+set history_x0 [snap_x [expr {$core_left + $macro_channel}] up]
+set history_x1 [snap_x [expr {$history_x0 + $sram_width + $column_channel}] up]
+set history_y_upper [expr {$upper_top - $sram_height}]
+set history_y_lower [expr {$lower_top - $sram_height}]
+
+# Prior: east edge, by the flow pins, two rows stacked
+set prior_x [snap_x [expr {$core_right - $macro_channel - $sram_width}] down]
+set lower_top [snap_top [expr {$core_bottom + $macro_channel + $sram_height}] up]
+set upper_top [snap_top [expr {$lower_top + $read_channel + $sram_height}] up]
+set bottom_y_lower [expr {$lower_top - $sram_height}]
+set bottom_y_upper [expr {$upper_top - $sram_height}]
+
+# Cost: south, between the APB corner and the prior SRAMs, with equal room on either side
+set free [expr {$prior_x - $core_left - 2 * $sram_width - $column_channel}]
+set cost_x0 [snap_x [expr {$core_left + $free / 2}] up]
+set cost_x1 [snap_x [expr {$cost_x0 + $sram_width + $column_channel}] up]
+
+# Unit and index of each SRAM, by name: u_history, u_cost or u_prior, then u_sram_N or g_sram[N]
+set places {
+  history 0 history_x0 history_y_upper MX
+  history 1 history_x1 history_y_upper MX
+  history 2 history_x0 history_y_lower R0
+  history 3 history_x1 history_y_lower R0
+  cost    0 cost_x0    bottom_y_upper  MX
+  cost    1 cost_x1    bottom_y_upper  MX
+  cost    2 cost_x0    bottom_y_lower  R0
+  cost    3 cost_x1    bottom_y_lower  R0
+  prior   0 prior_x    bottom_y_upper  MX
+  prior   1 prior_x    bottom_y_lower  R0
+}
+set placed 0
+foreach inst [sram_instances] {
+  set name [$inst getName]
+  if {![regexp {u_(history|cost|prior)\W.*sram\D*(\d+)} $name -> unit index]} {
+    error "floorplan: SRAM $name belongs to no known unit"
+  }
+  set found 0
+  foreach {place_unit place_index x y orient} $places {
+    if {$unit eq $place_unit && $index == $place_index} {
+      $inst setOrient $orient
+      $inst setLocation [expr {round([set $x] * $dbu)}] [expr {round([set $y] * $dbu)}]
+      $inst setPlacementStatus LOCKED
+      incr placed
+      set found 1
+    }
+  }
+  if {!$found} { error "floorplan: no place for SRAM $name" }
+}
+if {$placed != 10} { error "floorplan: $placed SRAMs placed, 10 expected" }
+
+# Pins
+# Grid on the west, flow on the east below the keep-out, everything else on the south.
+set_io_pin_constraint -pin_names [get_ports $grid_pins] -region left:*
+set east_limit [expr {$die_height - $keepout_side - $macro_channel}]
+set_io_pin_constraint -pin_names [get_ports $flow_pins] -region right:0-$east_limit
+
+# The clk chains are stitched in bands from west to east, so their scan ports take the same order
+set band_width [expr {$die_width / $scan_clk_chains}]
+set banded {}
+for {set chain 0} {$chain < $scan_clk_chains} {incr chain} {
+  set ports [get_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]]
+  set from [expr {$chain * $band_width}]
+  set to [expr {($chain + 1) * $band_width}]
+  set_io_pin_constraint -pin_names $ports -region bottom:$from-$to
+  lappend banded {*}[lmap port $ports { get_full_name $port }]
+}
+set south_ports {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  set placed_elsewhere [expr {$name in $banded}]
+  foreach pattern [concat $grid_pins $flow_pins] {
+    if {[string match $pattern $name]} { set placed_elsewhere 1 }
+  }
+  if {!$placed_elsewhere} { lappend south_ports $port }
+}
+set_io_pin_constraint -pin_names $south_ports -region bottom:*
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -corner_avoidance $macro_channel -min_distance 4 -min_distance_in_tracks
+
+# Record of the sizes
+file mkdir $stage_dir
+set report [open $stage_dir/floorplan.rpt w]
+puts $report [format "cell_area_um2 %.1f" $cell_area]
+puts $report [format "sram_area_um2 %.1f" $sram_area]
+puts $report [format "die_um %.2f %.2f" $die_width $die_height]
+puts $report [format "keepout_um %.2f" $keepout_side]
+puts $report [format "utilization %.4f" [expr {($cell_area + $sram_area) / [free_core_area $die_height]}]]
+close $report
+
+save_stage 1_floorplan

@@ -1,0 +1,96 @@
+# Flow of ofe from RTL to detailed placement. Each stage reads the last one's database and saves its own.
+# A stage runs again when the checksums of its inputs change, not their dates.
+
+ifndef LAYOUT_RUN
+include tools/tools.mk
+endif
+
+FLOW_DIR := build/flow
+STAGE_DIR := $(FLOW_DIR)/stages
+STAMP_DIR := $(FLOW_DIR)/stamps
+RTL_FILE_LIST ?= rtl/files.f
+FLOW_RTL_FILES = $(shell cat $(RTL_FILE_LIST) 2>/dev/null)
+SRAM_VIEW := $(FLOW_DIR)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+SRAM_KIT_VIEW := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+CONSTRAINTS := constraints/grade1.tcl constraints/ports.tcl constraints/ofe_func.sdc constraints/ofe_shift.sdc
+STAGE_COMMON := flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $(SRAM_VIEW)
+
+export SRAM_LIB := $(SRAM_VIEW)
+export STAGE_DIR
+export RTL_FILE_LIST
+export SYNTH_DIR := $(FLOW_DIR)/synth
+export NETLIST := $(SYNTH_DIR)/ofe.v
+export FLOW_THREADS
+
+# Checksums of a stage's inputs. The file is rewritten only when they change, so that make
+# sees a new date only then.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $^ > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: synth floorplan place flow-ci flow-early flow-check flow-picture
+
+synth: $(NETLIST)
+floorplan: $(STAGE_DIR)/1_floorplan.odb
+place: $(STAGE_DIR)/7_detail.odb $(FLOW_DIR)/reports/placed.rpt
+
+# SRAM view for the flow
+# The kit's view limits address and mask slew to 0.04 ns, the edge of its table, which no cell meets
+# at ss. The flow's copy drops that limit, and the constraints hold those pins to 1.0 ns.
+$(SRAM_VIEW): $(SRAM_KIT_VIEW)
+	@mkdir -p $(dir $@)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+# Synthesis
+$(STAMP_DIR)/synth.sha: $(RTL_FILE_LIST) $(FLOW_RTL_FILES) tools/synth.tcl $(CONSTRAINTS) $(SRAM_VIEW)
+	$(content_stamp)
+$(NETLIST): $(STAMP_DIR)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) > $(FLOW_DIR)/synth.log 2>&1 || (tail -20 $(FLOW_DIR)/synth.log; exit 1)
+
+# Layout stages: name, script, input
+define layout_stage
+$(STAMP_DIR)/$(1).sha: flow/$(2).tcl $(3) $(STAGE_COMMON)
+	$$(content_stamp)
+$(STAGE_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha
+	@mkdir -p $(STAGE_DIR)
+	$$(LAYOUT_RUN) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 || (tail -20 $(FLOW_DIR)/$(1).log; exit 1)
+endef
+$(eval $(call layout_stage,1_floorplan,floorplan,$(NETLIST)))
+$(eval $(call layout_stage,2_scan,scan_swap,$(STAGE_DIR)/1_floorplan.odb))
+$(eval $(call layout_stage,3_power,power,$(STAGE_DIR)/2_scan.odb))
+$(eval $(call layout_stage,4_global,global_place,$(STAGE_DIR)/3_power.odb))
+$(eval $(call layout_stage,5_stitch,scan_stitch,$(STAGE_DIR)/4_global.odb))
+$(eval $(call layout_stage,6_repair,repair,$(STAGE_DIR)/5_stitch.odb))
+$(eval $(call layout_stage,7_detail,detail_place,$(STAGE_DIR)/6_repair.odb))
+
+# Reports of the placed design
+$(FLOW_DIR)/reports/placed.rpt: $(STAGE_DIR)/7_detail.odb flow/report.tcl
+	@mkdir -p $(dir $@)
+	REPORT_STAGE=7_detail $(LAYOUT_RUN) flow/report.tcl > $(FLOW_DIR)/report.log 2>&1 || (tail -20 $(FLOW_DIR)/report.log; exit 1)
+
+# CI: through global placement and stitching, then the checks on constraints, macros and supplies
+flow-ci: $(STAGE_DIR)/5_stitch.odb flow/check_stage.tcl
+	CHECK_STAGE=5_stitch $(LAYOUT_RUN) flow/check_stage.tcl > $(FLOW_DIR)/check.log 2>&1; status=$$?; \
+	  grep -E "^(FAIL|PASS)" $(FLOW_DIR)/check.log; exit $$status
+	python3 scripts/check_floorplan.py --def $(STAGE_DIR)/5_stitch.def --floorplan $(STAGE_DIR)/2_scan.def --settings flow/settings.tcl
+
+# Early sign-off on the stitched placement
+flow-early: $(STAGE_DIR)/5_stitch.def
+	signoff run signoff/ofe.toml --early $<
+
+# Floorplan and scan targets of the placed design
+flow-check: $(STAGE_DIR)/7_detail.def
+	python3 scripts/check_floorplan.py --def $(STAGE_DIR)/7_detail.def --floorplan $(STAGE_DIR)/2_scan.def --settings flow/settings.tcl
+
+# Layout picture
+flow-picture: doc/images/placed.png
+doc/images/placed.png: $(STAGE_DIR)/7_detail.def flow/picture.tcl
+	@mkdir -p $(dir $@)
+	PICTURE_DEF=$< PICTURE_PNG=$(FLOW_DIR)/placed_full.png $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
+	$(PICTURE_SCALE) $(FLOW_DIR)/placed_full.png $@
+
+$(STAGE_DIR)/%.def: $(STAGE_DIR)/%.odb ;
+

@@ -1,0 +1,77 @@
+# Flow settings of ofe, by stage
+
+# Kit and views
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set sram_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$sram_master.lef
+set sram_lib $::env(SRAM_LIB)
+set corners {
+  slow ss_100C_1v60
+  fast ff_n40C_1v95
+}
+set modes {func shift}
+set dont_use_cells {
+  sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
+}
+set site unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_master sky130_fd_sc_hd__conb_1
+
+# Floorplan
+set target_utilization 0.45
+set die_aspect 1.5
+set core_margin_x 4.6
+set core_margin_y 5.44
+set keepout_share 0.2
+set macro_channel 60.0
+set read_channel 120.0
+set column_channel 100.0
+set macro_row_grid 6.9
+set macro_top_offset 0.8
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set grid_pins {grid_valid grid_data* grid_ready}
+set flow_pins {flow_valid flow_data* flow_ready}
+
+# Power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.48
+set strap_width_met4 1.6
+set strap_pitch_met4 27.14
+set strap_width_met5 1.6
+set strap_pitch_met5 27.2
+set sram_halo 2.0
+
+# Scan
+set scan_flops {
+  sky130_fd_sc_hd__dfxtp sky130_fd_sc_hd__sdfxtp
+  sky130_fd_sc_hd__dfrtp sky130_fd_sc_hd__sdfrtp
+  sky130_fd_sc_hd__dfstp sky130_fd_sc_hd__sdfstp
+}
+set scan_enable_port scan_en
+set scan_clk_chains 7
+set scan_pclk_chain 7
+
+# Routing layers
+set signal_layer_min met1
+set signal_layer_max met4
+set clock_layer_min met3
+
+# Placement
+set place_density 0.55
+set place_seed 1
+set tap_distance 14
+
+# Repair
+set port_buffer sky130_fd_sc_hd__buf_2
+set test_ports {scan_en test_mode}
+set reset_ports {rst_n presetn}
+set setup_margin 0.0
+set hold_margin 0.05
+set max_utilization 70
+set slew_margin 10
+set cap_margin 10
