@@ -12,3 +12,6 @@ LAYOUT_RUN = taskset -c $(FLOW_CPUS) laypnr -no_init -no_splash -threads $(FLOW_
 # Pictures: OpenROAD's own reader of DEF, off screen, then ImageMagick to 800 pixels wide
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 PICTURE_SCALE = convert -resize 800x
+
+# Equivalence of a netlist with the RTL: eqcheck against a reference from gatesyn
+EQUIV_RUN = tools/equiv.sh

@@ -1,0 +1,48 @@
+# Occupancy-flow engine: build, test and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+BUILD := build
+THREADS ?= 8
+
+RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
+
+help:
+	@echo "make lint        lint the RTL"
+	@echo "make bench       run every testbench run on the RTL"
+	@echo "make ci          the checks that run on every landing"
+	@echo "make synth|floorplan|place    the flow, stage by stage"
+	@echo "make signoff     rebuild everything to GDS and run the whole sign-off"
+
+# RTL and testbench
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  --top-module ofe tb/models/*.v $(RTL_FILES)
+
+bench:
+	scripts/run_bench.sh $(BUILD)/bench
+
+# Sign-off groups
+signoff-lock:
+	signoff lock
+
+signoff-function:
+	signoff run signoff/ofe.toml --only lock,design,bench
+
+signoff-mutants:
+	signoff run signoff/ofe.toml --only mutants
+
+-include tools/tools.mk
+-include flow/flow.mk
+
+# Equivalence of the stitched placement's netlist with the RTL
+equiv: build/flow/stages/5_stitch.odb flow/write_netlist.tcl
+	@mkdir -p build/flow/netlists
+	NETLIST_STAGE=5_stitch NETLIST_OUT=build/flow/netlists/5_stitch.v $(LAYOUT_RUN) flow/write_netlist.tcl > build/flow/netlists/write.log 2>&1
+	$(EQUIV_RUN) build/flow/netlists/5_stitch.v build/equiv
+
+# Checks on every landing
+ci:
+	scripts/ci.sh lint:lint function:signoff-function mutants:signoff-mutants flow:flow-ci equiv:equiv early:flow-early
+
+.PHONY: help lint bench signoff-lock signoff-function signoff-mutants equiv ci
