@@ -13,7 +13,7 @@ package ofe_pkg;
   localparam int DISPLACEMENTS = WINDOW * WINDOW;
 
   // Matching lanes
-  localparam int LANES = 27;
+  localparam int LANES = 41;
   localparam int CYCLES_PER_CELL = (DISPLACEMENTS + LANES - 1) / LANES;
 
   // Fill: input rows and columns ahead of the matching cell

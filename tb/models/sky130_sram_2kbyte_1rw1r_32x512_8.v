@@ -3,6 +3,7 @@
 // read happen on the falling edge, as in the kit's own model. Port 1 output
 // is unknown after every rising edge and valid after the falling edge of a
 // cycle with a read, so a user that samples it at the wrong edge sees X.
+// verilator lint_off MULTIDRIVEN
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
   input         clk0,
   input         csb0,
