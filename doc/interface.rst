@@ -384,7 +384,7 @@ so later writes affect only later frames.
    cycle and stores them.
 2. Run. For every cell, in raster order, the engine takes one beat (while
    beats remain) and matches one cell, four rows and four columns behind the
-   input. Each cell takes three cycles. Four lead-in cells at the start of
+   input. Each cell takes two cycles. Four lead-in cells at the start of
    row 4 (beats 1,024 to 1,027) prime the window.
 3. Drain and flush. After the last beat the engine matches the last rows,
    finishes the last block row, and sends the remaining flow words.
@@ -392,9 +392,9 @@ so later writes affect only later frames.
    FRAME_COUNT and IRQ_STATUS.FRAME_DONE follow a few cycles later.
 
 With the source always valid and the tracker always ready, a frame takes
-1,024 + 4 x 3 + 65,536 x 3 = 197,644 cycles from its first beat to its last
-cell slot, and the next frame in continuous mode starts less than 2,356 cycles
-after that, so frames start at most 200,000 cycles apart (2.5 ms).
+1,024 + 4 x 2 + 65,536 x 2 = 132,104 cycles from its first beat to its last
+cell slot. The last block row, the restart and the next fill follow, and
+frames start at most 200,000 cycles (2.5 ms) apart in continuous mode.
 
 Snapshots
 ~~~~~~~~~

@@ -187,9 +187,12 @@ lanes and take 41 if its cell count is nearer 36,000, and otherwise 27. The
 planned size is then corrected to the measured count, and the RTL keeps
 accepting LANES from 18 to 41.
 
-**Pending:** the trial synthesis cell counts at 27 and 41 lanes have not been
-measured yet. The choice, and every figure below that rests on the cell
-count, waits for the trial synthesis run record.
+Trial synthesis at ss with registers kept gave 29,621 cells (10,711
+registers) at 27 lanes and 32,921 cells (11,562 registers) at 41 lanes. The
+41-lane count is the nearer to 36,000, so LANES is 41 and the engine takes
+two cycles a cell. A frame's slots then end at 1,024 + 4 x 2 + 65,536 x 2 =
+132,104 cycles, and the planned size becomes the measured 32,921 cells. The
+trial synthesis run record has the details.
 
 Memories
 ~~~~~~~~

@@ -4,8 +4,8 @@ Occupancy-flow engine: units and their interfaces
 This is the contract between the RTL units. The behaviour at the ports is in
 the interface document and the sizes and budgets in the plan. Every unit is in
 the ``clk`` domain unless stated. Parameters come from ``ofe_pkg``
-(``LANES`` = 27, ``CYCLES_PER_CELL`` = C = 3). The RTL must also elaborate for
-LANES from 18 to 41 (C from 5 down to 2), although only 27 is tested.
+(``LANES`` = 41, ``CYCLES_PER_CELL`` = C = 2). The RTL also elaborates for LANES
+from 18 to 40 (C from 5 down to 3), as trial synthesis needs.
 
 Slots
 -----

@@ -48,6 +48,7 @@ foreach inst [sram_instances] {
                     && [$box yMin] - [$core yMin] >= $channel && [$core yMax] - [$box yMax] >= $channel}]
   verdict $inside "macro $name: $macro_channel um inside the core"
   foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
     set area [$blockage getBBox]
     set apart [expr {[$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax]
                      || [$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax]}]

@@ -154,6 +154,18 @@ foreach inst [sram_instances] {
 }
 if {$placed != 10} { error "floorplan: $placed SRAMs placed, 10 expected" }
 
+# Column channels
+# The gap between the two columns of a pair is kept free of logic by a soft blockage, so that it
+# carries the wires between the read channel and the lanes. Filled with cells, its mouth overflowed.
+foreach {x0 x1 y0 y1} [list \
+    $history_x0 $history_x1 $history_y_lower [expr {$history_y_upper + $sram_height}] \
+    $cost_x0 $cost_x1 $bottom_y_lower [expr {$bottom_y_upper + $sram_height}]] {
+  set left [expr {round(($x0 + $sram_width) * $dbu)}]
+  set right [expr {round($x1 * $dbu)}]
+  set channel [odb::dbBlockage_create $block $left [expr {round($y0 * $dbu)}] $right [expr {round($y1 * $dbu)}]]
+  $channel setSoft
+}
+
 # Pins
 # Grid on the west, flow on the east below the keep-out, everything else on the south.
 set_io_pin_constraint -pin_names [get_ports $grid_pins] -region left:*

@@ -166,7 +166,7 @@ class Design:
         for words in parts.get("BLOCKAGES", []):
             coordinates = [float(w) / self.units for w in words if re.fullmatch(r"-?\d+", w)]
             box = tuple(coordinates[:4])
-            if words[1] == "PLACEMENT":
+            if words[1] == "PLACEMENT" and "SOFT" not in words:
                 self.placement_blockages.append(box)
             elif words[1] == "LAYER":
                 self.layer_blockages.setdefault(words[2], []).append(box)
