@@ -281,6 +281,7 @@ module ofe
   ofe_output u_output (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .rst_n_early      (core_rst_n_early),
     .frame_start      (frame_start),
     .push             (push),
     .push_data        (push_data),

@@ -22,21 +22,18 @@ module ofe_cdc (
   // Core to registers
   ofe_sync u_request_sync (
     .clk   (pclk),
-    .rst_n (1'b1),
     .d     (core_request),
     .q     (apb_request)
   );
 
   ofe_sync u_busy_sync (
     .clk   (pclk),
-    .rst_n (1'b1),
     .d     (core_busy),
     .q     (apb_busy)
   );
 
   ofe_sync u_core_active_sync (
     .clk   (pclk),
-    .rst_n (1'b1),
     .d     (core_active),
     .q     (apb_core_active)
   );
@@ -44,7 +41,6 @@ module ofe_cdc (
   // Registers to core
   ofe_sync u_answer_sync (
     .clk   (clk),
-    .rst_n (1'b1),
     .d     (apb_answer),
     .q     (core_answer)
   );

@@ -7,6 +7,7 @@ module ofe_output
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_early,
   input  logic        frame_start,
   input  logic        push,
   input  logic [15:0] push_data,
@@ -44,10 +45,13 @@ module ofe_output
   assign write_buffer = push && !take_push;
   assign write_index = buffer_count - COUNT_BITS'(take_buffer);
 
-  // The reset is the synchronized rst_n, which falls just after an edge, so the port never
-  // offers a word at the first edge in reset.
+  // The early reset clears the port at the edge after which the rest of the core is in reset,
+  // so flow_valid never shows a short pulse there.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      flow_valid <= 1'b0;
+      flow_data <= '0;
+    end else if (!rst_n_early) begin
       flow_valid <= 1'b0;
       flow_data <= '0;
     end else if (head_open) begin

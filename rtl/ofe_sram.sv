@@ -35,8 +35,10 @@ module ofe_sram (
 
   // The macro does not define a read and a write of one word in the same cycle
   always_ff @(posedge clk) begin
-    assert (!(wr_en && rd_en && (wr_addr == rd_addr)))
-      else $error("ofe_sram: read and write of address %0d in one cycle", wr_addr);
+    if (wr_en && rd_en) begin
+      assert (wr_addr != rd_addr)
+        else $error("ofe_sram: read and write of address %0d in one cycle", wr_addr);
+    end
   end
 
 endmodule
