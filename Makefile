@@ -16,7 +16,7 @@ help:
 
 # RTL and testbench
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET \
 	  --top-module ofe tb/models/*.v $(RTL_FILES)
 
 bench:
@@ -34,6 +34,7 @@ signoff-mutants:
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include scripts/dft.mk
 
 # Equivalence of the stitched placement's netlist with the RTL
 equiv: build/flow/stages/5_stitch.odb flow/write_netlist.tcl

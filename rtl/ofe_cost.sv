@@ -348,8 +348,9 @@ module ofe_cost
     end
   end
 
+  // An unknown reset at power-up must not fire the checks
   always_ff @(posedge clk) begin
-    if (checking) begin
+    if (checking && rst_n) begin
       assert (lane_sums_valid == {LANES{end_pipe[2]}})
         else $error("ofe_cost: lane row sums out of step with the match bus");
       assert (!(end_pipe[1] && issue_active && issue_line != 3'd7))

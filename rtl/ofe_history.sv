@@ -351,14 +351,6 @@ module ofe_history
     end else begin
       even_delay <= {even_delay[2:1], slot_start && !slot_odd};
       odd_delay <= {odd_delay[3:1], slot_start && slot_odd};
-
-      // Interface rules
-      assert (!beat_take || fill_write || (slot_start && slot_beat))
-        else $error("ofe_history: beat taken outside the fill and slot phase 0");
-      assert (!(slot_start && slot_beat) || beat_take)
-        else $error("ofe_history: slot %0d takes no beat", slot_n);
-      assert (!(pair_complete && current_pending))
-        else $error("ofe_history: two word writes in one cycle");
     end
   end
 
@@ -476,5 +468,18 @@ module ofe_history
 
   assign column_slot = load_slot;
   assign column_current = load_odd ? current_word[31:16] : current_word[15:0];
+
+  // Interface rules
+  // An unknown reset at power-up must not fire the checks.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!beat_take || fill_write || (slot_start && slot_beat))
+        else $error("ofe_history: beat taken outside the fill and slot phase 0");
+      assert (!(slot_start && slot_beat) || beat_take)
+        else $error("ofe_history: slot %0d takes no beat", slot_n);
+      assert (!(pair_complete && current_pending))
+        else $error("ofe_history: two word writes in one cycle");
+    end
+  end
 
 endmodule
