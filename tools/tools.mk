@@ -15,3 +15,9 @@ PICTURE_SCALE = convert -resize 800x
 
 # Equivalence of a netlist with the RTL: eqcheck against a reference from gatesyn
 EQUIV_RUN = tools/equiv.sh
+
+# Simulation: poppy, pinned apart from the flow's CPUs
+SIM_CPUS ?= 8-11
+SIM_THREADS ?= 4
+SCAN_SHIFT_RUN = SIM_CPUS=$(SIM_CPUS) SIM_THREADS=$(SIM_THREADS) tools/scan_shift.sh
+FOUR_STATE_RUN = SIM_CPUS=$(SIM_CPUS) SIM_THREADS=$(SIM_THREADS) tools/four_state.sh
