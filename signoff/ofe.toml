@@ -36,3 +36,29 @@ reason = "scan flops are swapped in and stitched into chains after the floorplan
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "the 0.04 ns slew limit of the SRAM view is the edge of its table and no sky130hd cell meets it at ss with real wire"
+
+# Crossings
+# Levels between the core and register domains, each through two flops
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frame_ctrl.snapshot_request", "u_frame_ctrl.busy", "u_frame_ctrl.core_active", "u_apb.snapshot_answer"]
+reason = "four-phase snapshot request and answer, core busy and core-active levels"
+
+# Snapshot and frame-done flag, held while the handshake that qualifies them is open
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.snapshot_enable", "u_apb.snapshot_continuous", "u_apb.snapshot_start", "u_apb.snapshot_prior_clear", "u_apb.snapshot_lambda", "u_frame_ctrl.snapshot_frame_done"]
+reason = "held registers that do not change while the request is high; read after the answer or the request has passed its synchronizer"
+
+# Reset inputs, through the reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset inputs, synchronized for assertion and release"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "held at their inactive level by case analysis during scan shift"
