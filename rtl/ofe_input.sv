@@ -103,7 +103,7 @@ module ofe_input
   end
 
   // Handshake rules
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(push && tail_valid))
         else $error("ofe_input: beat accepted with both entries full");

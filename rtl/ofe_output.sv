@@ -126,7 +126,7 @@ module ofe_output
   assign stored = buffer_count + COUNT_BITS'(flow_valid);
   assign owed = (COUNT_BITS+1)'(DEPTH) - (COUNT_BITS+1)'(stored) - (COUNT_BITS+1)'(credit);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!push || stored != COUNT_BITS'(DEPTH))
         else $error("ofe_output: push into a full flow FIFO");

@@ -98,7 +98,7 @@ module ofe_prior
   );
 
   // Reads of block row r and writes of row r-2 or earlier never meet on one word
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(write_en[0] && read_en[0] && write_addr == read_addr))
         else $error("ofe_prior: read and write of word %0d of the first SRAM in one cycle", read_addr);

@@ -67,7 +67,7 @@ module ofe_smoother
   end
 
   // Result order
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n && result_valid) begin
       assert (!pad_shift && !flushing && shift_row != 7'(IDLE_ROW))
         else $error("ofe_smoother: result at row %0d column %0d while padding or idle", shift_row, shift_col);
