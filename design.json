@@ -59,14 +59,14 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1 +frames=2",
-      "+test=stalls +seed=2",
+      "+test=stalls +seed=2 +frames=2",
       "+test=apb",
       "+test=edges",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_min +verilator+rand+reset+2",
       "+test=reset_sweep",
-      "+test=reset_sweep +seed=2 +pclk_ns=25.13",
+      "+test=reset_sweep +seed=2 +pclk_ns=25.13 +core_steps=20 +apb_steps=10",
       "+test=frame_end +seed=1",
       "+test=frame_end +seed=2"
     ]

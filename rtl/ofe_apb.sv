@@ -179,9 +179,11 @@ module ofe_apb (
   // Frame count
   logic frame_count_clk;
 
+  // The gate also opens in reset, so the count is cleared even when the
+  // reset level is already low at power-up and no reset edge comes.
   ofe_clock_gate u_frame_count_gate (
     .clk       (pclk),
-    .enable    (frame_end),
+    .enable    (frame_end | ~presetn_early),
     .scan_en   (scan_en),
     .gated_clk (frame_count_clk)
   );

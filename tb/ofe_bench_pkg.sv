@@ -107,7 +107,7 @@ package ofe_bench;
       end
     endfunction
 
-    // Edge tiles always carry evidence; inner tiles may be empty
+    // Edge tiles always carry evidence, inner tiles may be empty
     function void choose_kinds(int empty_per_mille, int sparse_per_mille, int flat_per_mille);
       for (int t = 0; t < TILES; t++) begin
         int row;
@@ -231,13 +231,11 @@ package ofe_bench;
     int off_per_mille;
     bit on;
     int remaining;
-    int spell_length;
 
     function new(int unsigned seed);
       random = new(seed);
       on = 1;
       remaining = 0;
-      spell_length = 0;
       off_per_mille = 0;
       short_off_max = 1;
       long_off_min = 1;
@@ -276,7 +274,6 @@ package ofe_bench;
         on = 1;
         remaining = random.range(1, on_max);
       end
-      spell_length = remaining + 1;
       remaining--;
       return on;
     endfunction

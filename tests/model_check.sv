@@ -115,13 +115,13 @@ module model_check;
     int best_k;
     int best_confidence;
 
-    // All equal: (0, 0) and confidence 0
+    // All equal, giving (0, 0) and confidence 0
     for (int k = 0; k < DISPLACEMENTS; k++) reference.cost[k] = 0;
     reference.pick_best(best_k, best_confidence);
     expect_int("argmin of zeros", best_k, 40);
     expect_int("confidence of zeros", best_confidence, 0);
 
-    // Equal length 8 at k = 0 and k = 80: lower k
+    // Equal length 8 at k = 0 and k = 80, so the lower k wins
     for (int k = 0; k < DISPLACEMENTS; k++) reference.cost[k] = 900;
     reference.cost[80] = 100;
     reference.cost[0] = 100;
@@ -196,7 +196,7 @@ module model_check;
     expect_int("smoothed dx at (9, 9)", smoothed.dx[9 * 64 + 9], 2);
     expect_int("smoothed dy at (9, 9)", smoothed.dy[9 * 64 + 9], -2);
 
-    // Corner block with three neighbours: (4 * 3 + 0 * 1) / 4 = 3
+    // Corner block with three neighbours, (4 * 3 + 0 * 1) / 4 = 3
     reference.raw_dx[0] = 0;
     reference.confidence[0] = 1;
     reference.raw_dx[65] = 4;
@@ -213,7 +213,7 @@ module model_check;
     result = reference.run(grid, 0);
     expect_words("empty, lambda 0", result, 16'h0000, 0);
 
-    // Empty frame, lambda 15, no priors: (0, 0) beats its four neighbours by 15
+    // Empty frame with lambda 15 and no priors, where (0, 0) beats its neighbours by 15
     result = reference.run(grid, 15);
     expect_words("empty, lambda 15", result, 16'h000F, 0);
 
@@ -231,7 +231,7 @@ module model_check;
     result = reference.run(grid, 15);
     expect_words("empty after prior clear", result, 16'h000F, 0);
 
-    // Texture moving right by one position
+    // Texture moving right by one cell
     textured_motion(1, 0);
     result = reference.run(grid, 0);
     expect_motion("texture moving (+1, 0)", result, 1, 0, 1, 62, 1, 62);
@@ -259,7 +259,7 @@ module model_check;
     result = reference.run(grid, 0);
     expect_motion("object moving (+1, 0)", result, 1, 0, 26, 29, 3, 8);
 
-    // Saturation: every displacement of an inner block costs over 4,095
+    // Saturation, with every displacement of an inner block costing over 4,095
     for (int i = 0; i < CELLS; i++) begin
       int occ;
       occ = next_random() % 40;
