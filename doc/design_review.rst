@@ -85,7 +85,7 @@ own consistency. Tests are runs of the top-level testbench (``+test=NAME``).
      - serious
      - A four-phase snapshot handshake started by the core, a start-pending
        bit on the APB side, and writes accepted at any time.
-     - ``+test=reset_held`` (frame after the release checked with lambda 5)
+     - ``+test=reset_min`` (frame after the release checked with lambda 5)
    * - S7
      - An empty block with lambda 0 has 81 equal costs, k = 0 wins, and
        (-4, -4) is sent and stored as the prior. Lambda 15 then holds it
@@ -93,7 +93,7 @@ own consistency. Tests are runs of the top-level testbench (``+test=NAME``).
      - serious
      - Among equal costs the smaller \|dx\| + \|dy\| wins, then the lower k,
        so an empty block gets (0, 0).
-     - ``+test=empty`` (lambda 0 and 15)
+     - ``+test=edges`` (lambda 0 and 15)
    * - S8
      - ``rst_n`` pulses after 30,000 beats. The next start takes beat 30,000
        as cell (0, 0), and every later frame straddles two source frames.
@@ -101,7 +101,7 @@ own consistency. Tests are runs of the top-level testbench (``+test=NAME``).
      - No fix in the engine, since neither stream carries a frame marker. A
        sticky status bit records the core reset, and the integration notes
        require the neighbours to restart at a frame boundary.
-     - ``+test=restart``, ``+test=reset_core``
+     - ``+test=reset_core`` (rst_n after 30,000 beats, restart, next frame checked)
    * - S9
      - ``rst_n`` falls 9 ns into a cycle with ``grid_valid`` and
        ``grid_ready`` high, and ``grid_ready`` falls at 9.5 ns, past the
@@ -148,7 +148,8 @@ own consistency. Tests are runs of the top-level testbench (``+test=NAME``).
        core samples the held value while it changes.
      - minor
      - The held registers do not change while the request is high.
-     - ``+test=apb``
+     - ``+test=apb`` (two PENALTY writes back to back around a START; with
+       one wait state the closest two writes can come is 75 ns, not 50)
    * - M7
      - The grid was sized for 10 mW per SRAM, but sign-off adds about 4.4 mW
        of the view's own clock energy to each.
@@ -177,7 +178,7 @@ own consistency. Tests are runs of the top-level testbench (``+test=NAME``).
      - BUSY also includes the held start bit while the answer is high, and
        the core raises busy at least 8 ``clk`` cycles before it lowers a
        request whose snapshot starts a frame.
-     - ``+test=apb`` (STATUS polled back to back after CTRL.START)
+     - ``+test=edges`` (STATUS polled back to back from the START write to the frame end)
    * - R2-2
      - ``rst_n`` falls 5 ns after a ``clk`` edge. The input logic is cleared
        at once, but ``grid_ready``, reset synchronously, stays 1 until the
@@ -199,7 +200,7 @@ own consistency. Tests are runs of the top-level testbench (``+test=NAME``).
      - serious
      - The held snapshot registers have no reset and load only on a new
        request.
-     - ``+test=reset_apb``, ``+test=reset_min`` (``presetn`` in each phase of
+     - ``+test=reset_apb``, ``+test=reset_sweep`` (``presetn`` in each phase of
        the snapshot)
    * - R2-4
      - The sign of the flow vector is undefined. Block matching sends the
@@ -211,7 +212,7 @@ own consistency. Tests are runs of the top-level testbench (``+test=NAME``).
        (dx, dy) compares the current cell (x, y) with the previous cell
        (x - dx, y - dy), so the prior store also holds motion and nothing is
        negated at the output.
-     - ``+test=workload``, ``+test=prior_clear``
+     - ``+test=workload``, ``+test=edges`` (PRIOR_CLEAR between frames)
    * - **Review of the changed plan**
      -
      -
@@ -228,7 +229,7 @@ own consistency. Tests are runs of the top-level testbench (``+test=NAME``).
      - The core lowers the request exactly 8 ``clk`` cycles after taking the
        snapshot, and ``presetn`` lasts at least 8 ``pclk`` cycles, so the APB
        side leaves reset only after the old request is low.
-     - ``+test=reset_min`` (``presetn`` swept over the snapshot handshake)
+     - ``+test=reset_sweep`` (``presetn`` swept over the snapshot handshake)
    * - C-2
      - The level synchronizers take the reset. A STATUS read in the first two
        cycles after ``presetn`` returns BUSY = 0 during a running frame, and
