@@ -24,21 +24,28 @@ proc load_design {source} {
   }
 
   set sram_library [get_name [lindex [get_libs *sram*] 0]]
+  read_constraints
+  foreach mode $modes {
+    dict for {corner name} $corners {
+      define_scene ${mode}_$corner -mode ${mode}_$corner -liberty [list sky130_fd_sc_hd__$name $sram_library]
+    }
+  }
+
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use_cells
+}
+
+# Constraints of every mode at both corners.
+# Behind the clock tree (::clock_tree_built 1) the port budgets count from the registers' mean arrival.
+proc read_constraints {} {
+  global corners modes
   foreach mode $modes {
     dict for {corner name} $corners {
       set ::env(SIGNOFF_CORNER) $name
       read_sdc -mode ${mode}_$corner constraints/ofe_$mode.sdc
     }
   }
-  foreach mode $modes {
-    dict for {corner name} $corners {
-      define_scene ${mode}_$corner -mode ${mode}_$corner -liberty [list sky130_fd_sc_hd__$name $sram_library]
-    }
-  }
   unset ::env(SIGNOFF_CORNER)
-
-  source $platform_dir/setRC.tcl
-  set_dont_use $dont_use_cells
 }
 
 # Database and DEF of a finished stage
@@ -58,3 +65,57 @@ proc sram_instances {} {
 }
 
 set stage_dir $::env(STAGE_DIR)
+
+# Nets of the clock trees, from the clock ports through buffers, inverters and clock gates, as a dict
+# of net name to kind and gating. A trunk net drives only cells of the tree, a leaf net at least one
+# register or macro. A gated net lies behind a clock gate.
+proc clock_tree_nets {{ports {clk pclk}}} {
+  global clock_tree_cells
+  set block [ord::get_db_block]
+  set found {}
+  set pending {}
+  foreach port $ports {
+    lappend pending [list [[$block findBTerm $port] getNet] 0]
+  }
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net gated
+    set pending [lrange $pending 1 end]
+    if {[dict exists $found [$net getName]]} continue
+    set kind trunk
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      incr loads
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set gate [string match *sdlclkp* $master]
+      set through [regexp $clock_tree_cells $master]
+      if {$gate && [[$iterm getMTerm] getName] ne "CLK"} { set through 0 }
+      if {!$through} {
+        set kind leaf
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] [expr {$gated || $gate}]]
+        }
+      }
+    }
+    if {$loads == 0} { set kind leaf }
+    dict set found [$net getName] [list $kind $gated]
+  }
+  return $found
+}
+
+# Test controls as switching nets in every scene.
+# The constraints hold scan_en and test_mode constant, and the timer then gives their buffer trees
+# no slew, so repairs and limit reports would pass over them.
+proc release_test_controls {} {
+  global corners modes test_ports
+  foreach mode $modes {
+    dict for {corner name} $corners {
+      set_mode ${mode}_$corner
+      unset_case_analysis [get_ports $test_ports]
+    }
+  }
+}

@@ -1,4 +1,4 @@
-# Flow of ofe from RTL to detailed placement. Each stage reads the last one's database and saves its own.
+# Flow of ofe from RTL to the final layout. Each stage reads the last one's database and saves its own.
 # A stage runs again when the checksums of its inputs change, not their dates.
 
 ifndef LAYOUT_RUN
@@ -6,16 +6,20 @@ include tools/tools.mk
 endif
 
 FLOW_DIR := build/flow
+FINAL_DIR := $(FLOW_DIR)/final
 STAGE_DIR := $(FLOW_DIR)/stages
 STAMP_DIR := $(FLOW_DIR)/stamps
 RTL_FILE_LIST ?= rtl/files.f
 FLOW_RTL_FILES = $(shell cat $(RTL_FILE_LIST) 2>/dev/null)
 SRAM_VIEW := $(FLOW_DIR)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 SRAM_KIT_VIEW := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SRAM_ABSTRACT := $(FLOW_DIR)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+SRAM_KIT_ABSTRACT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 CONSTRAINTS := constraints/grade1.tcl constraints/ports.tcl constraints/ofe_func.sdc constraints/ofe_shift.sdc
-STAGE_COMMON := flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $(SRAM_VIEW)
+STAGE_COMMON := flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $(SRAM_VIEW) $(SRAM_ABSTRACT)
 
 export SRAM_LIB := $(SRAM_VIEW)
+export SRAM_LEF := $(SRAM_ABSTRACT)
 export STAGE_DIR
 export RTL_FILE_LIST
 export SYNTH_DIR := $(FLOW_DIR)/synth
@@ -30,11 +34,17 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place flow-ci flow-early flow-check flow-picture
+.PHONY: synth floorplan place cts route gds final eco flow-ci flow-early flow-check flow-picture
 
 synth: $(NETLIST)
 floorplan: $(STAGE_DIR)/1_floorplan.odb
 place: $(STAGE_DIR)/7_detail.odb $(FLOW_DIR)/reports/placed.rpt
+cts: $(STAGE_DIR)/8_cts.odb $(FLOW_DIR)/reports/cts.rpt $(FLOW_DIR)/reports/clock.rpt
+route: $(STAGE_DIR)/9_route.odb $(FLOW_DIR)/reports/routed.rpt $(FLOW_DIR)/reports/trunks.rpt
+gds: $(FINAL_DIR)/ofe.gds
+eco: $(STAGE_DIR)/10_eco.odb
+final: $(FINAL_DIR)/ofe.def $(FINAL_DIR)/ofe.gds $(FINAL_DIR)/ofe.v $(FLOW_DIR)/reports/routed.rpt \
+  $(FLOW_DIR)/reports/trunks.rpt $(FLOW_DIR)/reports/clock_routed.rpt doc/images/routed.png
 
 # SRAM view for the flow
 # The kit's view limits address and mask slew to 0.04 ns, the edge of its table, which no cell meets
@@ -42,6 +52,13 @@ place: $(STAGE_DIR)/7_detail.odb $(FLOW_DIR)/reports/placed.rpt
 $(SRAM_VIEW): $(SRAM_KIT_VIEW)
 	@mkdir -p $(dir $@)
 	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+# SRAM abstract for the flow
+# The kit's LEF gives its input pins no gate area, so the antenna check would pass any wire into them.
+# The flow's copy gives each input 0.06 um2, and antenna repair then protects those nets.
+$(SRAM_ABSTRACT): $(SRAM_KIT_ABSTRACT)
+	@mkdir -p $(dir $@)
+	sed -e 's/^\( *\)DIRECTION INPUT *;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
 # Synthesis
 $(STAMP_DIR)/synth.sha: $(RTL_FILE_LIST) $(FLOW_RTL_FILES) tools/synth.tcl $(CONSTRAINTS) $(SRAM_VIEW)
@@ -65,11 +82,53 @@ $(eval $(call layout_stage,4_global,global_place,$(STAGE_DIR)/3_power.odb))
 $(eval $(call layout_stage,5_stitch,scan_stitch,$(STAGE_DIR)/4_global.odb))
 $(eval $(call layout_stage,6_repair,repair,$(STAGE_DIR)/5_stitch.odb))
 $(eval $(call layout_stage,7_detail,detail_place,$(STAGE_DIR)/6_repair.odb))
+$(eval $(call layout_stage,8_cts,cts,$(STAGE_DIR)/7_detail.odb))
+$(eval $(call layout_stage,9_route,route,$(STAGE_DIR)/8_cts.odb))
 
-# Reports of the placed design
-$(FLOW_DIR)/reports/placed.rpt: $(STAGE_DIR)/7_detail.odb flow/report.tcl
+# ECO on the routed design, on sign-off's parasitics of its timing group where they exist
+export ECO_PARASITICS ?= build/signoff/timing_only/parasitics
+$(eval $(call layout_stage,10_eco,eco,$(STAGE_DIR)/9_route.odb))
+
+# Reports of a stage: name, stage
+define stage_report
+$(FLOW_DIR)/reports/$(1).rpt: $(STAGE_DIR)/$(2).odb flow/report.tcl
+	@mkdir -p $$(dir $$@)
+	REPORT_NAME=$(1) REPORT_STAGE=$(2) $$(LAYOUT_RUN) flow/report.tcl > $(FLOW_DIR)/report_$(1).log 2>&1 || (tail -20 $(FLOW_DIR)/report_$(1).log; exit 1)
+endef
+$(eval $(call stage_report,placed,7_detail))
+$(eval $(call stage_report,cts,8_cts))
+$(eval $(call stage_report,routed,9_route))
+
+# Skew and insertion delay of the trees, placed and routed
+$(FLOW_DIR)/reports/clock.rpt: $(STAGE_DIR)/8_cts.odb scripts/clock_report.tcl
 	@mkdir -p $(dir $@)
-	REPORT_STAGE=7_detail $(LAYOUT_RUN) flow/report.tcl > $(FLOW_DIR)/report.log 2>&1 || (tail -20 $(FLOW_DIR)/report.log; exit 1)
+	CLOCK_STAGE=8_cts CLOCK_REPORT=$@ $(LAYOUT_RUN) scripts/clock_report.tcl > $(FLOW_DIR)/clock_report.log 2>&1 || (tail -20 $(FLOW_DIR)/clock_report.log; exit 1)
+$(FLOW_DIR)/reports/clock_routed.rpt: $(STAGE_DIR)/9_route.odb scripts/clock_report.tcl
+	@mkdir -p $(dir $@)
+	CLOCK_EXTRACT=1 CLOCK_STAGE=9_route CLOCK_REPORT=$@ $(LAYOUT_RUN) scripts/clock_report.tcl > $(FLOW_DIR)/clock_routed.log 2>&1 || (tail -20 $(FLOW_DIR)/clock_routed.log; exit 1)
+
+# Trunk rule, measured on the routed DEF
+PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
+$(FLOW_DIR)/reports/trunks.rpt: $(STAGE_DIR)/9_route.def scripts/check_trunks.py constraints/grade1.tcl $(SRAM_ABSTRACT)
+	@mkdir -p $(dir $@)
+	python3 scripts/check_trunks.py --def $< --rule constraints/grade1.tcl --report $@.new \
+	  --lef $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_ABSTRACT) \
+	  > $(FLOW_DIR)/trunks.log 2>&1; status=$$?; tail -3 $(FLOW_DIR)/trunks.log; \
+	  if [ $$status -eq 0 ]; then mv $@.new $@; else mv $@.new $(FLOW_DIR)/reports/trunks_failed.rpt; exit 1; fi
+
+# GDS merge, with KLayout's own reader of LEF and DEF
+GDS_RUN ?= taskset -c $(FLOW_CPUS) python3
+
+# Hand-off: DEF and netlist of the routed design, GDS merged from the cells' layouts
+$(FINAL_DIR)/ofe.def: $(STAGE_DIR)/9_route.def
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(FINAL_DIR)/ofe.v: $(STAGE_DIR)/9_route.odb
+	@mkdir -p $(dir $@)
+	cp $(STAGE_DIR)/9_route.v $@
+$(FINAL_DIR)/ofe.gds: $(FINAL_DIR)/ofe.def flow/gds.py $(SRAM_ABSTRACT)
+	@mkdir -p $(dir $@)
+	$(GDS_RUN) flow/gds.py $< $@ > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
 
 # CI: through global placement and stitching, then the checks on constraints, macros and supplies
 flow-ci: $(STAGE_DIR)/5_stitch.odb flow/check_stage.tcl
@@ -85,12 +144,16 @@ flow-early: $(STAGE_DIR)/5_stitch.def
 flow-check: $(STAGE_DIR)/7_detail.def
 	python3 scripts/check_floorplan.py --def $(STAGE_DIR)/7_detail.def --floorplan $(STAGE_DIR)/2_scan.def --settings flow/settings.tcl
 
-# Layout picture
+# Layout pictures
 flow-picture: doc/images/placed.png
 doc/images/placed.png: $(STAGE_DIR)/7_detail.def flow/picture.tcl
 	@mkdir -p $(dir $@)
 	PICTURE_DEF=$< PICTURE_PNG=$(FLOW_DIR)/placed_full.png $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
 	$(PICTURE_SCALE) $(FLOW_DIR)/placed_full.png $@
+doc/images/routed.png: $(STAGE_DIR)/9_route.def flow/picture.tcl
+	@mkdir -p $(dir $@)
+	PICTURE_DEF=$< PICTURE_PNG=$(FLOW_DIR)/routed_full.png $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1 || (tail -20 $(FLOW_DIR)/picture_routed.log; exit 1)
+	$(PICTURE_SCALE) $(FLOW_DIR)/routed_full.png $@
 
 $(STAGE_DIR)/%.def: $(STAGE_DIR)/%.odb ;
 

@@ -6,8 +6,10 @@ set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
-set sram_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$sram_master.lef
+set sram_lef $::env(SRAM_LEF)
 set sram_lib $::env(SRAM_LIB)
+# Extraction rules fitted to the kit's reference extraction, the ones that sign-off uses
+set extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 set corners {
   slow ss_100C_1v60
   fast ff_n40C_1v95
@@ -62,15 +64,36 @@ set signal_layer_max met4
 set clock_layer_min met3
 
 # Placement
-set place_density 0.55
+set place_density 0.45
 set place_seed 1
 set tap_distance 14
+
+# Clock tree
+# The slew aim at ss keeps the register clock pins under 0.15 ns at the typical corner.
+# At 0.25 ns the typical corner read 0.161 ns at 454 registers.
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_max_slew 0.2
+set clock_max_skew 0.15
+set clock_tree_cells {^sky130_fd_sc_hd__(clkbuf|clkinv|clkinvlp|buf|inv|sdlclkp)_}
+set clock_gate_master sky130_fd_sc_hd__sdlclkp_1
+set clock_trunk_rule clock_trunk
+set sram_clock_pins {clk0 clk1}
+set cts_hold_margin 0.1
+
+# Routing
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set routed_hold_margin 0.05
 
 # Repair
 set port_buffer sky130_fd_sc_hd__buf_2
 set test_ports {scan_en test_mode}
 set reset_ports {rst_n presetn}
-set setup_margin 0.0
+# Placement repair keeps 0.3 ns of setup in hand for the skew of the tree and the routed wires.
+# It does not count recovery ends, so the core reset's tree is not covered by it.
+set setup_margin 0.3
 set hold_margin 0.05
 set max_utilization 70
 set slew_margin 10

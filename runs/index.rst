@@ -1,0 +1,169 @@
+Runs
+====
+
+Every run of the flow that decided something is listed here, with a record of
+its own. Slacks are in ns: setup is the worst at ss and hold the worst at ff,
+over both modes. Placement figures are estimates on ideal clocks; from the clock
+trees on they are on propagated clocks, and routed figures are on extracted
+wires. Overflow is the number of gcell edges that the global route could not
+fit. Area is the utilization of the core less the keep-out by cells, taps and
+SRAMs, without fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 8 8 8 9 7 8
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `Trial synthesis`_, 27 lanes
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 338,591 um2
+   * - `Trial synthesis`_, 41 lanes
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 373,583 um2
+   * - `Full-adder chains`_
+     - placement
+     - see record
+     - see record
+     - see record
+     - not run
+     - not run
+     - not run
+   * - `SRAM channels`_, first floorplan
+     - placement
+     - not kept
+     - not kept
+     - not kept
+     - 7,692
+     - not run
+     - not kept
+   * - `SRAM channels`_, wider channels
+     - placement
+     - +1.33
+     - 0
+     - +0.11
+     - 0
+     - not run
+     - 46.4%
+   * - `Placement at 41 lanes`_, run a
+     - placement
+     - +1.44
+     - 0
+     - +0.09
+     - 326
+     - not run
+     - not kept
+   * - `Placement at 41 lanes`_, run b
+     - placement
+     - +0.11
+     - 0
+     - +0.09
+     - 0
+     - not run
+     - not kept
+   * - `Placement at 41 lanes`_, run c
+     - placement
+     - +1.42
+     - 0
+     - +0.08
+     - 125
+     - not run
+     - not kept
+   * - `Placement at 41 lanes`_, run e
+     - placement
+     - +1.64
+     - 0
+     - +0.10
+     - 0
+     - not run
+     - 46.4%
+   * - `Clock trees and routing`_, run 1
+     - routed
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 0
+     - not kept
+   * - `Clock trees and routing`_, run 2
+     - routed
+     - +1.29
+     - 0
+     - +0.09
+     - 0
+     - 0
+     - 46.8%
+   * - `Clock trees and routing`_, run 3
+     - routed
+     - +1.26
+     - 0
+     - +0.07
+     - 0
+     - 0
+     - 46.8%
+   * - `Clock trees and routing`_, run 4
+     - routed, sign-off timing
+     - +1.07
+     - 0
+     - +0.07
+     - 0
+     - 0
+     - 46.8%
+   * - `Clock trees and routing`_, run 5
+     - routed
+     - -4.76
+     - -726
+     - +0.09
+     - 0
+     - 0
+     - 47.0%
+   * - `Clock trees and routing`_, run 6
+     - routed
+     - +1.06
+     - 0
+     - +0.09
+     - 0
+     - 0
+     - 47.0%
+   * - `Clock trees and routing`_, run 7
+     - routed, GDS, sign-off timing
+     - +1.13
+     - 0
+     - +0.08
+     - 0
+     - 0
+     - 47.0%
+   * - `Clock trees and routing`_, run 8
+     - routed
+     - +0.88
+     - 0
+     - +0.06
+     - 0
+     - 0
+     - 47.0%
+
+DRC is the count of the router's own markers; the kit's decks have not been
+run. The WNS and TNS of run 5 are those of the repair while it also timed the
+test controls, which sign-off holds constant.
+
+.. _Trial synthesis: trial_synthesis.rst
+.. _Full-adder chains: full_adder_chains.rst
+.. _SRAM channels: sram_channels.rst
+.. _Placement at 41 lanes: placement_41_lanes.rst
+.. _Clock trees and routing: clock_trees_and_routing.rst

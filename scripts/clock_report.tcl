@@ -1,0 +1,186 @@
+# Insertion delay and skew of the clock trees, over all registers and at the port registers
+
+source flow/common.tcl
+set stage $::env(CLOCK_STAGE)
+set ::clock_tree_built 1
+load_design $::env(STAGE_DIR)/$stage.odb
+
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+if {[info exists ::env(CLOCK_EXTRACT)] && $::env(CLOCK_EXTRACT)} {
+  extract_parasitics -for_timing -ext_model_file $extraction_rules
+  set parasitics extracted
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from the placement"
+}
+
+# Latency of a rising edge at a clock pin, midway between early and late, in ns
+proc latency {pin scene clock} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return {}
+}
+
+# Spread of a set of latencies: count, least, most, mean, skew and the farthest from the mean
+proc spread {values} {
+  set count [llength $values]
+  if {!$count} { return [list 0 0 0 0 0 0] }
+  set least [tcl::mathfunc::min {*}$values]
+  set most [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / $count}]
+  set off [expr {max($most - $mean, $mean - $least)}]
+  return [list $count $least $most $mean [expr {$most - $least}] $off]
+}
+
+# Register and SRAM clock pins of each clock; clock gates are cells of the tree, not sinks
+proc sinks {clock} {
+  set registers {}
+  set macros {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {[string match *sdlclkp* $master]} continue
+    if {$master eq $::sram_master} {
+      lappend macros $pin
+    } else {
+      lappend registers $pin
+    }
+  }
+  return [list $registers $macros]
+}
+
+# Registers on port paths: those that inputs reach and those that drive outputs, through logic
+proc is_register {inst} {
+  expr {[string match *__sdf* [[$inst getMaster] getName]] || [string match *__df* [[$inst getMaster] getName]]}
+}
+set block [ord::get_db_block]
+set skipped [concat {clk pclk} $test_ports $reset_ports]
+set port_cells {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in $skipped || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set seen {}
+  set pending [list $net]
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $seen [$inst getName]]} continue
+      if {$input && [$iterm getIoType] ne "INPUT"} continue
+      if {!$input && [$iterm getIoType] ne "OUTPUT"} continue
+      dict set seen [$inst getName] 1
+      if {[is_register $inst]} {
+        dict set port_cells [string map {\\ {}} [$inst getName]] 1
+        continue
+      }
+      if {[$inst isBlock]} continue
+      foreach other [$inst getITerms] {
+        set wanted [expr {$input ? "OUTPUT" : "INPUT"}]
+        if {[$other getIoType] eq $wanted && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+          lappend pending [$other getNet]
+        }
+      }
+    }
+  }
+}
+
+# SRAM clock pins on a clock; the timer does not count a macro among the registers
+proc sram_clock_pins_of {clock} {
+  set found {}
+  foreach inst [sram_instances] {
+    foreach name $::sram_clock_pins {
+      set pin [get_pins [string map {\\ {}} [$inst getName]]/$name]
+      if {[lsearch -exact [lmap c [get_property $pin clocks] { get_name $c }] $clock] >= 0} { lappend found $pin }
+    }
+  }
+  return $found
+}
+
+set report [open $::env(CLOCK_REPORT) w]
+puts $report "stage $stage, parasitics $parasitics"
+puts $report "latency: rising edge at the clock pin, midway between early and late, ns"
+puts $report ""
+puts $report [format "%-6s %-11s %-10s %6s %7s %7s %7s %7s %9s" clock scene sinks count least most mean skew off_mean]
+foreach clock {clk pclk} {
+  lassign [sinks $clock] registers macros
+  set period [get_property [get_clocks $clock] period]
+  foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    set all {}
+    set ports {}
+    foreach pin $registers {
+      set value [latency $pin $scene $clock]
+      if {$value eq ""} continue
+      lappend all $value
+      if {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} { lappend ports $value }
+    }
+    set sram {}
+    foreach pin [concat $macros [sram_clock_pins_of $clock]] {
+      set value [latency $pin $scene $clock]
+      if {$value ne ""} { lappend sram $value }
+    }
+    foreach {label values} [list registers $all port_regs $ports srams $sram] {
+      if {![llength $values]} continue
+      lassign [spread $values] count least most mean skew off
+      puts $report [format "%-6s %-11s %-10s %6d %7.3f %7.3f %7.3f %7.3f %9.3f" \
+        $clock $scene $label $count $least $most $mean $skew $off]
+    }
+    if {[llength $sram] && [llength $all]} {
+      lassign [spread $all] count least most mean
+      set early [expr {[tcl::mathfunc::min {*}$sram] - $mean}]
+      set late [expr {[tcl::mathfunc::max {*}$sram] - $mean}]
+      puts $report [format "%-6s %-11s %-10s SRAM clock pins from the register mean: %+.3f to %+.3f ns" $clock $scene "" $early $late]
+    }
+    if {[llength $ports]} {
+      lassign [spread $ports] count least most mean skew off
+      puts $report [format "%-6s %-11s %-10s port registers within %.3f ns of their mean, %.1f%% of the %.1f ns period" \
+        $clock $scene "" $off [expr {100 * $off / $period}] $period]
+    }
+  }
+}
+
+# Skew as the timer sees it on paths, CRPR and uncertainty included
+puts $report ""
+foreach scene [lmap scene [sta::scenes] { $scene name }] {
+  with_output_to_variable text { report_clock_skew -scenes $scene -digits 3 }
+  puts $report "setup skew, $scene"
+  puts $report $text
+  with_output_to_variable text { report_clock_skew -hold -scenes $scene -digits 3 }
+  puts $report "hold skew, $scene"
+  puts $report $text
+}
+
+# Scan enable tree
+set level 0
+set nets [list [[$block findBTerm $scan_enable_port] getNet]]
+set buffers 0
+set pins 0
+set widest 0
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    set fanout 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      incr fanout
+      set inst [$iterm getInst]
+      if {[regexp {__(buf|clkbuf|inv|clkinv)_} [[$inst getMaster] getName]]} {
+        incr buffers
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      } else {
+        incr pins
+      }
+    }
+    set widest [expr {max($widest, $fanout)}]
+  }
+  set nets $next
+  if {[llength $nets]} { incr level }
+}
+puts $report "scan enable tree: $buffers buffers in $level levels, $pins pins, largest fanout $widest"
+close $report
