@@ -17,9 +17,12 @@ name = "shift"
 sdc = ["constraints/ofe_shift.sdc"]
 
 # The kit's SRAM, with a quiet behavioural model of the same timing
+# The flow's copy of its LEF gives every input pin a gate area, which the
+# kit's lacks, so that the antenna check sees the nets into the SRAMs.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # Scan is added by the flow after synthesis
 [[inserted]]
