@@ -11,7 +11,8 @@ help:
 	@echo "make lint        lint the RTL"
 	@echo "make bench       run every testbench run on the RTL"
 	@echo "make ci          the checks that run on every landing"
-	@echo "make synth|floorplan|place    the flow, stage by stage"
+	@echo "make synth|floorplan|place|cts|route|gds|final|eco    the flow, stage by stage"
+	@echo "make scan-shift|four-state    own simulations of scan chains and reset"
 	@echo "make signoff     rebuild everything to GDS and run the whole sign-off"
 
 # RTL and testbench
@@ -42,8 +43,21 @@ equiv: build/flow/stages/5_stitch.odb flow/write_netlist.tcl
 	NETLIST_STAGE=5_stitch NETLIST_OUT=build/flow/netlists/5_stitch.v $(LAYOUT_RUN) flow/write_netlist.tcl > build/flow/netlists/write.log 2>&1
 	$(EQUIV_RUN) build/flow/netlists/5_stitch.v build/equiv
 
+# Whole sign-off from the committed files: layout to GDS, the sign-off
+# command, and the project's own checks of what it does not measure
+SIGNOFF_CORES ?= 12
+signoff:
+	scripts/ci.sh final:final signoff-run:signoff-run scan-shift:scan-shift-final \
+	  four-state:four-state floorplan:flow-check
+
+signoff-run:
+	signoff run signoff/ofe.toml -j $(SIGNOFF_CORES)
+
+scan-shift-final: build/flow/final/ofe.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/flow/final/ofe.v
+
 # Checks on every landing
 ci:
 	scripts/ci.sh lint:lint function:signoff-function mutants:signoff-mutants flow:flow-ci equiv:equiv early:flow-early
 
-.PHONY: help lint bench signoff-lock signoff-function signoff-mutants equiv ci
+.PHONY: help lint bench signoff-lock signoff-function signoff-mutants equiv ci signoff signoff-run scan-shift-final

@@ -191,6 +191,9 @@ current one. For example, an object at x = 10 in the previous frame and at
 x = 11 in the current frame gives dx = +1. y grows with the row number, so
 content that moved to a higher row gives a positive dy.
 
+While ``flow_valid`` is 0, ``flow_data`` holds the last word sent (0 after
+a core reset).
+
 A stalled tracker (``flow_ready`` low) eventually stops the engine, which then
 stops taking grid beats at a cell boundary. No word is lost or repeated.
 

@@ -123,6 +123,7 @@ module tb_ofe;
   bit last_flow_valid;
   bit last_flow_ready;
   logic [15:0] last_flow_data;
+  bit          last_flow_checked;
   int stall_cycles;
   int stall_beats;
   int longest_stall;
@@ -366,6 +367,9 @@ module tb_ofe;
         if (last_flow_valid && !last_flow_ready && (flow_valid !== 1'b1 || flow_data !== last_flow_data)) begin
           fail($sformatf("flow word %04h withdrawn or changed before the tracker took it", last_flow_data));
         end
+        if (!last_flow_valid && last_flow_checked && flow_valid !== 1'b1 && flow_data !== last_flow_data) begin
+          fail($sformatf("flow_data moved from %04h to %04h while flow_valid was 0", last_flow_data, flow_data));
+        end
       end
     end
 
@@ -391,6 +395,7 @@ module tb_ofe;
       stall_beats = 0;
     end
 
+    last_flow_checked = checking && core_ever_reset && !quiet;
     last_flow_valid = (flow_valid === 1'b1) && !quiet;
     last_flow_ready = flow_ready;
     last_flow_data = flow_data;
