@@ -80,8 +80,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/ofe_func.sdc",
-      "constraints/ofe_shift.sdc"
+      "constraints/ofe_func.sdc"
     ]
   },
   "goal": {

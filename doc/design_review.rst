@@ -245,7 +245,8 @@ own consistency. Tests are runs of the top-level testbench (``+test=NAME``).
        pulse that the other domain or a port may or may not catch.
      - minor
      - Flops that drive a port handshake, ``irq`` or a crossing take a
-       synchronous reset from the first synchronizer stage, so they clear at
+       synchronous reset from the second synchronizer stage, and the other flops
+       an asynchronous reset from one flop after it, so they clear at
        the same edge without a pulse.
      - ``+test=reset_core``, ``+test=reset_apb`` (outputs change only at
        edges)
@@ -272,3 +273,14 @@ own consistency. Tests are runs of the top-level testbench (``+test=NAME``).
      - minor
      - The smoother keeps a few entries more than two rows.
      - ``+test=workload``
+   * - C-7
+     - Found by the crossing check of the first whole sign-off run. The
+       early reset came from the first synchronizer stage, which can be
+       metastable when the reset input changes near an edge, and it fed the
+       D logic of the port and crossing flops.
+     - serious
+     - A third flop after the two-flop synchronizer drives the asynchronous
+       resets, and the early reset is the second stage. The first stage feeds
+       nothing but the second, and a domain now enters reset after the third
+       edge.
+     - sign-off crossing check; ``+test=reset_core``, ``+test=reset_apb``

@@ -374,7 +374,7 @@ read and is 0 after reset.
 
 Because the engine acts on the access phase alone, a transfer whose setup
 cycle fell while the APB logic was still in reset completes normally. If its
-access phase began before the logic left reset (up to two ``pclk`` edges after
+access phase began before the logic left reset (up to three ``pclk`` edges after
 ``presetn`` rises), it gets one extra wait state for each such cycle.
 
 Frames
@@ -427,9 +427,10 @@ Resets
 ------
 
 Each reset input is taken through a two-flop synchronizer in its own domain,
-for assertion and for release alike. The logic of a domain therefore enters
-reset just after the second rising edge of its clock after the reset input
-falls, and leaves it just after the second rising edge after the input rises.
+for assertion and for release alike, and then through one more flop that
+drives the reset of the domain. The logic of a domain therefore enters reset
+just after the third rising edge of its clock after the reset input falls,
+and leaves it just after the third rising edge after the input rises.
 The clock must run while its reset is asserted.
 
 .. list-table:: Minimum reset lengths (clock running)

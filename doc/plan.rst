@@ -80,7 +80,7 @@ metastable. With the reset changing only just after a clock edge, the reset
 net is timed like any other path, with recovery and removal checks at the
 flops.
 
-The price is that a domain enters reset two edges late and that its clock
+The price is that a domain enters reset three edges late and that its clock
 must run while the reset is asserted. The SoC must keep both clocks running
 during reset, and the minimum lengths in *Occupancy-flow engine: interface*,
 section *Resets* (8 ``clk`` cycles for ``rst_n``, 8 ``pclk`` cycles for
@@ -88,8 +88,9 @@ section *Resets* (8 ``clk`` cycles for ``rst_n``, 8 ``pclk`` cycles for
 themselves have no reset, and neither have the level synchronizers between the
 domains, so they hold the true level of the other side when a reset ends.
 Flops that drive a port handshake, ``irq`` or a crossing take a synchronous
-reset from the first synchronizer stage, so they clear at the same edge as the
-rest of the domain without a runt pulse. The held snapshot registers on the APB side have
+reset from the second synchronizer stage, and all other flops an asynchronous
+reset from one flop after it, so both kinds clear at the same edge, without a
+runt pulse and without any use of the possibly metastable first stage. The held snapshot registers on the APB side have
 none either, and load only when a new request arrives, so an APB reset can
 never change a snapshot that the core is taking.
 

@@ -255,10 +255,12 @@ the snapshot, and raises busy at that edge when the snapshot starts a frame.
 Reset style
 -----------
 
-``ofe_reset_sync`` gives two outputs: ``rst_n_out`` (second stage) for the
-asynchronous reset pins of the domain, and ``rst_n_early`` (first stage), one
-cycle ahead, for the synchronous reset term of the flops that drive a port
+``ofe_reset_sync`` gives two outputs: ``rst_n_early`` (the second
+synchronizer stage) for the synchronous reset term of the flops that drive a port
 handshake (``grid_ready``, ``flow_valid``, ``pready``), ``irq``, ``prdata``,
 ``pslverr`` and the signals into the other domain (request, answer, busy,
-done flag, core active). Those flops then clear at the same edge after which
-the rest of the domain enters reset, and never show a runt pulse.
+done flag, core active), and ``rst_n_out`` (one flop after it) for the
+asynchronous reset pins of the domain. The flops with a synchronous reset then
+clear at the same edge after which the rest of the domain enters reset, and
+never show a runt pulse. The first synchronizer stage feeds nothing but the
+second, because it may be metastable.

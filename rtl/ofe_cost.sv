@@ -348,9 +348,21 @@ module ofe_cost
     end
   end
 
+  // Checks start eight cycles after reset, so that a random start state
+  // before the reset has taken effect does not fire them
+  logic [7:0] checks_armed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= '0;
+    end else begin
+      checks_armed <= {checks_armed[6:0], 1'b1};
+    end
+  end
+
   // An unknown reset at power-up must not fire the checks
   always_ff @(posedge clk) begin
-    if (checking && rst_n) begin
+    if (checking && &checks_armed) begin
       assert (lane_sums_valid == {LANES{end_pipe[2]}})
         else $error("ofe_cost: lane row sums out of step with the match bus");
       assert (!(end_pipe[1] && issue_active && issue_line != 3'd7))

@@ -469,10 +469,22 @@ module ofe_history
   assign column_slot = load_slot;
   assign column_current = load_odd ? current_word[31:16] : current_word[15:0];
 
+  // Checks start eight cycles after reset, so that a random start state
+  // before the reset has taken effect does not fire them
+  logic [7:0] checks_armed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= '0;
+    end else begin
+      checks_armed <= {checks_armed[6:0], 1'b1};
+    end
+  end
+
   // Interface rules
   // An unknown reset at power-up must not fire the checks.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (&checks_armed) begin
       assert (!beat_take || fill_write || (slot_start && slot_beat))
         else $error("ofe_history: beat taken outside the fill and slot phase 0");
       assert (!(slot_start && slot_beat) || beat_take)

@@ -102,9 +102,21 @@ module ofe_input
     end
   end
 
+  // Checks start eight cycles after reset, so that a random start state
+  // before the reset has taken effect does not fire them
+  logic [7:0] checks_armed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= '0;
+    end else begin
+      checks_armed <= {checks_armed[6:0], 1'b1};
+    end
+  end
+
   // Handshake rules
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (&checks_armed) begin
       assert (!(push && tail_valid))
         else $error("ofe_input: beat accepted with both entries full");
       assert (!(beat_take && !beat_valid))

@@ -126,8 +126,20 @@ module ofe_output
   assign stored = buffer_count + COUNT_BITS'(flow_valid);
   assign owed = (COUNT_BITS+1)'(DEPTH) - (COUNT_BITS+1)'(stored) - (COUNT_BITS+1)'(credit);
 
+  // Checks start eight cycles after reset, so that a random start state
+  // before the reset has taken effect does not fire them
+  logic [7:0] checks_armed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= '0;
+    end else begin
+      checks_armed <= {checks_armed[6:0], 1'b1};
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (&checks_armed) begin
       assert (!push || stored != COUNT_BITS'(DEPTH))
         else $error("ofe_output: push into a full flow FIFO");
       assert (!push || !owed[COUNT_BITS] && owed != '0)

@@ -97,9 +97,21 @@ module ofe_prior
     .rd_data (read_data[1])
   );
 
+  // Checks start eight cycles after reset, so that a random start state
+  // before the reset has taken effect does not fire them
+  logic [7:0] checks_armed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= '0;
+    end else begin
+      checks_armed <= {checks_armed[6:0], 1'b1};
+    end
+  end
+
   // Reads of block row r and writes of row r-2 or earlier never meet on one word
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (&checks_armed) begin
       assert (!(write_en[0] && read_en[0] && write_addr == read_addr))
         else $error("ofe_prior: read and write of word %0d of the first SRAM in one cycle", read_addr);
       assert (!(write_en[1] && read_en[1] && write_addr == read_addr))

@@ -66,9 +66,21 @@ module ofe_smoother
     end
   end
 
+  // Checks start eight cycles after reset, so that a random start state
+  // before the reset has taken effect does not fire them
+  logic [7:0] checks_armed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= '0;
+    end else begin
+      checks_armed <= {checks_armed[6:0], 1'b1};
+    end
+  end
+
   // Result order
   always_ff @(posedge clk) begin
-    if (rst_n && result_valid) begin
+    if (&checks_armed && result_valid) begin
       assert (!pad_shift && !flushing && shift_row != 7'(IDLE_ROW))
         else $error("ofe_smoother: result at row %0d column %0d while padding or idle", shift_row, shift_col);
       assert ({1'b0, result_row} == shift_row && {1'b0, result_col} == shift_col)

@@ -130,6 +130,9 @@ module tb_ofe;
   int most_stall_beats;
 
   // Core reset tracking
+  // A domain enters and leaves reset just after the third edge of its clock
+  localparam int RESET_EDGES = 3;
+
   int core_low_edges;
   int core_high_edges;
   int core_last_low_run;
@@ -356,7 +359,7 @@ module tb_ofe;
       core_low_edges = 0;
       if (core_high_edges < 1000000) core_high_edges++;
     end
-    quiet = (!rst_n && core_low_edges >= 3) || (rst_n && core_last_low_run >= 2 && core_high_edges <= 3);
+    quiet = (!rst_n && core_low_edges >= RESET_EDGES + 1) || (rst_n && core_last_low_run >= 2 && core_high_edges <= RESET_EDGES + 1);
 
     if (checking) begin
       if (quiet && grid_ready !== 1'b0) fail("grid_ready is not 0 while the core is in reset");
@@ -401,7 +404,7 @@ module tb_ofe;
     last_flow_data = flow_data;
 
     // Core logic enters reset after this edge, and the frame in progress is lost
-    if (!rst_n && core_low_edges == 2) begin
+    if (!rst_n && core_low_edges == RESET_EDGES) begin
       if (current_frame != null) begin
         string lambdas;
         lambdas = "";
@@ -417,7 +420,7 @@ module tb_ofe;
       core_ever_reset = 1;
       source_stale = 1;
     end
-    if (!rst_n && core_low_edges == 3) flow_quiet = 1;
+    if (!rst_n && core_low_edges == RESET_EDGES + 1) flow_quiet = 1;
 
     // Source for the next cycle
     source_on = source_spells.step();
@@ -474,8 +477,8 @@ module tb_ofe;
       apb_low_edges = 0;
       if (apb_high_edges < 1000000) apb_high_edges++;
     end
-    quiet = (!presetn && apb_low_edges >= 3) || (presetn && apb_last_low_run >= 2 && apb_high_edges <= 3);
-    live = apb_ever_reset && ((presetn && apb_high_edges >= 3) || (!presetn && apb_low_edges <= 1));
+    quiet = (!presetn && apb_low_edges >= RESET_EDGES + 1) || (presetn && apb_last_low_run >= 2 && apb_high_edges <= RESET_EDGES + 1);
+    live = apb_ever_reset && ((presetn && apb_high_edges >= RESET_EDGES + 1) || (!presetn && apb_low_edges <= RESET_EDGES - 1));
 
     if (checking) begin
       if (quiet) begin
@@ -513,7 +516,7 @@ module tb_ofe;
       apb_action_time = $realtime;
     end
     last_prdata = prdata;
-    if (!presetn && apb_low_edges == 2) apb_ever_reset = 1;
+    if (!presetn && apb_low_edges == RESET_EDGES) apb_ever_reset = 1;
   end
 
   always @(posedge clk) begin
