@@ -45,6 +45,12 @@ while {$high - $low > 0.01} {
 set row_height 2.72
 set site_width 0.46
 set core_height [expr {ceil(($high - 2 * $core_margin_y) / $row_height) * $row_height}]
+
+# From RTL freeze on, the outline stays as measured then, whatever the area does
+if {[info exists frozen_die_height]} {
+  puts "outline: frozen die height $frozen_die_height um, measured area asks for [expr {$core_height + 2 * $core_margin_y}] um"
+  set core_height [expr {$frozen_die_height - 2 * $core_margin_y}]
+}
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set core_width [expr {ceil(($die_aspect * $die_height - 2 * $core_margin_x) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]

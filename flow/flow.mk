@@ -9,6 +9,7 @@ FLOW_DIR := build/flow
 FINAL_DIR := $(FLOW_DIR)/final
 STAGE_DIR := $(FLOW_DIR)/stages
 STAMP_DIR := $(FLOW_DIR)/stamps
+IMAGE_DIR ?= doc/images
 RTL_FILE_LIST ?= rtl/files.f
 FLOW_RTL_FILES = $(shell cat $(RTL_FILE_LIST) 2>/dev/null)
 SRAM_VIEW := $(FLOW_DIR)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib
@@ -44,7 +45,7 @@ route: $(STAGE_DIR)/9_route.odb $(FLOW_DIR)/reports/routed.rpt $(FLOW_DIR)/repor
 gds: $(FINAL_DIR)/ofe.gds
 eco: $(STAGE_DIR)/10_eco.odb
 final: $(FINAL_DIR)/ofe.def $(FINAL_DIR)/ofe.gds $(FINAL_DIR)/ofe.v $(FLOW_DIR)/reports/routed.rpt \
-  $(FLOW_DIR)/reports/trunks.rpt $(FLOW_DIR)/reports/clock_routed.rpt doc/images/routed.png
+  $(FLOW_DIR)/reports/trunks.rpt $(FLOW_DIR)/reports/clock_routed.rpt $(IMAGE_DIR)/routed.png
 
 # SRAM view for the flow
 # The kit's view limits address and mask slew to 0.04 ns, the edge of its table, which no cell meets
@@ -145,12 +146,12 @@ flow-check: $(STAGE_DIR)/7_detail.def
 	python3 scripts/check_floorplan.py --def $(STAGE_DIR)/7_detail.def --floorplan $(STAGE_DIR)/2_scan.def --settings flow/settings.tcl
 
 # Layout pictures
-flow-picture: doc/images/placed.png
-doc/images/placed.png: $(STAGE_DIR)/7_detail.def flow/picture.tcl
+flow-picture: $(IMAGE_DIR)/placed.png
+$(IMAGE_DIR)/placed.png: $(STAGE_DIR)/7_detail.def flow/picture.tcl
 	@mkdir -p $(dir $@)
 	PICTURE_DEF=$< PICTURE_PNG=$(FLOW_DIR)/placed_full.png $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
 	$(PICTURE_SCALE) $(FLOW_DIR)/placed_full.png $@
-doc/images/routed.png: $(STAGE_DIR)/9_route.def flow/picture.tcl
+$(IMAGE_DIR)/routed.png: $(STAGE_DIR)/9_route.def flow/picture.tcl
 	@mkdir -p $(dir $@)
 	PICTURE_DEF=$< PICTURE_PNG=$(FLOW_DIR)/routed_full.png $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1 || (tail -20 $(FLOW_DIR)/picture_routed.log; exit 1)
 	$(PICTURE_SCALE) $(FLOW_DIR)/routed_full.png $@

@@ -33,8 +33,7 @@ repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_placement -verbose -report_file_name $stage_dir/route_placement_faults.rpt
 
 # Detailed route on met1 to met4
-# Clock trunks are routed first and give way last. Routed among the rest, the router narrowed
-# some of them to the default width where the channels between the SRAMs are tight.
+# Clock trunks are routed first and give way last.
 set trunks {}
 dict for {name kinds} [clock_tree_nets] {
   if {[lindex $kinds 0] eq "trunk"} { lappend trunks $name }
@@ -43,10 +42,60 @@ set route_options [list -bottom_routing_layer $signal_layer_min -top_routing_lay
   -first_nets $trunks]
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 {*}$route_options
 
+# Trunk wire narrowed away from pins
+# Where a trunk passes another net's via, or the pin access of its own buffer's input, the router
+# narrows it to the default width for a few microns rather than move it. The trunk check names each
+# such wire and the nets within a micron of it; their wires are taken out and routed again with the
+# narrowed trunk first, so that it takes the spot at full width. The check at the end of the flow
+# still judges the result on its own.
+proc repair_trunks {trunks} {
+  global stage_dir tech_lef cell_lef sram_lef signal_layer_min signal_layer_max report_dir
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 3} {incr round} {
+    set layout $stage_dir/trunk_check.def
+    set spots $stage_dir/trunk_spots.txt
+    file delete $spots
+    write_def $layout
+    catch {exec python3 scripts/check_trunks.py --def $layout --rule constraints/grade1.tcl \
+      --lef $tech_lef $cell_lef $sram_lef --spots $spots} result
+    file delete $layout
+    if {![file exists $spots]} { error "trunk check did not run: $result" }
+    set handle [open $spots]
+    set lines [split [string trim [read $handle]] \n]
+    close $handle
+    set narrowed {}
+    set around {}
+    foreach line $lines {
+      if {$line eq ""} continue
+      puts "trunk repair round $round: $line"
+      lappend narrowed [lindex $line 0]
+      lappend around {*}[lrange $line 6 end]
+    }
+    if {![llength $narrowed]} {
+      puts "trunk repair round $round: no trunk wire narrowed"
+      return
+    }
+    set narrowed [lsort -unique $narrowed]
+    foreach name [lsort -unique [concat $narrowed $around]] {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    set first $narrowed
+    foreach name $trunks {
+      if {$name ni $narrowed} { lappend first $name }
+    }
+    detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 -bottom_routing_layer $signal_layer_min \
+      -top_routing_layer $signal_layer_max -first_nets $first
+  }
+  puts "trunk repair: trunk wire still narrowed after [expr {$round - 1}] rounds"
+}
+repair_trunks $trunks
+
 # Timing repair on the extracted wires, for hold at ff above all, which the estimates overrated
 repair_routed_timing -setup_margin 0 -hold_margin $routed_hold_margin \
   -extract_args [list -ext_model_file $extraction_rules] \
   -route_args $route_options
+repair_trunks $trunks
 
 # Fill and supplies of the new cells
 filler_placement $fill_cells

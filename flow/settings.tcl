@@ -25,6 +25,9 @@ set tie_master sky130_fd_sc_hd__conb_1
 # Floorplan
 set target_utilization 0.45
 set die_aspect 1.5
+# Outline fixed at RTL freeze: 3431.60 x 2287.52 um, from 446,298 um2 of cells
+# with flops counted as scan flops and 2,845,385 um2 of SRAM at 44.9%
+set frozen_die_height 2287.52
 set core_margin_x 4.6
 set core_margin_y 5.44
 set keepout_share 0.2
@@ -92,7 +95,7 @@ set port_buffer sky130_fd_sc_hd__buf_2
 set test_ports {scan_en test_mode}
 set reset_ports {rst_n presetn}
 # Placement repair keeps 0.3 ns of setup in hand for the skew of the tree and the routed wires.
-# It does not count recovery ends, so the core reset's tree is not covered by it.
+# Setup repair counts recovery ends and hold repair removal ends, the reset trees' included.
 set setup_margin 0.3
 set hold_margin 0.05
 set max_utilization 70

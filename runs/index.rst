@@ -157,6 +157,22 @@ SRAMs, without fill.
      - 0
      - 0
      - 47.0%
+   * - `Trunk rule`_, before
+     - routed
+     - +0.99
+     - 0
+     - +0.10
+     - 0
+     - 0
+     - 47.1%
+   * - `Trunk rule`_, after
+     - routed
+     - +0.99
+     - 0
+     - +0.10
+     - 0
+     - 0
+     - 47.1%
 
 DRC is the count of the router's own markers; the kit's decks have not been
 run. The WNS and TNS of run 5 are those of the repair while it also timed the
@@ -167,3 +183,4 @@ test controls, which sign-off holds constant.
 .. _SRAM channels: sram_channels.rst
 .. _Placement at 41 lanes: placement_41_lanes.rst
 .. _Clock trees and routing: clock_trees_and_routing.rst
+.. _Trunk rule: trunk_rule.rst

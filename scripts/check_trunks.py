@@ -368,6 +368,8 @@ def main():
                         help="reach from its pin of a pin-access wire, which may lie below the trunk layers "
                              "or taper to the minimum width, um; default one routing cell of the DEF")
     parser.add_argument("--report", help="table of every trunk net")
+    parser.add_argument("--spots", help="list of the failing wires: net, layer, box in um, and the nets "
+                                        "with wire on the trunk layers within a micron of it")
     arguments = parser.parse_args()
 
     trunk_layers, width_scale, spacing_scale = read_rule(arguments.rule)
@@ -399,6 +401,7 @@ def main():
 
     failed = 0
     lines = []
+    spots = []
     header = (f"{'net':40s} {'trunk um':>9s} {'access um':>9s} {'other um':>9s} {'min width':>9s} "
               f"{'min space':>9s}  verdict")
     lines.append(header)
@@ -423,6 +426,7 @@ def main():
                 needed_width = width_scale * library.width[layer]
                 if width < needed_width - 1e-6:
                     faults.append(f"{layer} width {width:.3f} um, under {needed_width:.3f}")
+                    spots.append((name, layer, box))
                 needed_space = spacing_scale * library.spacing[layer]
                 margin = needed_space + 1e-6
                 for bx in range(int((box[0] - margin) // BUCKET_UM), int((box[2] + margin) // BUCKET_UM) + 1):
@@ -434,9 +438,11 @@ def main():
                             least_space = min(least_space, distance)
                             if distance < needed_space - 1e-6:
                                 faults.append(f"{layer} {distance:.3f} um from {owner}, under {needed_space:.3f}")
+                                spots.append((name, layer, box))
             else:
                 elsewhere += length
                 faults.append(f"{layer} wire of {length:.2f} um away from the pins")
+                spots.append((name, layer, box))
         if not net["segments"] and not net["pads"]:
             faults.append("no wires")
         verdict = "PASS" if not faults else "FAIL"
@@ -460,6 +466,18 @@ def main():
     if arguments.report:
         with open(arguments.report, "w") as handle:
             handle.write(text + "\n")
+    if arguments.spots:
+        with open(arguments.spots, "w") as handle:
+            for net, layer, box in sorted(set(spots)):
+                around = set()
+                for other_layer in trunk_layers:
+                    for bx in range(int((box[0] - 1) // BUCKET_UM), int((box[2] + 1) // BUCKET_UM) + 1):
+                        for by in range(int((box[1] - 1) // BUCKET_UM), int((box[3] + 1) // BUCKET_UM) + 1):
+                            for owner, other in buckets.get((other_layer, bx, by), []):
+                                if owner not in (net, "(supply)") and gap(box, other) < 1.0:
+                                    around.add(owner)
+                names = " ".join(sorted(around))
+                handle.write(f"{net} {layer} {box[0]:.3f} {box[1]:.3f} {box[2]:.3f} {box[3]:.3f} {names}\n".rstrip() + "\n")
     return 1 if failed else 0
 
 
