@@ -174,8 +174,17 @@ SRAMs, without fill.
      - 0
      - 47.1%
 
-DRC is the count of the router's own markers; the kit's decks have not been
-run. The WNS and TNS of run 5 are those of the repair while it also timed the
+   * - `First whole sign-off`_, run 8
+     - sign-off
+     - +0.92
+     - 0
+     - +0.04
+     - 0
+     - 0 (deck)
+     - 44.2%
+
+DRC is the count of the router's own markers, and of the kit's deck where the
+sign-off ran it. The WNS and TNS of run 5 are those of the repair while it also timed the
 test controls, which sign-off holds constant.
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -184,3 +193,4 @@ test controls, which sign-off holds constant.
 .. _Placement at 41 lanes: placement_41_lanes.rst
 .. _Clock trees and routing: clock_trees_and_routing.rst
 .. _Trunk rule: trunk_rule.rst
+.. _First whole sign-off: first_signoff.rst
