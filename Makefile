@@ -28,10 +28,10 @@ signoff-lock:
 	signoff lock
 
 signoff-function:
-	signoff run signoff/ofe.toml --only lock,design,bench
+	signoff run signoff/ofe.toml --only lock,design,bench --out build/signoff/function
 
 signoff-mutants:
-	signoff run signoff/ofe.toml --only mutants
+	signoff run signoff/ofe.toml --only coverage,mutants --out build/signoff/mutants
 
 -include tools/tools.mk
 -include flow/flow.mk
@@ -58,6 +58,6 @@ scan-shift-final: build/flow/final/ofe.v
 
 # Checks on every landing
 ci:
-	scripts/ci.sh lint:lint function:signoff-function mutants:signoff-mutants flow:flow-ci equiv:equiv early:flow-early
+	scripts/ci.sh lint:lint function:signoff-function coverage-mutants:signoff-mutants flow:flow-ci equiv:equiv early:flow-early
 
 .PHONY: help lint bench signoff-lock signoff-function signoff-mutants equiv ci signoff signoff-run scan-shift-final

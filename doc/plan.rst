@@ -176,7 +176,8 @@ cost, argmin and smoother pipelines empty, the last words of the frame leave,
 and the snapshot that starts the next frame goes to the APB side and back
 (about ten ``clk`` cycles). We expect this to take a few hundred cycles at
 most. The sustained workload run measures the whole period as
-``bench_frame_cycles``, and that figure is pending until the testbench runs.
+``bench_frame_cycles``. At the chosen 41 lanes it measured 132,236 cycles
+(1.65 ms) from one frame's first beat to the next one's.
 
 Only 27 and 41 lanes are worth building. Any count from 28 to 40 still needs
 three cycles a cell and only adds lanes that idle in the third phase, since
@@ -364,8 +365,10 @@ driver right at the pin reaches that, so these pins are driven from flops
 beside the macro. Trial placement reports their slew with real wire. If a cell
 meets 0.04 ns there at ss, the pins are driven that way. Otherwise they are
 listed as macro pins with that reason and held to the design's 1.0 ns, and
-SRAM timing stays marked as an estimate. This waits for the trial placement
-run record.
+SRAM timing stays marked as an estimate. Trial placement gave 0.45 to 0.65 ns
+at ss on the 188 pins that switch, and an inv_16 gives 0.034 ns only from a
+10 ps input slew, so the pins are listed as macro pins (see *Placement at 41
+lanes*).
 
 Floorplan
 ---------
@@ -404,7 +407,18 @@ The SRAMs are 86% of the placed area, so the outline depends little on the
 cell count. A cell area 10% over the estimate moves each side by less than 1%.
 The floorplan script computes the outline from the netlist in the same way
 (with the core margins), and the outline is fixed at RTL freeze from the
-measured area. Until then 3,420 x 2,280 um is an estimate.
+measured area.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit 7c7ff07. At that point synthesis gave 446,298
+um\ :sup:`2` of standard cells with the flops counted as their scan versions,
+and the ten SRAMs take 2,845,385 um\ :sup:`2`. At 45% of the core less the
+keep-out this gives a die of 3,431.60 x 2,287.52 um (7.85 mm\ :sup:`2`,
+44.9% starting utilization), with a keep-out of 686.32 um on a side. The
+flow settings now hold this outline. Any later RTL change needs a reason from
+a report, a review finding or a failing test.
 
 Keep-out
 ~~~~~~~~
@@ -563,20 +577,27 @@ signoff`` builds from a clean checkout to GDS and runs the sign-off command
 and these scripts. Until one such run passes, each miss stands in the pending
 list of ``signoff/`` with its figure.
 
-.. list-table:: Figures that wait for a run
+.. list-table:: Figures measured since the plan was written
    :header-rows: 1
 
    * - Figure
+     - Value
      - Run
-   * - cell count at 27 and 41 lanes, choice of LANES
-     - trial synthesis
-   * - measured area and outline
-     - trial synthesis, then the floorplan at RTL freeze
+   * - cells at 27 and 41 lanes, LANES
+     - 29,621 and 32,921, so LANES = 41
+     - *Trial synthesis*
+   * - outline at RTL freeze
+     - 3,431.60 x 2,287.52 um
+     - floorplan at commit 7c7ff07
    * - slew at SRAM address and mask pins
-     - trial placement
+     - 0.45 to 0.65 ns at ss
+     - *Placement at 41 lanes*
    * - ``bench_frame_cycles``
+     - 132,236
      - sustained workload in the testbench
    * - static IR drop
-     - first sign-off run
+     - 1.45 mV (0.09%), fed over the block's met5 pins
+     - *First whole sign-off*
    * - clock trunk layers and widths
-     - first routed run
+     - all trunk nets on met3 and met4 at 0.6 um after the trunk repair
+     - *Trunk rule*
