@@ -9,6 +9,36 @@ file mkdir $report_dir
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 set_placement_padding -masters $tie_master -left 1 -right 1
 
+# Nets into SRAM inputs on the top layer keep below it, but for the way into the pin.
+# Sign-off's antenna check charges all top-layer metal of such a net to the SRAM pin alone, against its
+# own gate area and with no diffusion; the router's check and repair share it among the net's gates and
+# credit the driver and diodes, so they pass it. The diodes and load gates of antenna repair do not help there.
+proc sram_top_layer_nets {} {
+  global sram_clock_pins signal_layer_max
+  set nets {}
+  foreach inst [sram_instances] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[[$iterm getMTerm] getName] in $sram_clock_pins} continue
+      set layers {}
+      foreach pin [[$iterm getMTerm] getMPins] {
+        foreach box [$pin getGeometry] { lappend layers [[$box getTechLayer] getName] }
+      }
+      if {$signal_layer_max in $layers} { lappend nets [$net getName] }
+    }
+  }
+  return [lsort -unique $nets]
+}
+# Repairs make new nets into the SRAMs, so the layers are given again before each routing step.
+proc keep_sram_nets_low {} {
+  global signal_layer_min signal_layer_max sram_net_layer_max
+  set nets [sram_top_layer_nets]
+  puts "SRAM input nets below $signal_layer_max: [llength $nets]"
+  set_net_routing -layers $signal_layer_min-$sram_net_layer_max $nets
+}
+keep_sram_nets_low
+
 # Global route
 # Without -allow_congestion the router stops the stage on any overflow that it cannot remove.
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
@@ -26,11 +56,13 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilizati
 repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $max_utilization
 detailed_placement
 check_placement -verbose -report_file_name $stage_dir/route_placement_faults.rpt
+keep_sram_nets_low
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
 # Antennas
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_placement -verbose -report_file_name $stage_dir/route_placement_faults.rpt
+keep_sram_nets_low
 
 # Detailed route on met1 to met4
 # Clock trunks are routed first and give way last.
@@ -92,6 +124,7 @@ proc repair_trunks {trunks} {
 repair_trunks $trunks
 
 # Timing repair on the extracted wires, for hold at ff above all, which the estimates overrated
+keep_sram_nets_low
 repair_routed_timing -setup_margin 0 -hold_margin $routed_hold_margin \
   -extract_args [list -ext_model_file $extraction_rules] \
   -route_args $route_options

@@ -87,6 +87,7 @@ set cts_hold_margin 0.1
 # Routing
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
+set sram_net_layer_max met3
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set routed_hold_margin 0.05
 

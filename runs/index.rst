@@ -182,6 +182,14 @@ SRAMs, without fill.
      - 0
      - 0 (deck)
      - 44.2%
+   * - `SRAM pin antennas`_, after
+     - routed, GDS
+     - +0.95
+     - 0
+     - +0.09
+     - 0
+     - 0
+     - 47.1%
 
 DRC is the count of the router's own markers, and of the kit's deck where the
 sign-off ran it. The WNS and TNS of run 5 are those of the repair while it also timed the
@@ -194,3 +202,4 @@ test controls, which sign-off holds constant.
 .. _Clock trees and routing: clock_trees_and_routing.rst
 .. _Trunk rule: trunk_rule.rst
 .. _First whole sign-off: first_signoff.rst
+.. _SRAM pin antennas: antenna_sram_pins.rst
