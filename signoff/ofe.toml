@@ -2,10 +2,14 @@
 include = "signoff/ofe.limits.toml"
 design = "design.json"
 
+# The flow folder can be changed for a trial layout: -D flow=build/OTHER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/ofe.v"
-def = "build/flow/final/ofe.def"
-gds = "build/flow/final/ofe.gds"
+synth = "$flow/synth/ofe.v"
+def = "$flow/final/ofe.def"
+gds = "$flow/final/ofe.gds"
 
 # Modes
 [[mode]]
@@ -22,7 +26,7 @@ sdc = ["constraints/ofe_shift.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # Scan is added by the flow after synthesis
 [[inserted]]
