@@ -198,6 +198,14 @@ SRAMs, without fill.
      - 0
      - 0 (deck)
      - 44.3%
+   * - `Slew and presetn by ECO`_, trial, not kept
+     - ECO, GDS, sign-off groups
+     - +0.95
+     - 0
+     - +0.09
+     - not kept
+     - 0
+     - 47.1%
 
 DRC is the count of the router's own markers, and of the kit's deck where the
 sign-off ran it. The WNS and TNS of run 5 are those of the repair while it also timed the
@@ -211,4 +219,5 @@ test controls, which sign-off holds constant.
 .. _Trunk rule: trunk_rule.rst
 .. _First whole sign-off: first_signoff.rst
 .. _SRAM pin antennas: antenna_sram_pins.rst
+.. _Slew and presetn by ECO: eco_electrical.rst
 .. _Second whole sign-off: second_signoff.rst

@@ -28,8 +28,8 @@ SRAM-net layer rule cleared the antenna check. Two new misses came with those
 changes. The 11 slow pins are on nets that now go round ``u_history.u_sram_0``
 to stay off met4 beside it, in the most crowded part of the die, and the
 flow's own limit report did not show them. The ``presetn`` port lost its
-buffer when the reset synchronizer gained its third flop and a second
-test-mode mux. Both are left to an ECO stage on the routed database and stand
+buffer to timing repair, which removes buffers that it judges useless (the
+ECO record has the details). Both are left to an ECO stage on the routed database and stand
 in the pending list.
 
 .. list-table:: Main figures, first and second run
