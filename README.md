@@ -18,7 +18,8 @@ clock.
 **Not signed off.** The second whole sign-off run, on the layout of commit
 658d4f8 (RTL frozen at 7c7ff07), passed every check but two: `electrical`
 (11 pins at 1.23 ns against the 1.0 ns slew limit at ss, and no buffer on the
-`presetn` port) and `record` (no recorded run yet). Both stand in
+`presetn` port, whose buffer timing repair removed) and `record` (no
+recorded run yet). Both stand in
 `signoff/pending`. DRC and LVS are clean, timing is met in both modes at every
 corner, and the antenna, crossing and structure faults of the first run are
 fixed. The figures below come from that run unless the row says otherwise.
@@ -53,7 +54,10 @@ LVS, timing, the equivalence and RTL checks, gate-level simulation, the scan
 shift and four-state checks, and CI.
 
 Open:
-- the slew and port-buffer misses above, for an ECO on the routed database;
+- the slew and port-buffer misses above: an ECO trial on the routed
+  database took the slow pins from 11 to 2 and put back the `presetn` buffer,
+  but was not kept (`runs/eco_electrical.rst`); the last net needs a
+  placement fix in the channel beside `u_history.u_sram_0`;
 - the recorded sign-off figures (`runs/signoff.csv`);
 - the matching lanes sit west of the die centre instead of against the
   keep-out's south-west corner, where the plan puts the hottest logic beside
