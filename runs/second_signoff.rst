@@ -66,5 +66,17 @@ in the pending list.
      - structure, crossings, antenna, record
      - electrical, record
 
+The project's own checks on the same layout:
+
+.. code-block:: text
+
+   scan shift, final netlist:   chains: 8 passed, 0 failed (1,638 flops on chains 0 to 5,
+                                1,636 on chain 6, 100 on chain 7)
+   trunk check, routed:         trunk nets 195, failed 0
+   four-state, RTL:             seeds: 3 passed, 0 failed
+   floorplan check, placed:     0 failed
+   clock report, extracted:     clk skew 0.354 ns at ss and 0.140 ns at ff,
+                                port registers within 0.255 ns at ss
+
 Nothing was recorded, since the run failed. SRAM timing and power rest on the
 typical-only view and are estimates.
