@@ -151,3 +151,21 @@ cuts' resistance to see what sign-off sees, timing repair must not remove
 port buffers, and the last slow net needs a placement or channel fix beside
 ``u_history.u_sram_0`` rather than more repair rounds. The 11 pins and the
 ``presetn`` buffer stay in the pending list.
+
+Two more rebuilds from the committed flow then tried the smallest parts of
+the change on their own: (a) the port buffers kept from later repairs, and
+(b) that together with the repair on extracted wires run on the slow rules
+and the cuts' resistance. Both reached routing with setup +0.937 ns and hold
++0.099 ns, and both failed the trunk check on the same net:
+
+.. code-block:: text
+
+   clknet_6_9__f_clk   trunk 678.0 um   min width 0.300   FAIL
+   trunk nets 161, leaf nets 482, failed 1
+
+Keeping the port buffers changes the tree (161 trunk nets against 195), and
+the new trunk that feeds the leaf buffer of ``u_history.u_sram_1`` is
+narrowed at (847.2, 1796.0) um in each of the three repair rounds. Their
+slew at ss was not measured, because the flow's routed report still reads the
+nominal rules. Neither is kept.
+
