@@ -84,7 +84,7 @@ What the bench does not check
 Coverage and mutants
 --------------------
 
-The sign-off coverage check gave 99.9% of lines and 98.4% of branches over
+The sign-off coverage check gave 99.9% of lines and 98.5% of branches over
 all runs. Of the sign-off mutants, the bars passed. Two control mutants
 survive:
 

@@ -17,10 +17,9 @@ clock.
 
 **Not signed off.** The second whole sign-off run, on the layout of commit
 658d4f8 (RTL frozen at 7c7ff07), passed every check but two: `electrical`
-(11 pins at 1.23 ns against the 1.0 ns slew limit at ss, and no buffer on the
-`presetn` port, whose buffer timing repair removed) and `record` (no
-recorded run yet). Both stand in
-`signoff/pending`. DRC and LVS are clean, timing is met in both modes at every
+(11 pins at 1.23 ns against the 1.0 ns slew limit at ss, and the `presetn`
+port without a buffer, because timing repair removed it) and `record` (no
+recorded run yet). Both stand in `signoff/pending`. DRC and LVS are clean, timing is met in both modes at every
 corner, and the antenna, crossing and structure faults of the first run are
 fixed. The figures below come from that run unless the row says otherwise.
 
@@ -48,7 +47,7 @@ cell meets the view's 0.04 ns limit at ss with real wire.
 
 Closed: the specification and plan with their review, the reference model,
 the RTL at full size, the testbench (twelve runs, coverage 99.9% of lines and
-98.4% of branches, mutant bars met), constraints by mode with the Grade 1
+98.5% of branches, mutant bars met), constraints by mode with the Grade 1
 tightening script, the flow from synthesis to GDS, the clock trunk rule, DRC,
 LVS, timing, the equivalence and RTL checks, gate-level simulation, the scan
 shift and four-state checks, and CI.
@@ -63,7 +62,9 @@ Open:
   keep-out's south-west corner, where the plan puts the hottest logic beside
   the thermal sensor;
 - two surviving mutants that no port-level test reaches (see
-  `doc/verification.rst`).
+  `doc/verification.rst`);
+- the hand-off views that the Makefile does not build yet: abstract LEF,
+  Liberty for each corner and SPEF (GDS, DEF, netlist and SDC exist).
 
 ## Documents
 
@@ -72,6 +73,8 @@ Open:
 - `doc/interface.rst`: everything seen at the ports and registers, enough to
   verify from.
 - `doc/units.rst`: the contract between the RTL units.
+- `doc/integration.rst`: clocks, resets, boundary budgets, pin order and
+  power for the SoC team.
 - `doc/design_review.rst`: review findings, their fixes and the tests that
   cover them.
 - `doc/verification.rst`: testbench runs, coverage, mutants and the project's
