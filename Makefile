@@ -47,7 +47,7 @@ equiv: build/flow/stages/5_stitch.odb flow/write_netlist.tcl
 # command, and the project's own checks of what it does not measure
 SIGNOFF_CORES ?= 12
 signoff:
-	scripts/ci.sh final:final signoff-run:signoff-run scan-shift:scan-shift-final \
+	scripts/ci.sh final:final eco:eco signoff-run:signoff-run scan-shift:scan-shift-final \
 	  four-state:four-state floorplan:flow-check
 
 signoff-run:

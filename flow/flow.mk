@@ -44,6 +44,8 @@ cts: $(STAGE_DIR)/8_cts.odb $(FLOW_DIR)/reports/cts.rpt $(FLOW_DIR)/reports/cloc
 route: $(STAGE_DIR)/9_route.odb $(FLOW_DIR)/reports/routed.rpt $(FLOW_DIR)/reports/trunks.rpt
 gds: $(FINAL_DIR)/ofe.gds
 eco: $(STAGE_DIR)/10_eco.odb
+	$(MAKE) --no-print-directory FINAL_STAGE=10_eco $(FINAL_DIR)/ofe.def $(FINAL_DIR)/ofe.gds $(FINAL_DIR)/ofe.v \
+	  $(FLOW_DIR)/reports/eco_trunks.rpt
 final: $(FINAL_DIR)/ofe.def $(FINAL_DIR)/ofe.gds $(FINAL_DIR)/ofe.v $(FLOW_DIR)/reports/routed.rpt \
   $(FLOW_DIR)/reports/trunks.rpt $(FLOW_DIR)/reports/clock_routed.rpt $(IMAGE_DIR)/routed.png
 
@@ -86,8 +88,7 @@ $(eval $(call layout_stage,7_detail,detail_place,$(STAGE_DIR)/6_repair.odb))
 $(eval $(call layout_stage,8_cts,cts,$(STAGE_DIR)/7_detail.odb))
 $(eval $(call layout_stage,9_route,route,$(STAGE_DIR)/8_cts.odb))
 
-# ECO on the routed design, on sign-off's parasitics of its timing group where they exist
-export ECO_PARASITICS ?= build/signoff/timing_only/parasitics
+# ECO on the routed design: slow drivers upsized, presetn buffered
 $(eval $(call layout_stage,10_eco,eco,$(STAGE_DIR)/9_route.odb))
 
 # Reports of a stage: name, stage
@@ -108,25 +109,30 @@ $(FLOW_DIR)/reports/clock_routed.rpt: $(STAGE_DIR)/9_route.odb scripts/clock_rep
 	@mkdir -p $(dir $@)
 	CLOCK_EXTRACT=1 CLOCK_STAGE=9_route CLOCK_REPORT=$@ $(LAYOUT_RUN) scripts/clock_report.tcl > $(FLOW_DIR)/clock_routed.log 2>&1 || (tail -20 $(FLOW_DIR)/clock_routed.log; exit 1)
 
-# Trunk rule, measured on the routed DEF
+# Trunk rule, measured on the routed DEF: report, stage
 PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
-$(FLOW_DIR)/reports/trunks.rpt: $(STAGE_DIR)/9_route.def scripts/check_trunks.py constraints/grade1.tcl $(SRAM_ABSTRACT)
-	@mkdir -p $(dir $@)
-	python3 scripts/check_trunks.py --def $< --rule constraints/grade1.tcl --report $@.new \
+define trunk_report
+$(FLOW_DIR)/reports/$(1).rpt: $(STAGE_DIR)/$(2).def scripts/check_trunks.py constraints/grade1.tcl $(SRAM_ABSTRACT)
+	@mkdir -p $$(dir $$@)
+	python3 scripts/check_trunks.py --def $$< --rule constraints/grade1.tcl --report $$@.new \
 	  --lef $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_ABSTRACT) \
-	  > $(FLOW_DIR)/trunks.log 2>&1; status=$$?; tail -3 $(FLOW_DIR)/trunks.log; \
-	  if [ $$status -eq 0 ]; then mv $@.new $@; else mv $@.new $(FLOW_DIR)/reports/trunks_failed.rpt; exit 1; fi
+	  > $(FLOW_DIR)/$(1).log 2>&1; status=$$$$?; tail -3 $(FLOW_DIR)/$(1).log; \
+	  if [ $$$$status -eq 0 ]; then mv $$@.new $$@; else mv $$@.new $(FLOW_DIR)/reports/$(1)_failed.rpt; exit 1; fi
+endef
+$(eval $(call trunk_report,trunks,9_route))
+$(eval $(call trunk_report,eco_trunks,10_eco))
 
 # GDS merge, with KLayout's own reader of LEF and DEF
 GDS_RUN ?= taskset -c $(FLOW_CPUS) python3
 
-# Hand-off: DEF and netlist of the routed design, GDS merged from the cells' layouts
-$(FINAL_DIR)/ofe.def: $(STAGE_DIR)/9_route.def
+# Hand-off: DEF and netlist of the routed design, or of the ECO (make eco), GDS merged from the cells' layouts
+FINAL_STAGE ?= 9_route
+$(FINAL_DIR)/ofe.def: $(STAGE_DIR)/$(FINAL_STAGE).def
 	@mkdir -p $(dir $@)
 	cp $< $@
-$(FINAL_DIR)/ofe.v: $(STAGE_DIR)/9_route.odb
+$(FINAL_DIR)/ofe.v: $(STAGE_DIR)/$(FINAL_STAGE).odb
 	@mkdir -p $(dir $@)
-	cp $(STAGE_DIR)/9_route.v $@
+	cp $(STAGE_DIR)/$(FINAL_STAGE).v $@
 $(FINAL_DIR)/ofe.gds: $(FINAL_DIR)/ofe.def flow/gds.py $(SRAM_ABSTRACT)
 	@mkdir -p $(dir $@)
 	$(GDS_RUN) flow/gds.py $< $@ > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
