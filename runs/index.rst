@@ -206,6 +206,14 @@ SRAMs, without fill.
      - not kept
      - 0
      - 47.1%
+   * - `Slew and presetn by upsizing`_
+     - ECO, GDS, sign-off groups
+     - +0.95
+     - 0
+     - +0.09
+     - 0
+     - 0
+     - 47.1%
 
 DRC is the count of the router's own markers, and of the kit's deck where the
 sign-off ran it. The WNS and TNS of run 5 are those of the repair while it also timed the
@@ -221,3 +229,4 @@ test controls, which sign-off holds constant.
 .. _SRAM pin antennas: antenna_sram_pins.rst
 .. _Slew and presetn by ECO: eco_electrical.rst
 .. _Second whole sign-off: second_signoff.rst
+.. _Slew and presetn by upsizing: eco_upsizing.rst
