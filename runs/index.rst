@@ -214,6 +214,14 @@ SRAMs, without fill.
      - 0
      - 0
      - 47.1%
+   * - `Third whole sign-off`_, ea2753d
+     - sign-off, PASS
+     - +0.95
+     - 0
+     - +0.09
+     - 0
+     - 0 (deck)
+     - 44.3%
 
 DRC is the count of the router's own markers, and of the kit's deck where the
 sign-off ran it. The WNS and TNS of run 5 are those of the repair while it also timed the
@@ -230,3 +238,4 @@ test controls, which sign-off holds constant.
 .. _Slew and presetn by ECO: eco_electrical.rst
 .. _Second whole sign-off: second_signoff.rst
 .. _Slew and presetn by upsizing: eco_upsizing.rst
+.. _Third whole sign-off: third_signoff.rst

@@ -15,31 +15,33 @@ clock.
 
 ## Status
 
-**Not signed off.** The second whole sign-off run, on the layout of commit
-658d4f8 (RTL frozen at 7c7ff07), passed every check but two: `electrical`
-(11 pins at 1.23 ns against the 1.0 ns slew limit at ss, and the `presetn`
-port without a buffer, because timing repair removed it) and `record` (no
-recorded run yet). Both stand in `signoff/pending`. DRC and LVS are clean, timing is met in both modes at every
-corner, and the antenna, crossing and structure faults of the first run are
-fixed. The figures below come from that run unless the row says otherwise.
+**SIGNOFF PASS** from the whole sign-off run on the layout of commit
+ea2753d: the RTL frozen at 7c7ff07, routed, then closed by the ECO stage on
+the routed database. Every check of the sign-off command passed, at every
+corner in both modes, DRC and LVS included, and the run's figures are
+recorded in `runs/signoff.csv`. The project's own checks (scan shift through
+all eight chains of the final netlist, the four-state run, the trunk check,
+the floorplan check) pass on the same layout. One item of the plan stays open
+in `signoff/pending` (the lanes' place, below). The figures come from that run
+unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss with OCV and derates | 12.5 ns, 0.35 ns uncertainty | +0.95 ns slack (func), +10.35 ns (shift, 40 ns) | sign-off, 658d4f8 |
-| Hold at ff | 50 ps uncertainty | +0.09 ns slack | sign-off, 658d4f8 |
-| APB clock | 25 ns, asynchronous | met, crossings bounded to 12.5 ns | sign-off, 658d4f8 |
-| Port budgets | grid 5.0 ns, flow 6.3 ns, APB 11 ns | met (sdc and slack checks) | sign-off, 658d4f8 |
-| Max transition | 1.0 ns data, 0.5 ns clock | 1.226 ns on 11 data pins at ss (open); clock met | sign-off, 658d4f8 |
-| Clock trunks | met3 and met4, twice minimum width and spacing | 195 of 195 trunk nets at 0.6 um on met3 and met4 | trunk check, 658d4f8 |
+| Core clock, setup at ss with OCV and derates | 12.5 ns, 0.35 ns uncertainty | +0.95 ns slack (func), +10.35 ns (shift, 40 ns) | sign-off, ea2753d |
+| Hold at ff | 50 ps uncertainty | +0.090 ns slack | sign-off, ea2753d |
+| APB clock | 25 ns, asynchronous | met, crossings bounded to 12.5 ns | sign-off, ea2753d |
+| Port budgets | grid 5.0 ns, flow 6.3 ns, APB 11 ns | met (sdc and slack checks) | sign-off, ea2753d |
+| Max transition | 1.0 ns data, 0.5 ns clock | met (clock pins 133 ps at tt) | sign-off, ea2753d |
+| Clock trunks | met3 and met4, twice minimum width and spacing | 195 of 195 trunk nets at 0.6 um on met3 and met4 | trunk check, ea2753d |
 | Modes | func, and scan shift at 25 MHz | both timed; 8 chains shift in simulation | sign-off and scan shift |
 | Throughput | 200,000 cycles a frame | 132,236 cycles | testbench workload |
 | Outline | 3:2, 45% starting utilization | 3431.60 x 2287.52 um, 44.9% | floorplan at RTL freeze |
 | Keep-out | north-east, one fifth of the width | 686.32 um square, blocked on every layer | floorplan check |
 | Edges | grid west, flow east, APB, clock, interrupt south | as specified | floorplan check |
 | Layers | signals met1 to met4, power met4 and met5 | as specified | sign-off routing check |
-| Static IR drop | 3% per rail (48 mV), 10 mW per SRAM | 0.09% (1.45 mV), fed over the met5 pins | sign-off, 658d4f8 |
-| Size | about 36,000 cells | 32,973 synthesized, 45,918 placed and routed | sign-off, 658d4f8 |
-| DRC and LVS | clean | clean | sign-off, 658d4f8 |
+| Static IR drop | 3% per rail (48 mV), 10 mW per SRAM | 0.09% (1.45 mV), fed over the met5 pins | sign-off, ea2753d |
+| Size | about 36,000 cells | 32,973 synthesized, 45,919 placed and routed | sign-off, ea2753d |
+| DRC and LVS | clean | clean | sign-off, ea2753d |
 
 SRAM timing and power rest on the macro's typical-only view, so those figures
 are estimates. The SRAM address and mask pins are held to 1.0 ns, because no
@@ -53,14 +55,9 @@ LVS, timing, the equivalence and RTL checks, gate-level simulation, the scan
 shift and four-state checks, and CI.
 
 Open:
-- the slew and port-buffer misses above: an ECO trial on the routed
-  database took the slow pins from 11 to 2 and put back the `presetn` buffer,
-  but was not kept (`runs/eco_electrical.rst`); the last net needs a
-  placement fix in the channel beside `u_history.u_sram_0`;
-- the recorded sign-off figures (`runs/signoff.csv`);
 - the matching lanes sit west of the die centre instead of against the
   keep-out's south-west corner, where the plan puts the hottest logic beside
-  the thermal sensor;
+  the thermal sensor (pending row `lanes_beside_keepout`);
 - two surviving mutants that no port-level test reaches (see
   `doc/verification.rst`);
 - the hand-off views that the Makefile does not build yet: abstract LEF,
