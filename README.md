@@ -50,7 +50,8 @@ cell meets the view's 0.04 ns limit at ss with real wire.
 Closed: the specification and plan with their review, the reference model,
 the RTL at full size, the testbench (twelve runs, coverage 99.9% of lines and
 98.5% of branches, mutant bars met), constraints by mode with the Grade 1
-tightening script, the flow from synthesis to GDS, the clock trunk rule, DRC,
+tightening script, the flow from synthesis to GDS with an ECO stage on the
+routed database, the clock trunk rule, DRC,
 LVS, timing, the equivalence and RTL checks, gate-level simulation, the scan
 shift and four-state checks, and CI.
 
