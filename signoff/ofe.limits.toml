@@ -105,3 +105,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_frame_cycles"
 max = 200000
+
+# Outline fixed at RTL freeze: 3,431.60 x 2,287.52 um (3:2), which gave 45%
+# starting utilization of the core less the keep-out
+[[goal]]
+figure = "die_area_um2"
+min = 7849000
+max = 7851000
