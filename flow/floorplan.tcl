@@ -173,34 +173,7 @@ foreach {x0 x1 y0 y1} [list \
 }
 
 # Pins
-# Grid on the west, flow on the east below the keep-out, everything else on the south.
-set_io_pin_constraint -pin_names [get_ports $grid_pins] -region left:*
-set east_limit [expr {$die_height - $keepout_side - $macro_channel}]
-set_io_pin_constraint -pin_names [get_ports $flow_pins] -region right:0-$east_limit
-
-# The clk chains are stitched in bands from west to east, so their scan ports take the same order
-set band_width [expr {$die_width / $scan_clk_chains}]
-set banded {}
-for {set chain 0} {$chain < $scan_clk_chains} {incr chain} {
-  set ports [get_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]]
-  set from [expr {$chain * $band_width}]
-  set to [expr {($chain + 1) * $band_width}]
-  set_io_pin_constraint -pin_names $ports -region bottom:$from-$to
-  lappend banded {*}[lmap port $ports { get_full_name $port }]
-}
-set south_ports {}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  set placed_elsewhere [expr {$name in $banded}]
-  foreach pattern [concat $grid_pins $flow_pins] {
-    if {[string match $pattern $name]} { set placed_elsewhere 1 }
-  }
-  if {!$placed_elsewhere} { lappend south_ports $port }
-}
-set_io_pin_constraint -pin_names $south_ports -region bottom:*
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance $macro_channel -min_distance 4 -min_distance_in_tracks
+source flow/pins.tcl
 
 # Record of the sizes
 file mkdir $stage_dir

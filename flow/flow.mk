@@ -78,7 +78,7 @@ $(STAGE_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha
 	@mkdir -p $(STAGE_DIR)
 	$$(LAYOUT_RUN) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 || (tail -20 $(FLOW_DIR)/$(1).log; exit 1)
 endef
-$(eval $(call layout_stage,1_floorplan,floorplan,$(NETLIST)))
+$(eval $(call layout_stage,1_floorplan,floorplan,$(NETLIST) flow/pins.tcl flow/pin_table.tsv))
 $(eval $(call layout_stage,2_scan,scan_swap,$(STAGE_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_power,power,$(STAGE_DIR)/2_scan.odb))
 $(eval $(call layout_stage,4_global,global_place,$(STAGE_DIR)/3_power.odb))
