@@ -423,11 +423,25 @@ a report, a review finding or a failing test.
 Keep-out
 ~~~~~~~~
 
-A square of one fifth of the width (684 um on the first estimate) in the
+A square of one fifth of the width (686.32 um at the frozen outline) in the
 north-east corner is kept for the SoC's thermal sensor and process monitor. It
 is blocked for cells, wires and power on every layer. Rows, rails and straps
-stop at its edge. Grade 1 wants the sensor beside the hottest logic, so the
-lanes are placed against its west and south sides.
+stop at its edge. Grade 1 wants the sensor beside the hottest logic, which is
+the matching lanes (see *Power density by unit* below), so the lanes and the
+window are placed in an L round the keep-out's south-west corner (1,601.20 um
+up, 2,745.28 um across).
+
+The floorplan check holds the lanes there by measure, on the placed and on the
+routed DEF. The centroid of the lanes' cell area must lie within 350 um of the
+keep-out's south-west corner, and at least half of that area within 300 um of
+the keep-out's edge. The lanes have about 190,000 um\ :sup:`2` of cells. The
+part of the die within 300 um of the keep-out is about 480,000 um\ :sup:`2`,
+so half the lanes fit in it at 20% local utilization and all of them at 40%.
+We keep the half as the bar, because the window and the cost engine's hand-off
+register share that band, and repair and clock buffers join them later. Cells
+keep their unit's name only on registers and macros. Every other cell is given
+the unit of the cells that it drives, and the measure counts the cells so
+assigned.
 
 Macros
 ~~~~~~
@@ -445,40 +459,49 @@ on the west and port 1 controls on the east. The rules follow from that:
   registers sit. Writes reach the outer faces round the macro ends, which the
   whole cycle of the write path allows.
 
-The placement follows the data. The history SRAMs sit in the north-west, next
-to the input stage at the west face, and their read channel opens east
-towards the window. The window and lanes fill the area between the history
-and the keep-out and wrap its south-west corner. The cost SRAMs sit in the
-south, below the lanes, with the hand-off register and the adders on their
-north side. The argmin, smoother and flow FIFO lie east of the cost SRAMs, and
-the two prior SRAMs are stacked against the east edge below the keep-out,
-next to the flow pins. The prior is read for the penalty only once a block,
-so its distance from the lanes costs little. APB, frame control and the
-crossings take the south-west corner beside the south pins. The floorplan
-script finds the macros by instance name and places them by these rules.
+The placement follows the data and puts the lanes against the keep-out. The
+four history SRAMs form a 2 x 2 block in the north, 60 um below the core's top
+edge, with its east face 360 um west of the keep-out. Their read channel opens
+east onto the window, which sits in that 360 um band beside the keep-out's west
+side. The lanes fill the band and wrap the keep-out's south-west corner into a
+south arm that runs below the keep-out to 120 um short of the east edge. The
+four cost SRAMs form a second 2 x 2 block in the south-east, against the east
+and south channels, directly under the south arm. A band of 150 um between the
+cost SRAMs and the lanes holds the hand-off register and the cost adders,
+which read and write the cost lines on the SRAMs' north and channel faces. The
+argmin sits at the west mouth of the cost read channel, with the smoother west
+of it. The two prior SRAMs are stacked in the south-west corner, where the
+smoother writes them and the cost engine reads a block's prior once per block.
+The flow FIFO sits at the east edge between the cost SRAMs and the keep-out,
+next to the flow pins. The input stage sits between the west edge and the
+history, next to the grid pins. APB, frame control and the crossings take the
+south edge between the prior and cost SRAMs, beside their pins.
+
+The floorplan script finds the macros by instance name and places them by
+these rules. Global placement holds the lanes and the window in an exclusive
+region of that L shape and releases it afterwards, so that repair and clock
+buffers can be placed among their cells.
 
 .. code-block:: text
 
-     2280 +----------------------------------------------+---------------+
-          |  H0 (MX)        H1 (MX)    |                  |              |
-          |  ---- history read ------  |  window          |   keep-out   |
-     grid |  H2 (R0)        H3 (R0)    |                  |  684 x 684   |
-     (W)  |                            |      lanes       |              |
-          |  input stage               |                  +--------------+ 1596
-          |                                                              |
-          |                         lanes                                |
-          |                                                              | flow
-     ~1020|          hand-off register, cost adders        argmin,       | (E)
-          |  APB,      C0 (MX)       C1 (MX)               smoother,     |
-          |  frame     ---- cost read ------               flow FIFO     |
-          |  control,  C2 (R0)       C3 (R0)               P0 (MX)       |
-          |  crossings                                     --------      |
-          |                                                P1 (R0)       |
-        0 +------ clk, pclk, resets, APB, irq, scan_in, scan_out (S) ----+
-          0                                                            3420
+     2288 +------------------------------------------------+--------------+
+          |             H0 (MX)      H1 (MX)      window  |              |
+          |  input      --- history read ---->    and     |   keep-out   |
+     grid |  stage      H2 (R0)      H3 (R0)      lanes   |   686 x 686  |
+     (W)  |                                               |              |
+          |                                    +----------+--------------+ 1601
+          |                                    |  lanes (south arm) | FIFO |
+          |                                    +--------------------+      | flow
+          |   P0 (MX)                             hand-off, adders  |      | (E)
+     1022 |   -------    smoother   argmin  <--- C0 (MX)    C1 (MX)        |
+          |   P1 (R0)                            -- cost read --         |
+          |              APB, frame control,     C2 (R0)    C3 (R0)        |
+        0 +---- crossings ---- clk, pclk, resets, APB, irq, scan (S) -----+
+          0                  919          1900    2385   2745          3432
 
-Positions are in micrometres on the first estimate and the drawing is not to
-scale. Dashed lines are the read channels between flipped pairs.
+Positions are in micrometres and the drawing is not to scale. Dashed lines
+are the read channels between flipped pairs. The floorplan check measures the
+lanes against the keep-out as described under *Keep-out*.
 
 Pins
 ~~~~
@@ -503,6 +526,85 @@ own clock energy of about 4.4 mW (two clock pins of the typical view at
 That figure rests on the typical-only view and is an estimate. The power of
 the standard cells comes from the activity of the sustained workload run, and
 the drop is known only after the first sign-off run.
+
+Power density by unit
+~~~~~~~~~~~~~~~~~~~~~
+
+To find the hottest logic we took the sign-off power run of the layout of
+commit ea2753d (the sustained workload's activity at ss, on extracted wires)
+and summed each cell's power by unit, over the unit's cell area. Registers and
+macros carry their unit's name. Every other cell is counted with the unit of
+the cells that it drives (``scripts/unit_map.py``). Fill, taps and antenna
+diodes are left out, and so are the 30 port buffers of unread APB inputs, which drive nothing.
+
+.. list-table:: Power by unit, layout of ea2753d, ss
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Cell area (um\ :sup:`2`)
+     - Power (mW)
+     - Density (W/cm\ :sup:`2`)
+   * - lanes (41)
+     - 19,940
+     - 194,439
+     - 20.48
+     - 10.5
+   * - cost engine
+     - 8,232
+     - 99,626
+     - 6.31
+     - 6.3
+   * - smoother
+     - 4,809
+     - 81,813
+     - 1.17
+     - 1.4
+   * - window
+     - 3,623
+     - 49,382
+     - 3.63
+     - 7.4
+   * - history logic
+     - 3,333
+     - 37,335
+     - 4.27
+     - 11.4
+   * - argmin
+     - 2,316
+     - 23,660
+     - 2.79
+     - 11.8
+   * - input stage
+     - 507
+     - 5,538
+     - 0.70
+     - 12.7
+   * - flow FIFO, frame control, prior logic, APB, crossings
+     - 2,179
+     - 23,828
+     - 1.23
+     - 5.2
+   * - clock trees
+     - 896
+     - 15,166
+     - 11.92
+     - 78.6
+   * - one SRAM (view plus the specification's 10 mW)
+     - 1
+     - 284,539
+     - 14.45
+     - 5.1
+
+The lanes draw 20.5 mW, 39% of the standard cells' 52.5 mW and over three
+times any other unit, at 10.5 W/cm\ :sup:`2` of cell area. The input stage,
+the argmin and the history's own logic are as dense, but each is small and
+draws a fifth of the lanes' power or less, so it makes no hot spot of its
+own. The window adds 3.6 mW beside the lanes, and most of the clock trees'
+11.9 mW is spent in the leaf buffers among the lanes' and window's registers.
+The lanes are therefore the hottest unit and the one held against the
+keep-out, with the window beside them. The SRAM figure rests on the
+typical-only view and is an estimate.
 
 Clock tree
 ----------

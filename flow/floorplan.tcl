@@ -107,25 +107,26 @@ proc snap_x {x direction} {
   expr {$steps * $site_width}
 }
 
-# History: north-west, by the grid pins
+# History: north, its east face a lane band away from the keep-out, so that the read channel opens
+# onto the window and lanes that wrap the keep-out's south-west corner
+set keepout_west [expr {$die_width - $keepout_share * $die_width}]
 set upper_top [snap_top [expr {$core_top - $macro_channel}] down]
 set lower_top [snap_top [expr {$upper_top - $sram_height - $read_channel}] down]
-set history_x0 [snap_x [expr {$core_left + $macro_channel}] up]
-set history_x1 [snap_x [expr {$history_x0 + $sram_width + $column_channel}] up]
+set history_x1 [snap_x [expr {$keepout_west - $lane_band - $sram_width}] down]
+set history_x0 [snap_x [expr {$history_x1 - $column_channel - $sram_width}] down]
 set history_y_upper [expr {$upper_top - $sram_height}]
 set history_y_lower [expr {$lower_top - $sram_height}]
 
-# Prior: east edge, by the flow pins, two rows stacked
-set prior_x [snap_x [expr {$core_right - $macro_channel - $sram_width}] down]
+# Cost: south-east, under the lanes, against the east channel
 set lower_top [snap_top [expr {$core_bottom + $macro_channel + $sram_height}] up]
 set upper_top [snap_top [expr {$lower_top + $read_channel + $sram_height}] up]
 set bottom_y_lower [expr {$lower_top - $sram_height}]
 set bottom_y_upper [expr {$upper_top - $sram_height}]
+set cost_x1 [snap_x [expr {$core_right - $macro_channel - $sram_width}] down]
+set cost_x0 [snap_x [expr {$cost_x1 - $column_channel - $sram_width}] down]
 
-# Cost: south, between the APB corner and the prior SRAMs, with equal room on either side
-set free [expr {$prior_x - $core_left - 2 * $sram_width - $column_channel}]
-set cost_x0 [snap_x [expr {$core_left + $free / 2}] up]
-set cost_x1 [snap_x [expr {$cost_x0 + $sram_width + $column_channel}] up]
+# Prior: south-west, read once a block by the cost engine and written by the smoother beside it
+set prior_x [snap_x [expr {$core_left + $macro_channel}] up]
 
 # Unit and index of each SRAM, by name: u_history, u_cost or u_prior, then u_sram_N or g_sram[N]
 set places {

@@ -33,6 +33,8 @@ set core_margin_y 5.44
 set keepout_share 0.2
 set macro_channel 60.0
 set read_channel 120.0
+# Room between the history's east face and the keep-out for the window and the west arm of the lanes
+set lane_band 360.0
 set column_channel 100.0
 set macro_row_grid 6.9
 set macro_top_offset 0.8
@@ -77,6 +79,11 @@ set tap_distance 14
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_max_slew 0.2
+# Hottest units, placed round the keep-out's south-west corner, and the bands that their region leaves
+# for the cost engine above the cost SRAMs and for the flow FIFO at the east edge
+set hot_units {lanes window}
+set cost_band 150.0
+set output_band 120.0
 set clock_max_skew 0.15
 set clock_tree_cells {^sky130_fd_sc_hd__(clkbuf|clkinv|clkinvlp|buf|inv|sdlclkp)_}
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_1

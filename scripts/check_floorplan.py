@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+import unit_map
+
 # Targets of the specification
 UTILIZATION = 0.45
 UTILIZATION_TOLERANCE = 0.005
@@ -364,6 +366,12 @@ def check_chains(design, report):
     report.check(total == flops, f"scan chains: {total} of {flops} scan flops stitched")
 
 
+def check_hot_unit(path, lefs, hot_unit, report):
+    sizes, outputs = unit_map.read_lef(lefs)
+    for passed, text in unit_map.hot_unit_faults(unit_map.Placed(path), sizes, outputs, hot_unit):
+        report.check(passed, text)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
@@ -388,6 +396,7 @@ def main():
     check_pins(design, report)
     check_layers(design, report)
     check_chains(design, report)
+    check_hot_unit(arguments.placed, lefs, settings["hot_units"].split()[0], report)
 
     print(f"{report.failed} failed")
     return 1 if report.failed else 0
