@@ -60,7 +60,7 @@
       "+test=workload",
       "+test=stalls +seed=1 +frames=2",
       "+test=stalls +seed=2 +frames=2",
-      "+test=apb",
+      "+test=apb,ctrl_late",
       "+test=edges",
       "+test=reset_core",
       "+test=reset_apb",

@@ -419,9 +419,21 @@ priors. A START taken while ENABLE is 0 is dropped. Setting CTRL.START during
 a frame starts one more frame after it. Writes to CTRL and PENALTY are
 accepted at any time, also while the core is in reset, and take effect at the
 next snapshot. If CTRL or PENALTY is written in the cycle that the snapshot is
-copied, the snapshot holds the value from before the write and the write
-takes effect at the snapshot after it. A START written in that same cycle
-stays pending for the next snapshot.
+copied, or later while the core has not yet taken it, the snapshot holds the
+value from before the write and the write takes effect at the snapshot after
+it. A START or PRIOR_CLEAR written then stays pending for the next snapshot.
+The copy takes every field in one cycle, so each write lands whole in one
+snapshot.
+
+The copy cycle is not visible at the ports, so a write made just after a
+frame has ended may land in either snapshot. For example, take a frame that
+runs with ENABLE set and CONTINUOUS clear, and a write of ENABLE, CONTINUOUS
+and PRIOR_CLEAR near its end. If the write came before the copy, the next
+frame starts at once with zero priors. If it came in the copy cycle or after,
+the core stops and takes the PRIOR_CLEAR at its next snapshot while idle, so
+the next frame that a START begins uses zero priors. In both cases CTRL then
+reads ENABLE and CONTINUOUS. Software that needs one outcome writes CTRL
+before the frame ends.
 
 Resets
 ------

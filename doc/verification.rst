@@ -28,11 +28,12 @@ Testbench runs
      - short and long stalls on both streams, up to 20,000 cycles; a START
        written during a frame starts one more frame; continuous mode stopped
        by clearing ENABLE
-   * - ``+test=apb``
+   * - ``+test=apb,ctrl_late``
      - reset values and access types of every register, W1S and W1C bits,
        unmapped offsets, irq one ``pclk`` after a write, START and
        PRIOR_CLEAR written while ``rst_n`` is low, PENALTY written back to back
-       around a START and around a frame end
+       around a START and around a frame end; then, after a fresh reset, the
+       CTRL sweep below
    * - ``+test=edges``
      - empty regions with lambda 0 and 15, content on all four frame edges,
        PRIOR_CLEAR between frames, STATUS.BUSY polled back to back from the
@@ -60,15 +61,63 @@ withdrawn, that exactly 65,536 beats are taken a frame, that the port outputs
 change only at rising edges of their own clock and are 0 from the edge at
 which their domain enters reset, that every APB transfer has exactly one wait
 state, and that ``flow_data`` holds while ``flow_valid`` is 0. The whole set
-took 70 to 78 s in the sign-off bench check, build included.
+took 158 s in the sign-off bench check on one core, build included, of which
+27 s was simulation. The longest run is ``+test=apb,ctrl_late`` at 6.3 s.
+
+The sign-off bench takes twelve runs at most, so a run may name several tests
+separated by commas, which run one after the other. The CTRL sweep shares a
+run with the register test for that reason.
+
+CTRL sweep
+~~~~~~~~~~
+
+The sweep writes CTRL late around the snapshot that follows a frame end,
+where CONTINUOUS decides whether the next frame starts. Each frame runs with
+ENABLE set and CONTINUOUS clear, and a new lambda is written long before it
+ends. The tracker holds the last flow word, releases it at a fixed ``pclk``
+edge, and the bench writes ENABLE, CONTINUOUS and PRIOR_CLEAR so that the
+write acts 0 to 6 ``pclk`` edges after that edge, one frame for each offset.
+Offset 0 acts before the last word is accepted and offset 6 after the core
+has taken the snapshot, so the sweep covers the whole window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - What the bench checks
+   * - write reached the snapshot
+     - the next frame starts at once with zero priors and the new lambda;
+       CTRL reads ENABLE and CONTINUOUS, STATUS reads BUSY alone
+   * - write missed it
+     - the core stops and takes no beat; CTRL reads ENABLE and CONTINUOUS
+       once the idle snapshot has taken PRIOR_CLEAR, STATUS reads 0; a START
+       then starts a frame with zero priors
+   * - every frame end
+     - FRAME_COUNT, IRQ_STATUS.FRAME_DONE and ``irq``, cleared with irq
+       falling one ``pclk`` later
+   * - over the offsets
+     - a write before the last word never misses, the outcome changes once
+       and stays, and at least two offsets miss
+
+The flow words of every frame are compared with the model as in every run.
+In the runs so far offsets 0 to 3 reached the snapshot and 4 to 6 missed it,
+so the write at offset 4 (78.7 ns after the last word) falls in the copy
+cycle itself.
 
 What the bench does not check
 -----------------------------
 
 * PENALTY cannot be written twice within 50 ns, because a transfer with one
   wait state takes 75 ns. The two writes are 75 ns apart.
-* A set and a clear of IRQ_STATUS in the same cycle, and a write in exactly
-  the cycle that the snapshot is copied, are reached only by chance.
+* A set and a clear of IRQ_STATUS in the same cycle, and a write in the
+  copy cycle of a snapshot taken while idle, are reached only by chance. The
+  CTRL sweep reaches the copy cycle at a frame end.
+* The offset at which the late writes start to miss the frame-end snapshot
+  is printed but not checked, because the interface gives no bound on how
+  long after the last flow word the copy is made.
+* The late write keeps ENABLE set and carries no START. Clearing ENABLE
+  stops the core and a START starts a frame on either side of the copy, so
+  neither would show at the ports which snapshot took the write.
 * The delays from a frame end to FRAME_COUNT, FRAME_DONE and BUSY falling
   are held only to loose bounds.
 * FRAME_COUNT wrapping at 2^32, reset pulses shorter than the minimum, and
@@ -84,14 +133,46 @@ What the bench does not check
 Coverage and mutants
 --------------------
 
-The sign-off coverage check gave 99.9% of lines and 98.5% of branches over
-all runs. Of the sign-off mutants, the bars passed. Two control mutants
-survive:
+We ran ``signoff run signoff/ofe.toml --only coverage,mutants -j 3`` on the
+testbench without the CTRL sweep and again with it. The draw was the same
+both times.
 
-* ``u_apb.take`` stuck at 1 for the held CONTINUOUS bit. The held bit then
-  follows CTRL on every cycle, which shows only for a write in the few
-  cycles between the copy and the core's sampling. The bench cannot place a
-  write there from the ports, because the copy cycle is not visible.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+     - Without the sweep
+     - With the sweep
+   * - lines
+     - 90%
+     - 99.9% (906 of 907)
+     - 99.9% (906 of 907)
+   * - branches
+     - 90%
+     - 98.5% (390 of 396)
+     - 98.5% (390 of 396)
+   * - mutants over all modules
+     - 26 of 30
+     - 30 of 30 (2 proved equivalent, 1 set aside)
+     - 30 of 30 (2 proved equivalent, 1 set aside)
+   * - control mutants
+     - 14 of 20
+     - 18 of 20
+     - 19 of 20
+
+Mutant 98, ``u_apb.take`` stuck at 1 for the held CONTINUOUS bit, survived
+without the sweep and is now caught by ``test=apb,ctrl_late``. The held bit
+then follows CTRL in every cycle, which shows only for a write in the copy
+cycle of a frame-end snapshot: the core takes the new CONTINUOUS with the old
+ENABLE and PRIOR_CLEAR. The same change as a patch
+(``tests/cases/held_continuous_every_cycle.patch``) on a copy of the RTL
+fails that run alone of the twelve. At offset 4 the next frame starts at
+once, CTRL reads 0x0000000B with PRIOR_CLEAR still pending, and 424 of the
+next frame's 4,096 words are wrong because it used the priors.
+
+One control mutant survives:
+
 * ``u_apb.irq`` without its asynchronous reset. The flop also has the
   synchronous early reset, which clears it at the same edge, so the
   mutant changes no port.

@@ -1543,6 +1543,113 @@ module tb_ofe;
     expect_idle(500);
   endtask
 
+  // CTRL written at every pclk offset around the snapshot that follows a
+  // frame end. The write sets CONTINUOUS and PRIOR_CLEAR, so one that reaches
+  // the snapshot starts the next frame at once with zero priors, and one that
+  // misses it leaves the core idle until the bench writes START.
+  task automatic test_ctrl_late();
+    ofe_grid frames [$];
+    bit [31:0] late;
+    int steps;
+    int started;
+    int completed;
+    int missed;
+    if (!$value$plusargs("late_steps=%d", steps)) steps = 7;
+    late = CTRL_ENABLE | CTRL_CONTINUOUS | CTRL_PRIOR_CLEAR;
+    stalls_off();
+    scene.choose_kinds(150, 150, 100);
+    for (int i = 0; i <= steps; i++) begin
+      frames.push_back(scene.make(40));
+      scene.drift();
+    end
+    power_on_reset();
+    penalty_shadow = 0;
+    prior_clear_pending = 0;
+    started = frames_started;
+    completed = frames_completed;
+
+    write_reg(ADDR_IRQ_ENABLE, IRQ_FRAME_DONE);
+    write_reg(ADDR_PENALTY, 9);
+    source_push(frames[0]);
+    sink_hold_last = 1;
+    write_reg(ADDR_CTRL, CTRL_ENABLE | CTRL_START);
+    wait_started(started + 1);
+    missed = -1;
+
+    for (int step = 0; step < steps; step++) begin
+      real action_time;
+      bit direct;
+      string outcome;
+
+      // Settings of the next frame, written long before this one ends
+      write_reg(ADDR_PENALTY, 2 + (step * 5) % 14);
+      source_push(frames[step + 1]);
+      wait_last_word_waiting();
+
+      // Last word released at pclk edge P + 2, CTRL written at edge P + 2 + step
+      @(posedge pclk);
+      fork
+        begin
+          wait_pclk(2);
+          sink_hold_last = 0;
+        end
+        begin
+          wait_pclk(step);
+          write_reg(ADDR_CTRL, late);
+          action_time = apb_action_time;
+        end
+      join
+      wait_completed(completed + step + 1);
+      sink_hold_last = 1;
+      wait_pclk(60);
+      direct = frames_started > started + step + 1;
+      outcome = direct ? "the next frame started from the frame-end snapshot" : "the core stopped";
+      $display("offset %0d, CTRL written %0.1f ns after the last word of frame %0d: %s", step,
+               action_time - frame_end_time, frames_completed - 1, outcome);
+
+      // Frame end
+      expect_reg(ADDR_FRAME_COUNT, step + 1);
+      expect_reg(ADDR_IRQ_STATUS, IRQ_FRAME_DONE);
+      if (irq !== 1'b1) fail($sformatf("irq is 0 after frame %0d ended", frames_completed - 1));
+      irq_after_write(ADDR_IRQ_STATUS, IRQ_FRAME_DONE, 1'b1, 1'b0);
+
+      // Either the whole write reached the snapshot or none of it did
+      if (direct) begin
+        if (missed >= 0) begin
+          fail($sformatf("CTRL write at offset %0d reached the frame-end snapshot, one at offset %0d had missed it",
+                         step, missed));
+        end
+        expect_reg(ADDR_CTRL, CTRL_ENABLE | CTRL_CONTINUOUS);
+        expect_reg(ADDR_STATUS, STATUS_BUSY);
+      end else begin
+        if (action_time < frame_end_time) fail("CTRL written before the last flow word missed the frame-end snapshot");
+        if (missed < 0) missed = step;
+        wait_reg(ADDR_CTRL, 32'hF, CTRL_ENABLE | CTRL_CONTINUOUS, 20);
+        expect_reg(ADDR_STATUS, 0);
+        expect_idle(200);
+        write_reg(ADDR_CTRL, CTRL_ENABLE | CTRL_START);
+        wait_started(started + step + 2, 2000);
+        expect_reg(ADDR_STATUS, STATUS_BUSY);
+      end
+      write_reg(ADDR_CTRL, CTRL_ENABLE);
+    end
+
+    // The sweep must cross the copy and go on past it
+    if (missed < 0 || missed > steps - 2) begin
+      fail($sformatf("the sweep does not reach two offsets past the frame-end snapshot (first miss %0d of %0d)",
+                     missed, steps));
+    end
+    $display("CTRL writes at offsets 0 to %0d reached the frame-end snapshot, %0d to %0d missed it", missed - 1,
+             missed, steps - 1);
+
+    sink_hold_last = 0;
+    wait_completed(completed + steps + 1);
+    wait_reg(ADDR_FRAME_COUNT, 32'hFFFF_FFFF, steps + 1, 40);
+    wait_reg(ADDR_STATUS, STATUS_BUSY, 0, 40);
+    expect_reg(ADDR_CTRL, CTRL_ENABLE);
+    expect_idle(500);
+  endtask
+
   initial begin
     // Every variable is set here, so that a random start state of the bench is harmless
     errors = 0;
@@ -1630,18 +1737,29 @@ module tb_ofe;
     checking = 1;
     $display("test %s, seed %0d, clk %0.3f ns, pclk %0.3f ns", test_name, seed, clk_period, pclk_period);
 
-    case (test_name)
-      "workload": test_workload();
-      "stalls": test_stalls();
-      "apb": test_apb();
-      "edges": test_edges();
-      "reset_core": test_reset_core();
-      "reset_apb": test_reset_apb();
-      "reset_min": test_reset_min();
-      "reset_sweep": test_reset_sweep();
-      "frame_end": test_frame_end();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may hold several tests, separated by commas, one after the other
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          case (test_name.substr(first, i - 1))
+            "workload": test_workload();
+            "stalls": test_stalls();
+            "apb": test_apb();
+            "edges": test_edges();
+            "reset_core": test_reset_core();
+            "reset_apb": test_reset_apb();
+            "reset_min": test_reset_min();
+            "reset_sweep": test_reset_sweep();
+            "frame_end": test_frame_end();
+            "ctrl_late": test_ctrl_late();
+            default: fail($sformatf("unknown test %s", test_name.substr(first, i - 1)));
+          endcase
+          first = i + 1;
+        end
+      end
+    end
     finish_run();
   end
 
