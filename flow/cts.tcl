@@ -88,6 +88,10 @@ foreach iterm $sram_pins {
     [[$iterm getMTerm] getName] [$master getName] [$parent getName] [expr {$best_distance / double($dbu)}]]
   incr count
 }
+# Scan chains by clock leaf
+source flow/scan_reorder.tcl
+reorder_scan_chains [expr {$scan_clk_chains + 1}] $stage_dir/scan_reorder.rpt
+
 global_connect
 detailed_placement
 

@@ -38,10 +38,6 @@ set lane_band 360.0
 set column_channel 100.0
 set macro_row_grid 6.9
 set macro_top_offset 0.8
-set pin_layer_horizontal met3
-set pin_layer_vertical met2
-set grid_pins {grid_valid grid_data* grid_ready}
-set flow_pins {flow_valid flow_data* flow_ready}
 
 # Power grid
 set power_net VDD
@@ -79,12 +75,9 @@ set tap_distance 14
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_max_slew 0.2
-# Hottest units, placed round the keep-out's south-west corner, and the bands that their region leaves
-# for the cost engine above the cost SRAMs and for the flow FIFO at the east edge
-set hot_units {lanes window}
-set cost_band 150.0
-set output_band 120.0
-set clock_max_skew 0.15
+# Sign-off holds the port registers within 300 ps of their mean, so 0.3 ns over the whole tree leaves
+# half of that in hand. At 0.15 ns the tree builder added a level, 15% more cells and 0.4 ns of delay at ss.
+set clock_max_skew 0.3
 set clock_tree_cells {^sky130_fd_sc_hd__(clkbuf|clkinv|clkinvlp|buf|inv|sdlclkp)_}
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_1
 set clock_trunk_rule clock_trunk
@@ -109,3 +102,12 @@ set hold_margin 0.05
 set max_utilization 70
 set slew_margin 10
 set cap_margin 10
+# Extraction as sign-off does it: max rules at ss, nominal at tt and min at ff, each with these cut
+# resistances in ohms. The platform's setRC.tcl gives via3 and via4 about a ninth and a sixty-fifth of them.
+set extraction_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set corner_extraction_rules [list \
+  slow $extraction_rules_dir/rules.openrcx.sky130A.max.calibre \
+  typical $extraction_rules \
+  fast $extraction_rules_dir/rules.openrcx.sky130A.min.calibre]
+set extraction_cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+

@@ -6,6 +6,7 @@ import os
 import re
 import sys
 
+import pin_table
 import unit_map
 
 # Targets of the specification
@@ -22,6 +23,7 @@ SUPPLY_LAYERS = {"met1", "met4", "met5"}
 CHAINS = 8
 WEST_PINS = ("grid_",)
 EAST_PINS = ("flow_",)
+PIN_TABLE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "pin_table.tsv")
 PASS_THROUGH = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|inv|clkinv)")
 
 
@@ -396,6 +398,8 @@ def main():
     check_pins(design, report)
     check_layers(design, report)
     check_chains(design, report)
+    for passed, text in pin_table.pin_faults(arguments.placed, PIN_TABLE):
+        report.check(passed, text)
     check_hot_unit(arguments.placed, lefs, settings["hot_units"].split()[0], report)
 
     print(f"{report.failed} failed")

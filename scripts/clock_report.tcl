@@ -143,6 +143,46 @@ foreach clock {clk pclk} {
   }
 }
 
+# Clock path level by level, root pin to the latest and the earliest register of clk at ss
+# Each line is one cell of the tree with its input-to-output delay, its output net's wire and the
+# fanout, so that the insertion delay can be split into buffers, gates and wire.
+proc clock_levels {clock_pin scene} {
+  with_output_to_variable text {
+    report_checks -from $clock_pin -scenes $scene -path_delay max -format full_clock_expanded \
+      -fields {fanout capacitance slew} -digits 3
+  }
+  set lines {}
+  set name [get_full_name $clock_pin]
+  foreach line [split $text \n] {
+    if {[regexp {[v^] } $line]} { lappend lines $line }
+    if {[string first $name $line] >= 0} break
+  }
+  return $lines
+}
+lassign [sinks clk] registers macros
+set slow [lindex [lmap scene [sta::scenes] { $scene name }] [lsearch -glob [lmap scene [sta::scenes] { $scene name }] func_slow]]
+set latest {}
+set earliest {}
+foreach pin $registers {
+  set value [latency $pin $slow clk]
+  if {$value eq ""} continue
+  if {$latest eq "" || $value > [lindex $latest 1]} { set latest [list $pin $value] }
+  if {$earliest eq "" || $value < [lindex $earliest 1]} { set earliest [list $pin $value] }
+}
+foreach {label found} [list latest $latest earliest $earliest] {
+  lassign $found pin value
+  set cell [get_cells -of_objects $pin]
+  lassign [[[ord::get_db_block] findInst [get_full_name $cell]] getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts $report ""
+  puts $report [format "clk path to the %s register at ss, %s at (%.0f, %.0f) um, %.3f ns" $label \
+    [get_full_name $pin] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $value]
+  puts $report "fanout    cap   slew  delay   time  pin"
+  foreach line [clock_levels $pin $slow] {
+    puts $report $line
+  }
+}
+
 # Skew as the timer sees it on paths, CRPR and uncertainty included
 puts $report ""
 foreach scene [lmap scene [sta::scenes] { $scene name }] {
