@@ -81,6 +81,11 @@ set clock_max_skew 0.3
 set clock_tree_cells {^sky130_fd_sc_hd__(clkbuf|clkinv|clkinvlp|buf|inv|sdlclkp)_}
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_1
 set clock_trunk_rule clock_trunk
+# Hottest units, placed round the keep-out's south-west corner, and the bands that their region leaves
+# for the cost engine above the cost SRAMs and for the flow FIFO at the east edge
+set hot_units {lanes window}
+set cost_band 150.0
+set output_band 120.0
 set sram_clock_pins {clk0 clk1}
 set cts_hold_margin 0.1
 
