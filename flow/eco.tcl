@@ -6,11 +6,8 @@ set ::clock_tree_built 1
 load_design $::env(STAGE_DIR)/9_route.odb
 
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 
 # ECO settings
-set slow_extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-set slow_cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 set eco_slew_aim 0.85
 set eco_rounds 2
 set report_dir [file dirname $stage_dir]/reports
@@ -43,26 +40,10 @@ proc keep_sram_nets_low {} {
   set_net_routing -layers $signal_layer_min-$sram_net_layer_max $nets
 }
 
-# Parasitics at ss as sign-off extracts them: max rules, cut resistance
+# Parasitics at ss as sign-off extracts them, read into the slow scenes alone
+source flow/extraction.tcl
 set slow_scenes {}
 foreach mode $modes { lappend slow_scenes ${mode}_slow }
-set kit_cut_resistance {}
-dict for {name ohms} $slow_cut_resistance {
-  dict set kit_cut_resistance $name [[$tech findLayer $name] getResistance]
-}
-proc set_cut_resistance {values} {
-  dict for {name ohms} $values { [[ord::get_db_tech] findLayer $name] setResistance $ohms }
-}
-proc extract_slow {} {
-  global slow_extraction_rules slow_cut_resistance kit_cut_resistance slow_scenes stage_dir
-  set_cut_resistance $slow_cut_resistance
-  extract_parasitics -ext_model_file $slow_extraction_rules
-  set spef $stage_dir/eco_slow.spef
-  write_spef $spef
-  foreach scene $slow_scenes { read_spef -corner $scene $spef }
-  file delete $spef
-  set_cut_resistance $kit_cut_resistance
-}
 
 # Pins over a slew limit at ss, as {pin slew limit}
 proc slew_violators {} {
@@ -162,7 +143,7 @@ dict for {name kinds} [clock_tree_nets] {
 
 set aim $eco_slew_aim
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  extract_slow
+  extract_corner slow $stage_dir
   aim_slew $aim
   set before {}
   foreach inst [$block getInsts] {
@@ -251,7 +232,7 @@ save_stage 10_eco
 write_verilog $stage_dir/10_eco.v
 
 # Slew at ss on the ECO's wires
-extract_slow
+extract_corner slow $stage_dir
 aim_slew 1.0
 set over [slew_violators]
 set data 0

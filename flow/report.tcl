@@ -7,10 +7,16 @@ set routed [expr {$report_name eq "routed"}]
 set ::clock_tree_built [expr {$report_name ne "placed"}]
 load_design $::env(STAGE_DIR)/$stage.odb
 
-# Parasitics: extracted from the wires once routed, else estimated from the placement
+# Parasitics: extracted from the wires once routed, each corner with its own rules, else estimated
+# from the placement. Once routed the constraints are read again, so that the port budgets count from
+# the mean clock arrival on the extracted wires, as sign-off times them.
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 if {$routed} {
-  extract_parasitics -for_timing -ext_model_file $extraction_rules
+  source flow/extraction.tcl
+  dict for {corner name} $corners {
+    extract_corner $corner $stage_dir
+  }
+  read_constraints
 } else {
   estimate_parasitics -placement
 }

@@ -124,10 +124,15 @@ proc repair_trunks {trunks} {
 repair_trunks $trunks
 
 # Timing repair on the extracted wires, for hold at ff above all, which the estimates overrated
+# The repair extracts with one set of rules for every scene, so it takes those of ss, where setup
+# and slew bind. On the ECO's layout they read hold at ff 1 ps better than the min rules do.
+source flow/extraction.tcl
 keep_sram_nets_low
+set kit_cut_resistance [set_cut_resistance $extraction_cut_resistance]
 repair_routed_timing -setup_margin 0 -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $extraction_rules] \
+  -extract_args [list -ext_model_file [dict get $corner_extraction_rules slow]] \
   -route_args $route_options
+set_cut_resistance $kit_cut_resistance
 repair_trunks $trunks
 
 # Fill and supplies of the new cells

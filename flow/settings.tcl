@@ -96,6 +96,15 @@ set sram_net_layer_max met3
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set routed_hold_margin 0.05
 
+# Extraction as sign-off does it: max rules at ss, nominal at tt and min at ff, each with these cut
+# resistances in ohms. The platform's setRC.tcl gives via3 and via4 about a ninth and a sixty-fifth of them.
+set extraction_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set corner_extraction_rules [list \
+  slow $extraction_rules_dir/rules.openrcx.sky130A.max.calibre \
+  typical $extraction_rules \
+  fast $extraction_rules_dir/rules.openrcx.sky130A.min.calibre]
+set extraction_cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
 # Repair
 set port_buffer sky130_fd_sc_hd__buf_2
 set test_ports {scan_en test_mode}
