@@ -36,6 +36,7 @@ signoff-mutants:
 -include tools/tools.mk
 -include flow/flow.mk
 -include scripts/dft.mk
+-include flow/reports.mk
 
 # Equivalence of the stitched placement's netlist with the RTL
 equiv: build/flow/stages/5_stitch.odb flow/write_netlist.tcl
