@@ -129,13 +129,12 @@ set data_inputs {}
 foreach port [all_inputs] {
   if {[get_name $port] ni $clock_ports} { lappend data_inputs $port }
 }
-set groups [list \
+set pin_groups [list \
   "clk registers" [list -from [register_pins clock -clock clk] -to [register_pins data -clock clk]] \
   "pclk registers" [list -from [register_pins clock -clock pclk] -to [register_pins data -clock pclk]] \
   "inputs to registers" [list -from $data_inputs -to [register_pins data]] \
-  "registers to outputs" [list -from [register_pins clock] -to [all_outputs]] \
-  "clk to pclk" [list -from [get_clocks clk] -to [get_clocks pclk]] \
-  "pclk to clk" [list -from [get_clocks pclk] -to [get_clocks clk]] \
+  "registers to outputs" [list -from [register_pins clock] -to [all_outputs]]]
+set macro_groups [list \
   "into SRAM pins" [list -to $sram_inputs] \
   "out of SRAM pins" [list -from $sram_clocks] \
   "reset inputs" [list -from [get_ports $reset_ports]] \
@@ -146,6 +145,12 @@ puts $report "Worst paths by group"
 puts $report [format "%-6s %-6s %-24s %9s  %s" mode check group slack path]
 foreach mode $modes {
   set scene ${mode}_$corner
+
+  # Clocks are objects of their mode, so the crossings are found again in each
+  set_mode $scene
+  set groups [concat $pin_groups [list \
+    "clk to pclk" [list -from [get_clocks clk] -to [get_clocks pclk]] \
+    "pclk to clk" [list -from [get_clocks pclk] -to [get_clocks clk]]] $macro_groups]
   foreach {check delay} {setup max hold min} {
     foreach {group arguments} $groups {
       set path [worst_path $scene $delay $arguments]
