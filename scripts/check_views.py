@@ -1,0 +1,194 @@
+#!/usr/bin/env python3
+"""Hand-off views against the routed block: port timing by corner, abstract pins and keep-out."""
+import argparse
+import re
+import sys
+from pathlib import Path
+
+KINDS = {"input": ("setup", "hold"), "output": ("late", "early")}
+OBSTRUCTED = ["met1", "met2", "met3", "met4"]
+SUPPLY_LAYER = "met5"
+results = []
+
+
+def cannot_run(text):
+    print(f"check_views: {text}", file=sys.stderr)
+    sys.exit(2)
+
+
+def verdict(passed, text):
+    results.append(("PASS" if passed else "FAIL") + " " + text)
+
+
+def read_timing(path):
+    """Port figures {(kind, port, clock): value or None} and the mode lines of a timing file."""
+    figures, modes = {}, []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if len(words) == 5 and words[0] in KINDS:
+            for kind, value in zip(KINDS[words[0]], words[3:]):
+                figures[(kind, words[1], words[2])] = None if value == "-" else float(value)
+        elif len(words) == 6 and words[0] == "mode" and words[2] == "setup" and words[4] == "hold":
+            modes.append((words[1], float(words[3]), float(words[5])))
+        else:
+            cannot_run(f"{path}:{number}: unreadable line: {line}")
+    if not figures:
+        cannot_run(f"{path} holds no port figures")
+    return figures, modes
+
+
+def read_abstract(path):
+    """Size, pin shapes {(name, layer, box)} and obstructions [(layer, box)] as the timer read them."""
+    size, pins, obstructions = None, set(), []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if words[0] == "size" and len(words) == 4:
+            size = (int(words[1]), int(words[2]))
+        elif words[0] == "pin" and len(words) == 7:
+            pins.add((words[1], words[2], tuple(map(int, words[3:]))))
+        elif words[0] == "obs" and len(words) == 6:
+            obstructions.append((words[1], tuple(map(int, words[2:]))))
+        else:
+            cannot_run(f"{path}:{number}: unreadable line: {line}")
+    if size is None or not pins:
+        cannot_run(f"{path} has no size or no pins")
+    return size, pins, obstructions
+
+
+def read_def(path):
+    """Die, pin shapes {(name, layer, box)} and hard placement blockages of a DEF."""
+    text = Path(path).read_text()
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    section = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", text, re.M | re.S)
+    blockages = re.search(r"^BLOCKAGES \d+ ;\n(.*?)^END BLOCKAGES", text, re.M | re.S)
+    if not die or not section or not blockages:
+        cannot_run(f"{path} lacks DIEAREA, PINS or BLOCKAGES")
+    pins = set()
+    for block in re.split(r"\n\s*- ", "\n" + section[1])[1:]:
+        name = block.split()[0].replace("\\", "")
+        for port in block.split("+ PORT")[1:]:
+            place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", port)
+            if not place or place[3] != "N":
+                cannot_run(f"pin {name} has no placement in orientation N")
+            x, y = int(place[1]), int(place[2])
+            for layer, x0, y0, x1, y1 in re.findall(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+                pins.add((name, layer, (x + int(x0), y + int(y0), x + int(x1), y + int(y1))))
+    keepouts = [tuple(map(int, found)) for found in re.findall(
+        r"- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", blockages[1])]
+    return tuple(map(int, die.groups())), pins, keepouts
+
+
+def overlap(a, b):
+    return max(0, min(a[2], b[2]) - max(a[0], b[0])) * max(0, min(a[3], b[3]) - max(a[1], b[1]))
+
+
+def area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
+
+
+def check_abstract(label, abstract, layout):
+    size, pins, obstructions = abstract
+    die, def_pins, keepouts = layout
+    verdict(size == (die[2] - die[0], die[3] - die[1]), f"{label}: size {size} is the die {die}")
+
+    # Pins, name, layer and position
+    missing = sorted(def_pins - pins)
+    extra = sorted(pins - def_pins)
+    for name, layer, box in missing[:20]:
+        verdict(False, f"{label}: pin {name} {layer} {box} of the DEF is not in the abstract")
+    for name, layer, box in extra[:20]:
+        verdict(False, f"{label}: pin {name} {layer} {box} of the abstract is not in the DEF")
+    names = {name for name, _, _ in def_pins}
+    verdict(not missing and not extra,
+            f"{label}: {len(names)} pins, {len(def_pins)} shapes, equal to the DEF's in name, layer and position")
+    supplies = {name for name, layer, _ in pins if layer == SUPPLY_LAYER}
+    verdict(supplies == {"VDD", "VSS"}, f"{label}: supply pins on {SUPPLY_LAYER}: {sorted(supplies)}")
+
+    # Keep-out free on every layer
+    verdict(len(keepouts) > 0, f"{label}: {len(keepouts)} keep-outs in the DEF")
+    inside = [(layer, box) for layer, box in obstructions if any(overlap(box, keep) for keep in keepouts)]
+    inside += [(layer, box) for _, layer, box in pins if any(overlap(box, keep) for keep in keepouts)]
+    verdict(not inside, f"{label}: no obstruction or pin inside the keep-out ({len(inside)} found)")
+
+    # Obstructions: the die less keep-out and pins, on met1 to met4, nothing on the supply layer
+    layers = sorted({layer for layer, _ in obstructions})
+    verdict(SUPPLY_LAYER not in layers, f"{label}: no obstruction on {SUPPLY_LAYER}")
+    for layer in OBSTRUCTED:
+        boxes = [box for found, box in obstructions if found == layer]
+        holes = [box for _, found, box in pins if found == layer]
+        crossing = sum(1 for i, a in enumerate(boxes) for b in boxes[i + 1:] if overlap(a, b))
+        on_pins = sum(1 for a in boxes for b in holes if overlap(a, b))
+        outside = sum(1 for a in boxes if overlap(a, die) != area(a))
+        free = area(die) - sum(overlap(die, keep) for keep in keepouts) - sum(area(hole) for hole in holes)
+        covered = sum(area(box) for box in boxes)
+        verdict(boxes and not crossing and not on_pins and not outside and covered == free,
+                f"{label}: {layer} obstructed outside the keep-out and pins, {len(boxes)} rectangles, "
+                f"{covered / 1e6:.1f} of {free / 1e6:.1f} um2, {on_pins} on pins, {crossing} overlapping")
+    return layers
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--tolerance", type=float, required=True, help="ns")
+    parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "FLAT", "MODEL"))
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    layout = read_def(args.def_file)
+    table = []
+    notes = []
+    for corner, flat_file, model_file in args.corner:
+        flat, modes = read_timing(flat_file)
+        model, model_modes = read_timing(model_file)
+        if model_modes or not modes:
+            cannot_run(f"mode lines belong to the flat side only ({corner})")
+        for mode, setup, hold in modes:
+            notes.append(f"{corner} {mode}: hand-off constraints from the views folder, worst setup {setup:+.3f} ns, hold {hold:+.3f} ns")
+
+        # Port figures, view against flat
+        verdict(flat.keys() == model.keys(), f"{corner}: the same ports and clocks on both sides ({len(flat)} figures)")
+        worst = {kind: (0.0, "-") for pair in KINDS.values() for kind in pair}
+        counts = dict.fromkeys(worst, 0)
+        for key in sorted(flat.keys() & model.keys()):
+            kind, port, clock = key
+            a, b = flat[key], model[key]
+            if a is None and b is None:
+                continue
+            if a is None or b is None:
+                verdict(False, f"{corner}: {kind} {port} ({clock}) {'only in the view' if a is None else 'missing from the view'}")
+                continue
+            counts[kind] += 1
+            difference = b - a
+            if abs(difference) > abs(worst[kind][0]):
+                worst[kind] = (difference, f"{port} ({clock})")
+            if abs(difference) > args.tolerance:
+                verdict(False, f"{corner}: {kind} {port} ({clock}) view {b:.4f} flat {a:.4f} ns, off by {difference:+.4f}")
+        for kind, (difference, where) in worst.items():
+            verdict(counts[kind] > 0 and abs(difference) <= args.tolerance,
+                    f"{corner}: {kind} of {counts[kind]} ports within {args.tolerance:.3f} ns, worst {difference:+.4f} at {where}")
+            table.append((corner, kind, counts[kind], difference, where))
+
+        # Abstract as read beside the timing view
+        lef_file = Path(model_file).with_suffix(".lef.txt")
+        layers = check_abstract(f"{corner} abstract", read_abstract(lef_file), layout)
+        notes.append(f"{corner} abstract: obstruction layers {' '.join(layers)}")
+
+    failed = sum(1 for line in results if line.startswith("FAIL"))
+    lines = results + [""] + [f"note: {note}" for note in notes] + [""]
+    lines.append(f"{'corner':<14} {'figure':<6} {'ports':>5} {'worst view - flat, ns':>22}  at")
+    for corner, kind, count, difference, where in table:
+        lines.append(f"{corner:<14} {kind:<6} {count:>5} {difference:>+22.4f}  {where}")
+    lines += ["", f"{len(results) - failed} passed, {failed} failed"]
+    Path(args.report).write_text("\n".join(lines) + "\n")
+    print("\n".join(line for line in lines if not line.startswith("PASS")))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    # A crash or a missing file is no verdict: exit 2, apart from the 1 of a failed check
+    try:
+        status = main()
+    except (OSError, ValueError, IndexError) as error:
+        cannot_run(str(error))
+    sys.exit(status)
