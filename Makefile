@@ -37,6 +37,7 @@ signoff-mutants:
 -include flow/flow.mk
 -include scripts/dft.mk
 -include flow/reports.mk
+-include flow/views.mk
 
 # Equivalence of the stitched placement's netlist with the RTL
 equiv: build/flow/stages/5_stitch.odb flow/write_netlist.tcl

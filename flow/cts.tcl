@@ -74,7 +74,9 @@ foreach iterm $sram_pins {
   }
   set leaf_buffer [$driver getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
-  set master [$leaf_buffer getMaster]
+  # Some SRAM clock pins face parts of the die with no registers, up to 650 um from the nearest leaf,
+  # so every SRAM pin gets the largest clock buffer whatever the leaf has.
+  set master [[ord::get_db] findMaster $clock_root_buffer]
   set name sram_clock_buffer_$count
   set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation {*}[$leaf_buffer getLocation]

@@ -74,8 +74,10 @@ foreach layer [[$db getTech] getLayers] {
   }
 }
 
-# Rows under the keep-out are cut back to its west side, so that no tap or rail lands in it
+# Rows under the keep-out are cut back short of its west side, so that no tap or rail lands in it.
+# Cut exactly at the edge, pins of the cells at the row ends broke met1 spacing to the obstruction.
 set keepout_x [lindex $keepout_dbu 0]
+set row_end [expr {$keepout_x - round($keepout_halo * $dbu)}]
 set keepout_y [lindex $keepout_dbu 1]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -83,7 +85,7 @@ foreach row [$block getRows] {
   set row_site [$row getSite]
   set origin [$row getOrigin]
   set spacing [$row getSpacing]
-  set sites [expr {($keepout_x - [lindex $origin 0]) / $spacing}]
+  set sites [expr {($row_end - [lindex $origin 0]) / $spacing}]
   set name [$row getName]
   set orient [$row getOrient]
   odb::dbRow_destroy $row
@@ -164,9 +166,11 @@ if {$placed != 10} { error "floorplan: $placed SRAMs placed, 10 expected" }
 # Column channels
 # The gap between the two columns of a pair is kept free of logic by a soft blockage, so that it
 # carries the wires between the read channel and the lanes. Filled with cells, its mouth overflowed.
+# The channel east of the history is kept the same way: the history's read channel opens through it.
 foreach {x0 x1 y0 y1} [list \
     $history_x0 $history_x1 $history_y_lower [expr {$history_y_upper + $sram_height}] \
-    $cost_x0 $cost_x1 $bottom_y_lower [expr {$bottom_y_upper + $sram_height}]] {
+    $cost_x0 $cost_x1 $bottom_y_lower [expr {$bottom_y_upper + $sram_height}] \
+    $history_x1 [expr {$history_x1 + $sram_width + $macro_channel}] $history_y_lower [expr {$history_y_upper + $sram_height}]] {
   set left [expr {round(($x0 + $sram_width) * $dbu)}]
   set right [expr {round($x1 * $dbu)}]
   set channel [odb::dbBlockage_create $block $left [expr {round($y0 * $dbu)}] $right [expr {round($y1 * $dbu)}]]

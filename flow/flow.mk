@@ -17,7 +17,7 @@ SRAM_KIT_VIEW := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram
 SRAM_ABSTRACT := $(FLOW_DIR)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 SRAM_KIT_ABSTRACT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 CONSTRAINTS := constraints/grade1.tcl constraints/ports.tcl constraints/ofe_func.sdc constraints/ofe_shift.sdc
-STAGE_COMMON := flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $(SRAM_VIEW) $(SRAM_ABSTRACT)
+STAGE_COMMON := flow/common.tcl flow/settings.tcl flow/extraction.tcl $(CONSTRAINTS) $(SRAM_VIEW) $(SRAM_ABSTRACT)
 
 export SRAM_LIB := $(SRAM_VIEW)
 export SRAM_LEF := $(SRAM_ABSTRACT)
@@ -81,11 +81,11 @@ endef
 $(eval $(call layout_stage,1_floorplan,floorplan,$(NETLIST) flow/pins.tcl flow/pin_table.tsv))
 $(eval $(call layout_stage,2_scan,scan_swap,$(STAGE_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_power,power,$(STAGE_DIR)/2_scan.odb))
-$(eval $(call layout_stage,4_global,global_place,$(STAGE_DIR)/3_power.odb))
+$(eval $(call layout_stage,4_global,global_place,$(STAGE_DIR)/3_power.odb scripts/unit_map.py))
 $(eval $(call layout_stage,5_stitch,scan_stitch,$(STAGE_DIR)/4_global.odb))
 $(eval $(call layout_stage,6_repair,repair,$(STAGE_DIR)/5_stitch.odb))
 $(eval $(call layout_stage,7_detail,detail_place,$(STAGE_DIR)/6_repair.odb))
-$(eval $(call layout_stage,8_cts,cts,$(STAGE_DIR)/7_detail.odb))
+$(eval $(call layout_stage,8_cts,cts,$(STAGE_DIR)/7_detail.odb flow/scan_reorder.tcl))
 $(eval $(call layout_stage,9_route,route,$(STAGE_DIR)/8_cts.odb))
 
 # ECO on the routed design: slow drivers upsized, presetn buffered

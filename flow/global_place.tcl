@@ -45,24 +45,72 @@ foreach blockage [$block getBlockages] {
 set west_arm [list [expr {$history_east + round($macro_channel * $dbu)}] $keepout_y $keepout_x [$core yMax]]
 set south_arm [list [lindex $west_arm 0] [expr {$cost_top + round($cost_band * $dbu)}] \
   [expr {[$core xMax] - round($output_band * $dbu)}] $keepout_y]
-set region [odb::dbRegion_create $block hot_logic]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region {*}$west_arm
-odb::dbBox_create $region {*}$south_arm
-set group [odb::dbGroup_create $region hot_logic]
-foreach name $hot_cells {
-  $group addInst [$block findInst $name]
+set regions {}
+proc hold_in_region {name boxes insts} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  return [list $region $group]
 }
+lappend regions [hold_in_region hot_logic [list $west_arm $south_arm] [lmap name $hot_cells { $block findInst $name }]]
 puts [format "hot region: %d cells of %s, arms %s and %s um" [llength $hot_cells] $hot_units \
   [lmap value $west_arm { expr {$value / $dbu} }] [lmap value $south_arm { expr {$value / $dbu} }]]
 
+# Flow FIFO in the east band, at the flow pins
+# Left free, it sat beside the smoother 1.85 mm from its pins, and flow_ready runs through logic to
+# its buffer registers.
+set fifo_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_output.* [$inst getName]]} { lappend fifo_cells $inst }
+}
+set handle [open $unit_file]
+foreach line [split [read $handle] \n] {
+  lassign $line name unit
+  if {$unit eq "output" && ![string match u_output.* $name]} { lappend fifo_cells [$block findInst $name] }
+}
+close $handle
+set east_band [list [lindex $south_arm 2] [lindex $south_arm 1] [$core xMax] $keepout_y]
+lappend regions [hold_in_region flow_fifo [list $east_band] $fifo_cells]
+puts "flow FIFO region: [llength $fifo_cells] cells"
+
+# SRAM read registers along the read face of their macro
+# The read data is valid late in the cycle on the typical-only view, so its registers stay at the
+# pins. Placed freely, they followed the window up to 1.3 mm away. The read face is the north face in
+# R0 and the south face in MX.
+set band [expr {round($read_register_band * $dbu)}]
+foreach inst [sram_instances] {
+  set wrapper [string range [$inst getName] 0 [string last . [$inst getName]]-1]
+  set readers {}
+  foreach flop [$block getInsts] {
+    if {[string first "${wrapper}.rd_data" [$flop getName]] == 0} { lappend readers $flop }
+  }
+  if {![llength $readers]} { error "no read registers found for [$inst getName]" }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set face [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $band}]]
+  } else {
+    set face [list [$box xMin] [expr {[$box yMin] - $band}] [$box xMax] [$box yMin]]
+  }
+  lappend regions [hold_in_region read_[llength $regions] [list $face] $readers]
+}
+
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
-# Region off again
-foreach inst [$group getInsts] {
-  $group removeInst $inst
+# Regions off again
+foreach pair $regions {
+  lassign $pair region group
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
 }
-odb::dbGroup_destroy $group
-odb::dbRegion_destroy $region
 
 save_stage 4_global

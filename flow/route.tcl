@@ -107,7 +107,20 @@ proc repair_trunks {trunks} {
       puts "trunk repair round $round: no trunk wire narrowed"
       return
     }
+    # Where two trunks crowd each other, the one nearer the root keeps its wire and the other is routed
+    # again beside it. Routed again together, they met at the same spot in every round.
     set narrowed [lsort -unique $narrowed]
+    set kept {}
+    foreach line $lines {
+      set name [lindex $line 0]
+      foreach other [lrange $line 6 end] {
+        if {$other in $narrowed && $other ni $kept && $name ni $kept && [string compare $other $name] < 0} {
+          lappend kept $other
+        }
+      }
+    }
+    set narrowed [lmap name $narrowed { if {$name in $kept} continue; set name }]
+    set around [lmap name $around { if {$name in $kept} continue; set name }]
     foreach name [lsort -unique [concat $narrowed $around]] {
       set wire [[$block findNet $name] getWire]
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -133,6 +146,21 @@ repair_routed_timing -setup_margin 0 -hold_margin $routed_hold_margin \
   -extract_args [list -ext_model_file [dict get $corner_extraction_rules slow]] \
   -route_args $route_options
 set_cut_resistance $kit_cut_resistance
+repair_trunks $trunks
+
+# Antennas on the detailed routes
+# Antenna repair at global route judges wires that detailed routing lays differently, and on this
+# floorplan several hundred nets came out over the side-area ratio on met3. Each round bridges or
+# protects what it can on the routed wires and routes the touched nets again.
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas]
+  puts "antenna round $round: $violations nets over a ratio"
+  if {$violations == 0} break
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  check_placement -verbose -report_file_name $stage_dir/route_placement_faults.rpt
+  keep_sram_nets_low
+  detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 {*}$route_options
+}
 repair_trunks $trunks
 
 # Fill and supplies of the new cells

@@ -31,6 +31,8 @@ set frozen_die_height 2287.52
 set core_margin_x 4.6
 set core_margin_y 5.44
 set keepout_share 0.2
+# Rows stop this far short of the keep-out's west side, six sites
+set keepout_halo 2.76
 set macro_channel 60.0
 set read_channel 120.0
 # Room between the history's east face and the keep-out for the window and the west arm of the lanes
@@ -58,6 +60,20 @@ set scan_flops {
 set scan_enable_port scan_en
 set scan_clk_chains 7
 set scan_pclk_chain 7
+# Trees of scan_en and test_mode, one row a level from the loads up: cell, most pins in a group, and
+# radius in um about the group's centroid. The 11,575 scan enables (3.6 fF each) share some 4.5 mm2 of
+# rows (the 3431.6 x 2287.5 um die less the SRAMs and the keep-out), so 48 of them span about 100 um and
+# make 0.17 pF of pins and up to 0.1 pF of wire, 0.45 ns from a buf_16 at ss. Further up the wire outweighs
+# the pins, so the groups shrink to 8, 6 and 3 as the radius grows. About 300 leaves then close in four
+# levels on one buffer at the centroid, which the port buffer drives. The last row repeats up to that one.
+set test_tree_levels {
+  {sky130_fd_sc_hd__buf_16 48 180}
+  {sky130_fd_sc_hd__buf_16 8 450}
+  {sky130_fd_sc_hd__buf_16 6 1000}
+  {sky130_fd_sc_hd__buf_16 3 2500}
+}
+set test_tree_leaf_inverter sky130_fd_sc_hd__inv_12
+set test_tree_port_buffer sky130_fd_sc_hd__buf_16
 
 # Routing layers
 set signal_layer_min met1
@@ -67,6 +83,15 @@ set clock_layer_min met3
 # Placement
 set place_density 0.45
 set place_seed 1
+# Hottest units, placed round the keep-out's south-west corner, and the bands that their region leaves
+# for the cost engine above the cost SRAMs and for the flow FIFO at the east edge. The cost band holds
+# the hand-off register and the adders, about 80,000 um2 of cells, at 40% over the 1,466 um of the
+# cost SRAMs' north face, with room for the wires to the channel faces.
+set hot_units {lanes window}
+set cost_band 250.0
+set output_band 120.0
+# SRAM read registers are held this close to the read face of their macro during global placement
+set read_register_band 20.0
 set tap_distance 14
 
 # Clock tree
@@ -81,11 +106,6 @@ set clock_max_skew 0.3
 set clock_tree_cells {^sky130_fd_sc_hd__(clkbuf|clkinv|clkinvlp|buf|inv|sdlclkp)_}
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_1
 set clock_trunk_rule clock_trunk
-# Hottest units, placed round the keep-out's south-west corner, and the bands that their region leaves
-# for the cost engine above the cost SRAMs and for the flow FIFO at the east edge
-set hot_units {lanes window}
-set cost_band 150.0
-set output_band 120.0
 set sram_clock_pins {clk0 clk1}
 set cts_hold_margin 0.1
 
@@ -116,12 +136,3 @@ set hold_margin 0.05
 set max_utilization 70
 set slew_margin 10
 set cap_margin 10
-# Extraction as sign-off does it: max rules at ss, nominal at tt and min at ff, each with these cut
-# resistances in ohms. The platform's setRC.tcl gives via3 and via4 about a ninth and a sixty-fifth of them.
-set extraction_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-set corner_extraction_rules [list \
-  slow $extraction_rules_dir/rules.openrcx.sky130A.max.calibre \
-  typical $extraction_rules \
-  fast $extraction_rules_dir/rules.openrcx.sky130A.min.calibre]
-set extraction_cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
-

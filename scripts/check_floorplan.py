@@ -368,9 +368,9 @@ def check_chains(design, report):
     report.check(total == flops, f"scan chains: {total} of {flops} scan flops stitched")
 
 
-def check_hot_unit(path, lefs, hot_unit, report):
+def check_hot_units(path, lefs, hot_units, report):
     sizes, outputs = unit_map.read_lef(lefs)
-    for passed, text in unit_map.hot_unit_faults(unit_map.Placed(path), sizes, outputs, hot_unit):
+    for passed, text in unit_map.hot_unit_faults(unit_map.Placed(path), sizes, outputs, hot_units):
         report.check(passed, text)
 
 
@@ -400,7 +400,7 @@ def main():
     check_chains(design, report)
     for passed, text in pin_table.pin_faults(arguments.placed, PIN_TABLE):
         report.check(passed, text)
-    check_hot_unit(arguments.placed, lefs, settings["hot_units"].split()[0], report)
+    check_hot_units(arguments.placed, lefs, settings["hot_units"].split(), report)
 
     print(f"{report.failed} failed")
     return 1 if report.failed else 0

@@ -12,6 +12,11 @@ import sys
 HOT_CORNER_UM = 350.0
 HOT_NEAR_UM = 300.0
 HOT_NEAR_SHARE = 0.5
+# Every hot unit: area-weighted mean distance from the keep-out's edge, and the distance within which
+# nine tenths of its area lie. These fail a unit that sits half at the corner and half far away.
+HOT_MEAN_UM = 250.0
+HOT_PERCENTILE = 0.9
+HOT_FAR_UM = 450.0
 
 PHYSICAL = re.compile(r"__(fill|tapvpwrvgnd|decap|diode)_")
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
@@ -204,20 +209,45 @@ def keepout_measure(cells, keepout, near):
     return area, (cx, cy), corner, close / area
 
 
-def hot_unit_faults(design, sizes, outputs, hot_unit):
-    """Lines of the keep-out measure of the hottest unit, each with its verdict."""
+def distance_spread(cells, keepout):
+    """Area-weighted mean and 90th percentile of the cells' distance from the keep-out."""
+    ranked = sorted((distance_to_box(x, y, keepout), a) for x, y, a in cells)
+    area = sum(a for d, a in ranked)
+    mean = sum(d * a for d, a in ranked) / area
+    running = 0.0
+    for distance, cell_area in ranked:
+        running += cell_area
+        if running >= HOT_PERCENTILE * area:
+            return mean, distance
+    return mean, ranked[-1][0]
+
+
+def hot_unit_faults(design, sizes, outputs, hot_units):
+    """Lines of the keep-out measure of the hot units, each with its verdict. The first unit is the
+    hottest and is held by its centroid and near share as well."""
     unit = assign_units(design, outputs)
-    cells = unit_places(design, sizes, unit).get(hot_unit, [])
+    places = unit_places(design, sizes, unit)
     keepout = design.keepout()
-    if not cells or keepout is None:
-        return [(False, f"hot unit {hot_unit}: {len(cells)} placed cells, keep-out {'found' if keepout else 'missing'}")]
-    area, (cx, cy), corner, share = keepout_measure(cells, keepout, HOT_NEAR_UM)
-    return [
-        (corner <= HOT_CORNER_UM, f"hot unit {hot_unit}: area centroid ({cx:.0f}, {cy:.0f}) um, {corner:.0f} um "
-                                  f"from the keep-out's south-west corner (at most {HOT_CORNER_UM:.0f})"),
-        (share >= HOT_NEAR_SHARE, f"hot unit {hot_unit}: {share:.1%} of {area:.0f} um2 within {HOT_NEAR_UM:.0f} um "
-                                  f"of the keep-out (at least {HOT_NEAR_SHARE:.0%})"),
-    ]
+    verdicts = []
+    for index, name in enumerate(hot_units):
+        cells = places.get(name, [])
+        if not cells or keepout is None:
+            verdicts.append((False, f"hot unit {name}: {len(cells)} placed cells, "
+                                    f"keep-out {'found' if keepout else 'missing'}"))
+            continue
+        area, (cx, cy), corner, share = keepout_measure(cells, keepout, HOT_NEAR_UM)
+        if index == 0:
+            verdicts.append((corner <= HOT_CORNER_UM,
+                             f"hot unit {name}: area centroid ({cx:.0f}, {cy:.0f}) um, {corner:.0f} um "
+                             f"from the keep-out's south-west corner (at most {HOT_CORNER_UM:.0f})"))
+            verdicts.append((share >= HOT_NEAR_SHARE,
+                             f"hot unit {name}: {share:.1%} of {area:.0f} um2 within {HOT_NEAR_UM:.0f} um "
+                             f"of the keep-out (at least {HOT_NEAR_SHARE:.0%})"))
+        mean, far = distance_spread(cells, keepout)
+        verdicts.append((mean <= HOT_MEAN_UM and far <= HOT_FAR_UM,
+                         f"hot unit {name}: mean distance from the keep-out {mean:.0f} um (at most "
+                         f"{HOT_MEAN_UM:.0f}), 90% of its area within {far:.0f} um (at most {HOT_FAR_UM:.0f})"))
+    return verdicts
 
 
 def read_power(path):
@@ -237,7 +267,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--power", help="instance power table (instance, cell, ..., total_w)")
     parser.add_argument("--report", help="table to write")
-    parser.add_argument("--check", metavar="UNIT", help="hold UNIT to the keep-out measure; exit 1 if it fails")
+    parser.add_argument("--check", metavar="UNITS", help="hold the comma-separated hot units, hottest first, "
+                        "to the keep-out measure; exit 1 if it fails")
     parser.add_argument("--write-units", help="file to write each logic cell's unit into, one per line")
     arguments = parser.parse_args()
 
@@ -249,7 +280,7 @@ def main():
             for inst in sorted(unit):
                 handle.write(f"{inst} {unit[inst].replace(' ', '_')}\n")
     if arguments.check:
-        verdicts = hot_unit_faults(design, sizes, outputs, arguments.check)
+        verdicts = hot_unit_faults(design, sizes, outputs, arguments.check.split(","))
         for passed, text in verdicts:
             print(("PASS " if passed else "FAIL ") + text)
         return 0 if all(passed for passed, text in verdicts) else 1
