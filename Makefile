@@ -50,7 +50,8 @@ equiv: build/flow/stages/5_stitch.odb flow/write_netlist.tcl
 SIGNOFF_CORES ?= 12
 signoff:
 	scripts/ci.sh final:final eco:eco signoff-run:signoff-run scan-shift:scan-shift-final \
-	  four-state:four-state floorplan:flow-check
+	  four-state:four-state floorplan:flow-check floorplan-final:flow-check-final views:views-check \
+	  reports:reports
 
 signoff-run:
 	signoff run signoff/ofe.toml -j $(SIGNOFF_CORES)

@@ -9,8 +9,11 @@ resets and crossings. Nothing was run at review time, so every failing case
 below was worked out by hand, and each finding names the test or run that
 must now cover it. A second pass over the corrected plan found four more
 cases (R2-1 to R2-4). Their fixes changed the reset scheme, the busy status
-and the snapshot registers, and that change is reviewed again in the same way.
-Its results form the last group of the table.
+and the snapshot registers, and that change is reviewed again in the same way
+(C-1 to C-7). The floorplan was later changed to put the lanes round the
+keep-out's south-west corner, and that change was reviewed against the
+requirements and the changed plan, with the placed and routed trial of the
+new floorplan to read from (F-1 to F-13).
 
 Severity is serious where the case breaks the function, a port contract or a
 sign-off limit, and minor where it breaks a status, a figure or the plan's
@@ -284,3 +287,106 @@ own consistency. Tests are runs of the top-level testbench (``+test=NAME``).
        nothing but the second, and a domain now enters reset after the third
        edge.
      - sign-off crossing check; ``+test=reset_core``, ``+test=reset_apb``
+   * - **Review of the changed floorplan**
+     -
+     -
+     -
+     -
+   * - F-1
+     - Rows end exactly at the keep-out's west side. The trial's detailed
+       route left 27 met1 spacing faults at x = 2,745.2 um between pins of
+       cells at the row ends and the keep-out's obstruction.
+     - serious
+     - Rows stop 2.76 um (six sites) short of the keep-out's west side.
+     - routing stage DRC count (0), sign-off DRC
+   * - F-2
+     - An SRAM clock buffer copied the master of the nearest register leaf
+       (a clkbuf_4) 532 um from C2's write clock pin, which then read
+       0.55 ns of slew against 0.5 ns.
+     - serious
+     - Every SRAM clock pin gets a clkbuf_16.
+     - routed limit report, sign-off electrical check
+   * - F-3
+     - After detailed routing the router's antenna check found 857 nets over
+       a ratio, mostly the side-area ratio on met3, against none on the old
+       floorplan.
+     - serious
+     - The routing stage repairs antennas on the detailed routes and routes
+       the touched nets again, up to three rounds, until none is left.
+     - routing stage log (731, 1, 0 nets by round), sign-off antenna check
+   * - F-4
+     - The flow FIFO was left free and sat 1.85 mm from its pins, and
+       ``flow_ready`` reaches the FIFO's buffer registers through logic, so
+       the plan's "every port is registered" is wrong for it.
+     - minor
+     - The FIFO is held in the east band at the flow pins during global
+       placement. The plan names ``flow_ready`` as the one port that is not
+       registered (frozen RTL), and its budget slack is reported.
+     - port budget slacks in the timing report, sign-off port check
+   * - F-5
+     - SRAM read registers followed the window up to 1.3 mm from their
+       macro, against the plan's rule that they sit beside it.
+     - minor
+     - Each SRAM's 32 read registers are held in a 20 um strip along its
+       read face during global placement. No check of our own measures
+       their distance after placement.
+     - sign-off setup on the SRAM output paths (estimate)
+   * - F-6
+     - The core reset's distribution flop sits on the south edge and reaches
+       the top of the west arm through 44 buffers, with +0.06 ns of recovery
+       slack at placement.
+     - minor
+     - None in the RTL. Recovery is timed after the clock tree, where it has
+       margin, and the routed recovery slack is recorded.
+     - sign-off recovery check
+   * - F-7
+     - The centroid and share measure passes lanes half at the corner and
+       half 600 um away, and ignores the window.
+     - minor
+     - The floorplan check adds, for the lanes and the window, the mean
+       distance from the keep-out (at most 250 um) and the distance within
+       which 90% of the area lies (at most 450 um). The specification's
+       centroid and share stay as well.
+     - floorplan check, ``tests/cases/hot_unit_far.def``
+   * - F-8
+     - The plan does not say where in the keep-out the sensor should go.
+       At the keep-out's centre it would be 509 um from the lanes.
+     - minor
+     - The plan and the integration notes ask for the sensor within 100 um
+       of the keep-out's south-west corner.
+     - integration notes
+   * - F-9
+     - Clock gate enables get about 1.9 ns less than a register path,
+       because the tree reaches the gates early.
+     - minor
+     - None needed at the measured slack. Sign-off times the gating checks,
+       and the run record gives their worst slack.
+     - sign-off gating check
+   * - F-10
+     - The 150 um hand-off band held 708 of the 972 hand-off flops, and
+       global routing peaked at 120% at the history's east face.
+     - minor
+     - The band is 250 um, derived from the cost engine's cell area, and
+       the channel east of the history gets a soft blockage.
+     - routed run, overflow 0
+   * - F-11
+     - The power density text overstated the lanes' lead and mixed
+       densities over cell area with the SRAM's over its footprint.
+     - minor
+     - Figures corrected, and the L's footprint density compared with the
+       SRAM's.
+     - plan, *Power density by unit*
+   * - F-12
+     - The reason given for the 50% bar was wrong, and an even fill of the
+       L already puts about three quarters of the lanes within 300 um.
+     - minor
+     - The reason is corrected and the mean and 90th percentile bars added
+       (F-7).
+     - floorplan check
+   * - F-13
+     - The plan's text and drawing claimed places for units that nothing
+       holds (input stage, argmin, frame control).
+     - minor
+     - The plan now says which cells are held by region and which go where
+       placement puts them.
+     - plan, *Macros*

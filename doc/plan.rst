@@ -353,8 +353,10 @@ end. All SRAM timing rests on the typical-only view and is an estimate.
    * - every port in ``shift``
      - 40 - 10 - 0.35 = 29.65 ns
 
-Every port is registered, so these budgets hold one flop and the wire to the
-pin. With 11 ns on each side of a 25 ns APB cycle, every transfer has one wait
+Every port but ``flow_ready`` is registered, so these budgets hold one flop and
+the wire to the pin. ``flow_ready`` steers the flow FIFO's buffer enables
+through a few gates, so the FIFO is held at the flow pins and this port has
+the least slack of the group (see the timing report). With 11 ns on each side of a 25 ns APB cycle, every transfer has one wait
 state. Paths between ``clk`` and ``pclk`` and from the reset ports to the
 first synchronizer stage are bounded to 12.5 ns without clock latency and
 have no hold check.
@@ -431,17 +433,25 @@ the matching lanes (see *Power density by unit* below), so the lanes and the
 window are placed in an L round the keep-out's south-west corner (1,601.20 um
 up, 2,745.28 um across).
 
-The floorplan check holds the lanes there by measure, on the placed and on the
+The floorplan check holds them there by measure, on the placed and on the
 routed DEF. The centroid of the lanes' cell area must lie within 350 um of the
 keep-out's south-west corner, and at least half of that area within 300 um of
-the keep-out's edge. The lanes have about 190,000 um\ :sup:`2` of cells. The
-part of the die within 300 um of the keep-out is about 480,000 um\ :sup:`2`,
-so half the lanes fit in it at 20% local utilization and all of them at 40%.
-We keep the half as the bar, because the window and the cost engine's hand-off
-register share that band, and repair and clock buffers join them later. Cells
-keep their unit's name only on registers and macros. Every other cell is given
-the unit of the cells that it drives, and the measure counts the cells so
-assigned.
+the keep-out's edge. For the lanes and the window each, the area-weighted mean
+distance from the keep-out's edge must be at most 250 um, and nine tenths of
+the area must lie within 450 um. The centroid and share alone would pass a
+unit that sits half at the corner and half far away, and the mean and the
+90th percentile fail it. The lanes have about 190,000 um\ :sup:`2` of cells
+and the region about 490,000 um\ :sup:`2`. Spread evenly over the region, the
+lanes would put about three quarters of their area within 300 um, a mean
+distance of about 210 um and nine tenths within 380 um, so the bars leave
+room for the repair and clock buffers that join them after placement. Cells
+keep their unit's name only on registers and macros. Every other cell is
+given the unit of the cells that it drives, and the measure counts the cells
+so assigned.
+
+The SoC should place the thermal sensor within 100 um of the keep-out's
+south-west corner, inside the keep-out, because that is where the lanes'
+centroid lies.
 
 Macros
 ~~~~~~
@@ -462,25 +472,31 @@ on the west and port 1 controls on the east. The rules follow from that:
 The placement follows the data and puts the lanes against the keep-out. The
 four history SRAMs form a 2 x 2 block in the north, 60 um below the core's top
 edge, with its east face 360 um west of the keep-out. Their read channel opens
-east onto the window, which sits in that 360 um band beside the keep-out's west
-side. The lanes fill the band and wrap the keep-out's south-west corner into a
-south arm that runs below the keep-out to 120 um short of the east edge. The
-four cost SRAMs form a second 2 x 2 block in the south-east, against the east
-and south channels, directly under the south arm. A band of 150 um between the
-cost SRAMs and the lanes holds the hand-off register and the cost adders,
-which read and write the cost lines on the SRAMs' north and channel faces. The
-argmin sits at the west mouth of the cost read channel, with the smoother west
-of it. The two prior SRAMs are stacked in the south-west corner, where the
-smoother writes them and the cost engine reads a block's prior once per block.
-The flow FIFO sits at the east edge between the cost SRAMs and the keep-out,
-next to the flow pins. The input stage sits between the west edge and the
-history, next to the grid pins. APB, frame control and the crossings take the
-south edge between the prior and cost SRAMs, beside their pins.
+east onto the window, which sits in that 360 um band beside the keep-out's
+west side. The lanes fill the band and wrap the keep-out's south-west corner
+into a south arm that runs below the keep-out to 120 um short of the east
+edge. The four cost SRAMs form a second 2 x 2 block in the south-east, against
+the east and south channels, directly under the south arm. A band of 250 um
+between the cost SRAMs and the lanes holds the hand-off register and the cost
+adders. They read the cost lines in the read channel and write them on the
+outer faces (north for the upper row in MX, south for the lower row in R0),
+round the macro ends. The two prior SRAMs are stacked in the south-west
+corner, where the smoother writes them and the cost engine reads a block's
+prior once per block. The flow FIFO sits in the band at the east edge between
+the cost SRAMs and the keep-out, next to the flow pins.
 
 The floorplan script finds the macros by instance name and places them by
-these rules. Global placement holds the lanes and the window in an exclusive
-region of that L shape and releases it afterwards, so that repair and clock
-buffers can be placed among their cells.
+these rules. Rows stop 2.76 um short of the keep-out's west side, because
+cells at a row end touching the keep-out's obstruction broke the met1 spacing
+rule. Soft blockages keep the gap between the columns of each SRAM pair and
+the channel east of the history free of logic. During global placement three
+kinds of exclusive region hold cells: the lanes and the window in the L, the
+flow FIFO in the east band, and each SRAM's 32 read registers in a 20 um strip
+along its read face. The regions are removed after global placement, so that
+repair and clock buffers can be placed among these cells. Everything else
+(input stage, history logic, argmin, smoother, frame control, APB and the
+crossings) goes where global placement puts it, which is between the SRAM
+blocks and beside its pins.
 
 .. code-block:: text
 
@@ -506,9 +522,99 @@ lanes against the keep-out as described under *Keep-out*.
 Pins
 ~~~~
 
-The grid pins are on the west edge and the flow pins on the east edge, below
-the keep-out and 60 um clear of it. Every other pin is on the south edge. Pins
-on the west and east edges are on met3 and pins on the south edge on met2.
+Every pin has a fixed place, which we set in the pin table
+``flow/pin_table.tsv`` and the floorplan script places. Nothing is left to
+the pin placer, so the order is the same in every run and the grid-update
+block, which abuts on the west, can put its own pins opposite ours.
+
+Each row of the table is one group of pins. It gives the edge, the layer,
+the centre of the first pin in micrometres from the die's south-west corner
+(y on the west and east edges, x on the south edge) and a pitch. The pins of
+the row follow in the order written, one pitch apart, so that a bus such as
+``grid_data[0:31]`` runs in bit order from south to north or from west to
+east. The rules are:
+
+* Every port of ``ofe`` is in exactly one row.
+* Every pin centre lies on a routing track of its layer.
+* No pin is closer than 60 um to a die corner, and the flow pins stay at
+  least 60 um below the keep-out.
+
+The floorplan stops with an error on a port missing from the table, a name
+in it that is not a port, two pins that overlap, or a pin off its track. A
+pin off its track would be moved to the nearest free one and could swap
+places with its neighbour. The floorplan check then holds every pin of a
+placed DEF to the table, on its edge and layer, within half a track of its
+position and in bit order (``scripts/pin_table.py``).
+
+Pins on the west and east edges are on met3 and pins on the south edge on
+met2, each on the layer whose tracks run into the die from that edge. The
+pitch is ten tracks, 6.80 um on met3 (track pitch 0.68 um, offset 0.34 um)
+and 4.60 um on met2 (0.46 um, offset 0.23 um). A pin is the layer's minimum
+width across (0.30 um on met3, 0.14 um on met2) and 1 um long into the die,
+which is above the minimum area of both layers.
+
+.. list-table:: Pin groups
+   :header-rows: 1
+
+   * - Group
+     - Pins, in order
+     - Edge and layer
+     - Centres (um)
+     - Faces
+   * - grid
+     - ``grid_valid``, ``grid_data[0]`` to ``grid_data[31]``, ``grid_ready``
+     - west, met3
+     - y 1633.02 to 1857.42
+     - input stage
+   * - flow
+     - ``flow_valid``, ``flow_data[0]`` to ``flow_data[15]``, ``flow_ready``
+     - east, met3
+     - y 1298.46 to 1414.06
+     - flow FIFO
+   * - APB
+     - ``pclk``, ``presetn``, then ``psel``, ``penable``, ``pwrite``,
+       ``paddr[0]`` to ``paddr[11]``, ``pwdata[0]`` to ``pwdata[31]``,
+       ``prdata[0]`` to ``prdata[31]``, ``pready``, ``pslverr``, then ``irq``
+     - south, met2
+     - x 1150.23 to 1550.43
+     - register block
+   * - clock
+     - ``clk``, ``rst_n``
+     - south, met2
+     - x 2149.81 and 2154.41
+     - root of the ``clk`` tree
+   * - test
+     - ``scan_en``, ``test_mode``
+     - south, met2
+     - x 1750.07 and 1754.67
+     - roots of their trees
+   * - scan
+     - ``scan_in[k]``, ``scan_out[k]`` for each chain k
+     - south, met2
+     - one pair in each band, chain 7 at x 1131.83
+     - first and last flop of the chain
+
+The grid pins face the input stage, which writes the history SRAMs (a 2 x 2
+block at x 919 to 2385, y 1261 to 2216). They are centred at y = 1745, the middle of that block, and span
+224 um. The flow pins face the flow FIFO at the east edge, which is held between
+y 1272 and 1601, below the keep-out, and the pins stay 60 um clear of it. They are centred at y = 1356.
+
+The APB register block, the frame control and the crossings sit on the south
+edge between the prior SRAMs (x 65 to 748) and the cost SRAMs (x 1900 to
+3367), so the APB group is centred on that gap at x = 1350. ``pclk`` and
+``presetn`` are at its west end and ``irq`` at its east end, three pitches
+from the bus. The root of the ``clk`` tree faces the middle of the registers
+at x = 2150, with ``rst_n`` beside it. Its position is the one clock row of
+the table, so the root can be moved by changing one number. ``scan_en`` and
+``test_mode`` drive trees of their own that reach the whole core, so they
+sit near the middle of the south edge at x = 1750.
+
+Chains 0 to 6 are stitched in seven bands from west to east, and each chain
+runs up the west half of its band and down the east half, so that it starts
+and ends at the south edge. Chain k's pair lies within the k-th seventh of
+the south edge (490.23 um each), clear of the other groups. For example,
+chain 0 is at x 244.95 and chain 6 at x 3186.65. Chain 7 holds the ``pclk``
+flops of the register block, so its pair sits just west of the APB group.
 
 Power grid
 ----------
@@ -596,23 +702,61 @@ diodes are left out, and so are the 30 port buffers of unread APB inputs, which 
      - 14.45
      - 5.1
 
-The lanes draw 20.5 mW, 39% of the standard cells' 52.5 mW and over three
-times any other unit, at 10.5 W/cm\ :sup:`2` of cell area. The input stage,
-the argmin and the history's own logic are as dense, but each is small and
-draws a fifth of the lanes' power or less, so it makes no hot spot of its
-own. The window adds 3.6 mW beside the lanes, and most of the clock trees'
-11.9 mW is spent in the leaf buffers among the lanes' and window's registers.
-The lanes are therefore the hottest unit and the one held against the
-keep-out, with the window beside them. The SRAM figure rests on the
-typical-only view and is an estimate.
+The lanes draw 20.5 mW, 39% of the standard cells' 52.5 mW and three times
+any other unit's logic, at 10.5 W/cm\ :sup:`2` of cell area. The clock trees
+draw 11.9 mW, spread over the die with the registers, most of it in the leaf
+buffers among the lanes' and window's registers. The input stage, the argmin
+and the history's own logic are denser per cell area (11.4 to
+12.7 W/cm\ :sup:`2`), but each draws about a fifth of the lanes' power or
+less over a small area, so none makes a hot spot of its own. The lanes are
+therefore the hottest logic and the unit held against the keep-out, with the
+window (3.6 mW) beside them. Over the footprint of the region that holds them
+(0.57 mm\ :sup:`2`) the lanes and window come to about 4.2 W/cm\ :sup:`2`,
+against 5.1 W/cm\ :sup:`2` over an SRAM's footprint, so the L lies between
+two SRAM blocks of similar density. The SRAM figure rests on the typical-only
+view and is an estimate.
 
 Clock tree
 ----------
 
-The clock pins are on the south edge, and both trees are rooted there. The
-``clk`` tree is the large one. Its sinks are the flops and the twenty SRAM
-clock pins, and it has to climb about 2 mm to the history and the lanes. The
-``pclk`` tree serves the south-west corner only.
+The clock pins are on the south edge, ``clk`` at x = 2,150 um below the
+middle of its registers and ``pclk`` at x = 1,150 um beside the APB block, and
+both trees are rooted there. The ``clk`` tree is the large one. Its sinks are
+11,464 registers and the twenty SRAM clock pins, spread over the whole die
+but the keep-out.
+
+*Where the delay goes.* On the first routed trial of the new floorplan the
+clock path to the latest register at ss ran through the port's driver
+(0.13 ns), the root buffer at the pin (0.50 ns), seven trunk levels of
+clkbuf_16 and clkbuf_8 (0.41 to 0.66 ns each) and the leaf buffer (0.52 ns),
+5.2 ns in all. Each trunk buffer drove two to five buffers with 0.15 to
+0.26 pF at input slews of 0.24 to 0.41 ns. The wire itself costs little. A
+0.6 um trunk on met3 has about 0.08 ohm/um, so even 1 mm of it between two
+buffers adds only a few picoseconds of RC. The insertion delay is therefore
+set by the number of levels, at about 0.55 ns a level at ss with the 6%
+derate.
+
+*Budget.* The farthest register groups from the ``clk`` pin are the input
+stage and the history's west column, about 1.8 mm west and 1.8 mm north
+(3.6 mm of trunk), and the top of the lanes' west arm, 0.5 mm east and
+2.2 mm north. The registers fill about 760 leaf clusters of 15. At two to
+three branches a level that takes six to seven levels above the leaves, and
+a level every 0.5 mm also covers the 3.6 mm, so the two needs share the same
+levels. With the root and the leaf that makes eight to nine levels, 4.0 to
+4.5 ns at ss and about 1.7 ns at ff. We budget 4.3 ns of insertion delay at
+ss and 0.3 ns of skew over the whole tree. Sign-off holds the registers on
+port paths within 300 ps of their mean, so 0.3 ns leaves half of that in hand,
+and the register clock pins must stay under 150 ps of slew at tt, which the
+tree builder's aim of 0.2 ns at ss keeps. A tighter skew bound of 0.15 ns made
+the tree builder add a level (0.4 ns) and 15% more cells.
+
+*Hold.* Scan chains are stitched by location after global placement, and
+seven of ten hops then crossed from one clock leaf to another. At ff in shift
+mode such a hop between distant leaves needs hold buffers for the skew and
+the early derate on the clock paths that the two flops do not share. Once the
+tree stands, the flow restitches each chain so that the flops of one leaf
+follow each other. Each chain keeps its flops, ports and course across the
+die.
 
 Trunk nets, from the root to the last level before the leaf buffers, run on
 met3 and met4 at twice minimum width and spacing. The leaf nets use the

@@ -35,7 +35,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place cts route gds final eco flow-ci flow-early flow-check flow-picture
+.PHONY: synth floorplan place cts route gds final eco flow-ci flow-early flow-check flow-check-final flow-picture
 
 synth: $(NETLIST)
 floorplan: $(STAGE_DIR)/1_floorplan.odb
@@ -150,6 +150,10 @@ flow-early: $(STAGE_DIR)/5_stitch.def
 # Floorplan and scan targets of the placed design
 flow-check: $(STAGE_DIR)/7_detail.def
 	python3 scripts/check_floorplan.py --def $(STAGE_DIR)/7_detail.def --floorplan $(STAGE_DIR)/2_scan.def --settings flow/settings.tcl
+
+# The same targets on the final routed DEF
+flow-check-final: $(FINAL_DIR)/ofe.def
+	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/ofe.def --floorplan $(STAGE_DIR)/2_scan.def --settings flow/settings.tcl
 
 # Layout pictures
 flow-picture: $(IMAGE_DIR)/placed.png

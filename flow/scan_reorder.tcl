@@ -7,7 +7,7 @@
 
 # Cells that repair puts on a chain's nets: buffers, and inverters in pairs
 proc chain_pass_through {inst} {
-  regexp {__(buf|clkbuf|dlygate|dlymetal|inv|clkinv)_} [[$inst getMaster] getName]
+  regexp {__(buf|clkbuf|bufbuf|dlygate|dlymetal|clkdlybuf|inv|clkinv)[0-9a-z]*_[0-9]+$} [[$inst getMaster] getName]
 }
 
 proc chain_output {inst} {

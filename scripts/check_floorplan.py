@@ -24,7 +24,7 @@ CHAINS = 8
 WEST_PINS = ("grid_",)
 EAST_PINS = ("flow_",)
 PIN_TABLE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "pin_table.tsv")
-PASS_THROUGH = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|inv|clkinv)")
+PASS_THROUGH = re.compile(r"__(buf|clkbuf|bufbuf|dlygate|dlymetal|clkdlybuf|inv|clkinv)")
 
 
 def read_settings(path):
@@ -134,7 +134,14 @@ class Design:
             name = words[1]
             connections = [c for c in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(words))
                            if not re.fullmatch(r"-?\d+|\*", c[0])]
-            layers = [words[i + 1] for i, word in enumerate(words) if word in ("ROUTED", "NEW")]
+            layers = []
+            for i, word in enumerate(words):
+                if word not in ("ROUTED", "NEW"):
+                    continue
+                # A segment of one point is a via, which the layer below it only anchors
+                end = next((j for j in range(i + 1, len(words)) if words[j] in ("NEW", ";")), len(words))
+                if words[i + 1:end].count("(") > 1 or "RECT" in words[i + 1:end]:
+                    layers.append(words[i + 1])
             self.nets[name] = (connections, layers)
         self.special_layers = set()
         self.special_boxes = []
