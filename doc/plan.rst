@@ -748,7 +748,11 @@ ss and 0.3 ns of skew over the whole tree. Sign-off holds the registers on
 port paths within 300 ps of their mean, so 0.3 ns leaves half of that in hand,
 and the register clock pins must stay under 150 ps of slew at tt, which the
 tree builder's aim of 0.2 ns at ss keeps. A tighter skew bound of 0.15 ns made
-the tree builder add a level (0.4 ns) and 15% more cells.
+the tree builder add a level (0.4 ns) and 15% more cells. The routed tree
+met the latency budget (4.16 ns mean at ss in sign-off) but not the skew
+budget (0.77 ns), because the branches behind clock gates are balanced only
+coarsely against the rest. The run record *Clock tree to its budget* has the
+figures and what would be tried next.
 
 *Hold.* Scan chains are stitched by location after global placement, and
 seven of ten hops then crossed from one clock leaf to another. At ff in shift

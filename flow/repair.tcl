@@ -1,15 +1,19 @@
 # Port buffers, design repair and timing repair at placement, in every mode at both corners
 
 source flow/common.tcl
+source flow/test_trees.tcl
 load_design $::env(STAGE_DIR)/5_stitch.odb
 
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 estimate_parasitics -placement
 
 # Port buffers
-# buffer_ports passes over inputs under case analysis, but scan_en, test_mode and the resets still
-# switch in the system, so they get a buffer of their own and repair_design builds the tree behind it.
-foreach port [concat $test_ports $reset_ports] {
+# buffer_ports passes over inputs under case analysis. scan_en and test_mode get planned trees, which
+# are dont_touch, and the resets a buffer of their own, behind which repair_design builds the tree.
+foreach port $test_ports {
+  build_test_tree $port
+}
+foreach port $reset_ports {
   set net [get_nets -of_objects [get_ports $port]]
   insert_buffer -net $net -buffer_cell $port_buffer -buffer_name ${port}_buffer -net_name ${port}_buffered
 }

@@ -20,7 +20,7 @@ REPORT_TIMING := $(foreach corner,$(REPORT_CORNERS),$(REPORT_DIR)/timing_$(first
 .PHONY: reports report-layout
 .NOTPARALLEL: reports
 
-reports: $(REPORT_TIMING) $(REPORT_DIR)/trunks.rpt $(REPORT_DIR)/power.rpt
+reports: $(REPORT_TIMING) $(REPORT_DIR)/trunks.rpt $(REPORT_DIR)/power.rpt $(REPORT_DIR)/test_trees.rpt
 	@echo "reports of stage $$(sed -n 's/^stage //p' $(REPORT_DIR)/layout.sha) in $(REPORT_DIR):"
 	@ls $(REPORT_DIR)/*.rpt
 
@@ -44,6 +44,13 @@ $(REPORT_DIR)/timing_%.rpt: $(REPORT_DIR)/layout.sha $(REPORT_SCRIPTS)
 	  STAGE_DIR=$(REPORT_SOURCE)/stages SRAM_LIB=$(REPORT_SRAM).lib SRAM_LEF=$(REPORT_SRAM).lef \
 	  $(LAYOUT_RUN) flow/final_report.tcl > $(REPORT_DIR)/timing_$*.log 2>&1 \
 	  || (rm -f $@; tail -20 $(REPORT_DIR)/timing_$*.log; exit 1)
+
+# Trees of scan_en and test_mode: levels, transitions and settle time at ss
+$(REPORT_DIR)/test_trees.rpt: $(REPORT_DIR)/layout.sha flow/test_tree_report.tcl flow/extraction.tcl
+	stage=$$(sed -n 's/^stage //p' $<); REPORT_STAGE=$$stage REPORT_DIR=$(REPORT_DIR) STAGE_DIR=$(REPORT_SOURCE)/stages \
+	  SRAM_LIB=$(REPORT_SRAM).lib SRAM_LEF=$(REPORT_SRAM).lef $(LAYOUT_RUN) flow/test_tree_report.tcl \
+	  > $(REPORT_DIR)/test_trees.log 2>&1 || (tail -20 $(REPORT_DIR)/test_trees.log; exit 1); \
+	  mv $(REPORT_DIR)/test_trees_$$stage.rpt $@
 
 # Every clock trunk net, measured on the final DEF
 $(REPORT_DIR)/trunks.rpt: $(REPORT_DIR)/layout.sha scripts/check_trunks.py constraints/grade1.tcl

@@ -16,7 +16,10 @@ set scene shift_slow
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 set routed [expr {[[[$block findBTerm [lindex $test_ports 0]] getNet] getWire] ne "NULL"}]
 if {$routed} {
-  extract_parasitics -for_timing -ext_model_file $extraction_rules
+  source flow/extraction.tcl
+  dict for {corner name} $corners {
+    extract_corner $corner $stage_dir
+  }
 } else {
   estimate_parasitics -placement
 }
@@ -36,7 +39,7 @@ proc late_slew {pin} {
   expr {$slew * 1e9}
 }
 
-set report_dir [file dirname $stage_dir]/reports
+set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "[file dirname $stage_dir]/reports"}]
 file mkdir $report_dir
 set report [open $report_dir/test_trees_$stage.rpt w]
 proc say {line} {
