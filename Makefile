@@ -53,8 +53,10 @@ signoff:
 	  four-state:four-state floorplan:flow-check floorplan-final:flow-check-final views:views-check \
 	  reports:reports
 
+# SIGNOFF_FLAGS can add --release, or --record after a change that moves the recorded figures
+SIGNOFF_FLAGS ?=
 signoff-run:
-	signoff run signoff/ofe.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/ofe.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 scan-shift-final: build/flow/final/ofe.v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/flow/final/ofe.v

@@ -202,3 +202,17 @@ Each was seen to fail once on a bad input.
    * - clock trunk layers, width and spacing on the routed design
      - ``scripts/check_trunks.py``
      - ``tests/cases/trunk_faults.def``; 3 of 4 trunk nets fail
+   * - the lanes and window against the keep-out, placed and routed (part of
+       the floorplan check)
+     - ``scripts/unit_map.py --check lanes,window``
+     - ``tests/cases/hot_unit_far.def`` holds lane registers where the layout
+       of ea2753d had them; all four measures fail
+   * - pins against the pin table (part of the floorplan check)
+     - ``scripts/pin_table.py``
+     - ``tests/cases/pins_swapped.def`` swaps ``grid_data[3]`` and
+       ``grid_data[4]``; the grid group fails
+   * - hand-off views against the routed block, at ss and ff
+     - ``make views-check``
+     - ``make views-check-faults`` moves ``flow_valid`` by 0.46 um and adds
+       0.1 ns to two arcs (``tests/cases/views_faults.txt``); every fault is
+       found

@@ -42,9 +42,12 @@ foreach blockage [$block getBlockages] {
     set keepout_y [$box yMin]
   }
 }
-set west_arm [list [expr {$history_east + round($macro_channel * $dbu)}] $keepout_y $keepout_x [$core yMax]]
+# The region stops short of the keep-out, since global placement lets cells at its edge overhang it.
+set inset [expr {round($region_inset * $dbu)}]
+set west_arm [list [expr {$history_east + round($macro_channel * $dbu)}] [expr {$keepout_y - $inset}] \
+  [expr {$keepout_x - $inset}] [$core yMax]]
 set south_arm [list [lindex $west_arm 0] [expr {$cost_top + round($cost_band * $dbu)}] \
-  [expr {[$core xMax] - round($output_band * $dbu)}] $keepout_y]
+  [expr {[$core xMax] - round($output_band * $dbu)}] [expr {$keepout_y - $inset}]]
 set regions {}
 proc hold_in_region {name boxes insts} {
   set block [ord::get_db_block]
@@ -76,7 +79,7 @@ foreach line [split [read $handle] \n] {
   if {$unit eq "output" && ![string match u_output.* $name]} { lappend fifo_cells [$block findInst $name] }
 }
 close $handle
-set east_band [list [lindex $south_arm 2] [lindex $south_arm 1] [$core xMax] $keepout_y]
+set east_band [list [lindex $south_arm 2] [lindex $south_arm 1] [$core xMax] [lindex $south_arm 3]]
 lappend regions [hold_in_region flow_fifo [list $east_band] $fifo_cells]
 puts "flow FIFO region: [llength $fifo_cells] cells"
 
@@ -102,6 +105,25 @@ foreach inst [sram_instances] {
 }
 
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+
+# Cells that global placement let overhang the keep-out go to its nearest side, where detailed
+# placement legalizes them.
+set moved 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMax] <= $keepout_x || [$box yMax] <= $keepout_y} continue
+  lassign [$inst getLocation] x y
+  set west [expr {[$box xMax] - $keepout_x + $inset}]
+  set south [expr {[$box yMax] - $keepout_y + $inset}]
+  if {$west <= $south} {
+    $inst setLocation [expr {$x - $west}] $y
+  } else {
+    $inst setLocation $x [expr {$y - $south}]
+  }
+  incr moved
+}
+puts "keep-out: $moved cells moved out of it"
 
 # Regions off again
 foreach pair $regions {

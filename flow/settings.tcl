@@ -90,6 +90,8 @@ set place_seed 1
 set hot_units {lanes window}
 set cost_band 250.0
 set output_band 120.0
+# Gap between the regions of global placement and the keep-out, two rows, past the rows' own halo
+set region_inset 5.44
 # SRAM read registers are held this close to the read face of their macro during global placement
 set read_register_band 20.0
 set tap_distance 14

@@ -223,6 +223,89 @@ SRAMs, without fill.
      - 0 (deck)
      - 44.3%
 
+From the floorplan with the lanes round the keep-out on, each run also gives
+the ``clk`` insertion delay at ss (earliest to latest register in the flow's
+report, or sign-off's mean where it ran) and the number of hold buffers in the
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 11 7 5 7 7 6 7 12 7
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - clk latency
+     - Hold buffers
+   * - `Lanes round the keep-out`_, attempt 1
+     - global placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `Lanes round the keep-out`_, attempt 2
+     - routed
+     - +0.78
+     - 0
+     - +0.08
+     - 0
+     - 28
+     - 46.9%
+     - 4.39 to 4.83 ns
+     - 3,028
+   * - `Clock tree to its budget`_, trial D
+     - clock tree
+     - +0.91
+     - 0
+     - +0.10
+     - n/a
+     - n/a
+     - n/a
+     - 3.88 to 4.07 ns
+     - 609
+   * - `Clock tree to its budget`_, trial R
+     - clock tree
+     - +0.86
+     - 0
+     - +0.10
+     - n/a
+     - n/a
+     - n/a
+     - 3.88 to 4.08 ns
+     - 78
+   * - `Lanes round the keep-out`_, run 2
+     - routed
+     - +0.60
+     - 0
+     - +0.11
+     - 0
+     - 21
+     - 46.8%
+     - 3.90 to 4.44 ns
+     - 1,966
+   * - `Lanes round the keep-out`_, run 3
+     - ECO, sign-off groups
+     - +1.50
+     - 0
+     - +0.08
+     - 0
+     - 0
+     - 46.7%
+     - 4.16 ns (sign-off)
+     - 649
+RELEASE_ROWS
+From run 2 on, the flow's routed report extracts as sign-off does (max rules
+and cut resistances at ss), so its WNS is comparable with sign-off's.
+
 DRC is the count of the router's own markers, and of the kit's deck where the
 sign-off ran it. The WNS and TNS of run 5 are those of the repair while it also timed the
 test controls, which sign-off holds constant.
@@ -239,3 +322,5 @@ test controls, which sign-off holds constant.
 .. _Second whole sign-off: second_signoff.rst
 .. _Slew and presetn by upsizing: eco_upsizing.rst
 .. _Third whole sign-off: third_signoff.rst
+.. _Lanes round the keep-out: keepout_floorplan.rst
+.. _Clock tree to its budget: clock_tree_budget.rst
