@@ -42,6 +42,7 @@ proc keep_sram_nets_low {} {
 
 # Parasitics at ss as sign-off extracts them, read into the slow scenes alone
 source flow/extraction.tcl
+source flow/trunk_repair.tcl
 set slow_scenes {}
 foreach mode $modes { lappend slow_scenes ${mode}_slow }
 
@@ -220,6 +221,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
   detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $signal_layer_min \
     -top_routing_layer $signal_layer_max -first_nets $trunks -verbose 1
+
+  # Rerouted neighbours can narrow a trunk beside them, as in the routing stage
+  repair_trunks $trunks
   filler_placement $fill_cells
   global_connect
 }

@@ -140,7 +140,8 @@ proc test_tree_level {name cell groups obstacles} {
   foreach group $groups {
     lassign [test_tree_free_spot {*}[test_tree_centroid $group] $obstacles] x y
     set inst [odb::dbInst_create $block $master ${name}_$index]
-    set net [odb::dbNet_create $block ${name}_$index]
+    # Verilog and SPEF keep one name space for cells and nets, so the net gets a name of its own
+    set net [odb::dbNet_create $block ${name}_net_$index]
     [$inst findITerm $output] connect $net
     foreach point $group {
       [lindex $point 2] connect $net
