@@ -3,91 +3,290 @@ Occupancy-flow engine: integration notes
 
 These notes are for the SoC team that places the block. The ports and
 registers are specified in *Occupancy-flow engine: interface*, and the plan
-in *Occupancy-flow engine: plan*.
+in *Occupancy-flow engine: plan*. Figures are from the layout built from
+commit 2c27e27, which release 1.0 carries unchanged, and its reports
+(``make reports``), unless a row says otherwise.
 
-Clocks and resets
------------------
+Clocks
+------
 
-``clk`` (80 MHz) and ``pclk`` (40 MHz) are asynchronous to each other. Both
-must run while their reset is asserted, because each reset is taken through
-flops in its own domain for assertion and for release. ``rst_n`` must be low
-for at least 8 ``clk`` cycles and ``presetn`` for at least 8 ``pclk`` cycles,
-with the clock running. The reset inputs are not timed against a clock;
-their paths to the first synchronizer stage are bounded to 12.5 ns.
+``clk`` (80 MHz) and ``pclk`` (40 MHz) are asynchronous to each other and
+each is rooted at its pin on the south edge. The SoC balances its own trees
+against the block's insertion delay below, measured from the clock pin to
+the register clock pins on extracted wires with the Grade 1 derates. Mean is
+the mean over the registers of the midpoint between early and late arrival,
+and skew is the spread of that midpoint.
 
-A core reset alone (``rst_n`` without ``presetn``) ends the frame in progress.
-Neither stream carries a frame marker, so the grid-update block and the
-tracker must be restarted at a frame boundary whenever ``rst_n`` is asserted
-alone, and software must write CTRL.START again. IRQ_STATUS.CORE_RESET tells
-software that this happened.
+.. list-table:: Insertion delay at the registers (ns)
+   :header-rows: 1
 
-In scan shift ``test_mode`` and ``scan_en`` are 1 and both resets are held
-inactive. Eight chains run from ``scan_in[n]`` to ``scan_out[n]``: chains 0
-to 6 on ``clk`` (1,638 flops each, 1,636 on chain 6) and chain 7 on ``pclk``
-(100 flops), at up to 25 MHz. In functional use ``scan_en`` and
-``test_mode`` must be 0, and ``scan_out`` carries no meaning.
+   * - Clock
+     - Corner
+     - Earliest
+     - Latest
+     - Mean
+     - Skew
+   * - ``clk``
+     - ss, 1.60 V, 100 C
+     - 3.359
+     - 4.657
+     - 3.989
+     - 0.668
+   * - ``clk``
+     - tt, 1.80 V, 25 C
+     - 1.861
+     - 2.398
+     - 2.125
+     - 0.326
+   * - ``clk``
+     - ff, 1.95 V, -40 C
+     - 1.171
+     - 1.577
+     - 1.370
+     - 0.185
+   * - ``pclk``
+     - ss
+     - 1.458
+     - 1.742
+     - 1.602
+     - 0.032
+   * - ``pclk``
+     - tt
+     - 0.790
+     - 0.902
+     - 0.849
+     - 0.027
+   * - ``pclk``
+     - ff
+     - 0.498
+     - 0.605
+     - 0.553
+     - 0.019
+
+The twenty SRAM clock pins hang on the ``clk`` tree at the depth of the
+registers (mean 3.820 ns at ss, 2.049 ns at tt, 1.326 ns at ff). Every clock
+trunk net, from the root to the level before the leaf buffers, is on met3
+and met4 at 0.6 um width and spacing, twice the minimum, and the trunk check
+measures all of them (``make reports`` writes the full list).
+
+Resets
+------
+
+Both resets are asynchronous inputs, active low, and each is synchronized in
+its own domain for assertion and for release, so the clocks must run while
+a reset is asserted. ``rst_n`` must be low for at least 8 ``clk`` cycles and
+``presetn`` for at least 8 ``pclk`` cycles. The reset inputs are not timed
+against a clock. Their paths to the first synchronizer stage are bounded to
+12.5 ns.
+
+A core reset alone (``rst_n`` without ``presetn``) ends the frame in
+progress. Neither stream carries a frame marker, so the grid-update block and
+the tracker must be restarted at a frame boundary whenever ``rst_n`` is
+asserted alone, and software must write CTRL.START again.
+IRQ_STATUS.CORE_RESET tells software that this happened.
 
 Timing at the boundary
 ----------------------
 
-.. list-table::
+The budgets below are the specification's delays outside the block. They
+count from the mean clock arrival at the block's port registers, so the SoC
+sees the block's ports as if its registers were clocked at the ``clk`` or
+``pclk`` pin plus that mean. Every input is modelled as driven by a
+sky130_fd_sc_hd__buf_2 and every output as loading 10 fF. The slack is the
+block's own margin left at ss in the functional mode, where each port group
+is tightest.
+
+.. list-table:: Port budgets, functional mode, ss
    :header-rows: 1
 
    * - Ports
-     - Budget outside the block
-     - Edge
-   * - ``grid_valid``, ``grid_data``, ``grid_ready``
-     - 5.0 ns of ``clk`` each way
-     - west
-   * - ``flow_valid``, ``flow_data``, ``flow_ready``
-     - 6.3 ns of ``clk`` each way
-     - east
-   * - APB and ``irq``
-     - 11 ns of ``pclk`` each way
-     - south
+     - Outside the block
+     - What it assumes of the neighbour
+     - Inside the block
+     - Slack
+   * - ``grid_valid``, ``grid_data``
+     - 5.0 ns of ``clk``
+     - the grid-update block abuts on the west and launches from a register
+       near its east edge
+     - 7.15 ns
+     - 2.076 ns
+   * - ``grid_ready``
+     - 5.0 ns of ``clk``
+     - the same neighbour captures within 5.0 ns
+     - 7.15 ns
+     - 4.046 ns
+   * - ``flow_valid``, ``flow_data``
+     - 6.3 ns of ``clk``
+     - the tracker sits across the die, and the top's wire takes most of
+       this
+     - 5.85 ns
+     - 3.886 ns
+   * - ``flow_ready``
+     - 6.3 ns of ``clk``
+     - the same wire back; inside the block it steers the FIFO through logic
+     - 5.85 ns
+     - 1.414 ns
+   * - APB inputs
+     - 11 ns of ``pclk``
+     - the APB bridge on the south side
+     - 13.65 ns
+     - 7.540 ns
+   * - ``prdata``, ``pready``, ``pslverr``, ``irq``
+     - 11 ns of ``pclk``
+     - the same bridge and the interrupt controller
+     - 13.65 ns
+     - 11.576 ns
    * - ``scan_in``, ``scan_out``
      - 5.0 ns in functional mode, 10 ns in shift
-     - south
+     - the SoC's test controller
+     - 7.15 ns (chain 7: 19.65 ns)
+     - 2.980 ns
 
-The budgets count from the mean clock arrival at the block's port
-registers, which is about 4.8 ns after the ``clk`` pin at ss and 1.5 ns
-after the ``pclk`` pin. Every input is modelled as driven by a
-sky130_fd_sc_hd__buf_2 and every output as loading 10 fF. The derates,
-transition limits and clock trunk rule of the Grade 1 tightening come from
-``constraints/grade1.tcl``, which every constraint file sources.
+The derates, transition limits and clock trunk rule of the Grade 1
+tightening come from ``constraints/grade1.tcl``, which every constraint file
+sources, and the SoC's constraints of the block must source it as well.
 
-Pin order
----------
+Pins and abutment
+-----------------
 
-The pins lie on met3 on the west and east edges and on met2 on the south
-edge. The order below was printed by ``scripts/pin_order.py`` from the final
-DEF of the layout of commit 658d4f8.
+Every pin is fixed by the pin table ``flow/pin_table.tsv`` (plan, *Pins*).
+The table below was printed by ``scripts/pin_order.py`` from the final DEF.
+Positions are pin centres along the edge, in micrometres from the die's
+south-west corner (y on the west and east edges, x on the south edge). Pins
+on the west and east edges are on met3, those on the south edge on met2,
+each the layer's minimum width across and 1 um into the die.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Layer
-     - Pins, in order from south to north or west to east
+     - Pins, in order
+     - First (um)
+     - Last (um)
+     - Pitch (um)
    * - west
      - met3
-     - ``grid_valid``, ``grid_ready``, ``grid_data[9]``, ``grid_data[8]``, ``grid_data[7]``, ``grid_data[3]``, ``grid_data[1]``, ``grid_data[15]``, ``grid_data[13]``, ``grid_data[10]``, ``grid_data[0]``, ``grid_data[11]``, ``grid_data[4]``, ``grid_data[21]``, ``grid_data[14]``, ``grid_data[5]``, ``grid_data[30]``, ``grid_data[20]``, ``grid_data[19]``, ``grid_data[16]``, ``grid_data[17]``, ``grid_data[22]``, ``grid_data[23]``, ``grid_data[25]``, ``grid_data[12]``, ``grid_data[18]``, ``grid_data[24]``, ``grid_data[26]``, ``grid_data[27]``, ``grid_data[28]``, ``grid_data[29]``, ``grid_data[2]``, ``grid_data[31]``, ``grid_data[6]``
-   * - east
-     - met3
-     - ``flow_data[12]``, ``flow_data[9]``, ``flow_data[10]``, ``flow_data[0]``, ``flow_data[3]``, ``flow_data[6]``, ``flow_data[13]``, ``flow_data[14]``, ``flow_data[4]``, ``flow_data[7]``, ``flow_data[15]``, ``flow_data[2]``, ``flow_data[1]``, ``flow_data[5]``, ``flow_data[8]``, ``flow_data[11]``, ``flow_valid``, ``flow_ready``
+     - ``grid_valid``, ``grid_data[0]`` to ``grid_data[31]``, ``grid_ready``
+     - 1633.02
+     - 1857.42
+     - 6.80
    * - south
      - met2
-     - ``paddr[0]``, ``paddr[1]``, ``pwdata[10]``, ``pwdata[11]``, ``pwdata[12]``, ``pwdata[13]``, ``pwdata[14]``, ``pwdata[15]``, ``pwdata[16]``, ``pwdata[17]``, ``pwdata[18]``, ``pwdata[19]``, ``pwdata[20]``, ``pwdata[21]``, ``pwdata[22]``, ``pwdata[23]``, ``pwdata[24]``, ``pwdata[25]``, ``pwdata[26]``, ``pwdata[27]``, ``pwdata[28]``, ``pwdata[29]``, ``pwdata[30]``, ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``, ``scan_out[1]``, ``scan_in[2]``, ``prdata[13]``, ``prdata[12]``, ``prdata[15]``, ``prdata[16]``, ``prdata[11]``, ``prdata[31]``, ``prdata[20]``, ``prdata[19]``, ``prdata[21]``, ``prdata[28]``, ``prdata[14]``, ``prdata[29]``, ``prdata[30]``, ``prdata[18]``, ``prdata[22]``, ``prdata[27]``, ``prdata[23]``, ``prdata[25]``, ``prdata[17]``, ``prdata[10]``, ``prdata[26]``, ``prdata[24]``, ``prdata[7]``, ``prdata[8]``, ``prdata[5]``, ``prdata[9]``, ``prdata[6]``, ``prdata[4]``, ``paddr[2]``, ``paddr[4]``, ``prdata[1]``, ``pwdata[2]``, ``prdata[3]``, ``paddr[3]``, ``pwdata[0]``, ``pwrite``, ``pwdata[3]``, ``pwdata[1]``, ``prdata[2]``, ``prdata[0]``, ``psel``, ``penable``, ``pready``, ``pslverr``, ``pclk``, ``irq``, ``presetn``, ``paddr[11]``, ``paddr[10]``, ``paddr[9]``, ``paddr[8]``, ``paddr[6]``, ``paddr[7]``, ``paddr[5]``, ``rst_n``, ``test_mode``, ``scan_out[2]``, ``scan_in[3]``, ``clk``, ``scan_en``, ``scan_out[3]``, ``scan_out[7]``, ``scan_out[4]``, ``scan_in[4]``, ``scan_out[5]``, ``scan_in[5]``, ``scan_out[6]``, ``scan_in[6]``, ``pwdata[31]``, ``pwdata[4]``, ``pwdata[5]``, ``pwdata[6]``, ``pwdata[7]``, ``pwdata[8]``, ``pwdata[9]``, ``scan_in[7]``
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 244.95
+     - 249.55
+     - 4.60
+   * - south
+     - met2
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 735.31
+     - 739.91
+     - 4.60
+   * - south
+     - met2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - 1020.05
+     - 1024.65
+     - 4.60
+   * - south
+     - met2
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 1131.83
+     - 1136.43
+     - 4.60
+   * - south
+     - met2
+     - ``pclk``, ``presetn``
+     - 1150.23
+     - 1154.83
+     - 4.60
+   * - south
+     - met2
+     - ``psel``, ``penable``, ``pwrite``, ``paddr[0]`` to ``paddr[11]``, ``pwdata[0]`` to ``pwdata[31]``, ``prdata[0]`` to ``prdata[31]``, ``pready``, ``pslverr``
+     - 1168.63
+     - 1536.63
+     - 4.60
+   * - south
+     - met2
+     - ``irq``
+     - 1550.43
+     - 1550.43
+     -
+   * - south
+     - met2
+     - ``scan_en``, ``test_mode``
+     - 1750.07
+     - 1754.67
+     - 4.60
+   * - south
+     - met2
+     - ``scan_in[3]``, ``scan_out[3]``
+     - 1849.89
+     - 1854.49
+     - 4.60
+   * - south
+     - met2
+     - ``clk``, ``rst_n``
+     - 2149.81
+     - 2154.41
+     - 4.60
+   * - south
+     - met2
+     - ``scan_in[4]``, ``scan_out[4]``
+     - 2300.23
+     - 2304.83
+     - 4.60
+   * - south
+     - met2
+     - ``scan_in[5]``, ``scan_out[5]``
+     - 2696.29
+     - 2700.89
+     - 4.60
+   * - south
+     - met2
+     - ``scan_in[6]``, ``scan_out[6]``
+     - 3186.65
+     - 3191.25
+     - 4.60
+   * - east
+     - met3
+     - ``flow_valid``, ``flow_data[0]`` to ``flow_data[15]``, ``flow_ready``
+     - 1298.46
+     - 1414.06
+     - 6.80
+
+The grid-update block abuts on the west edge. It must put its east-edge pins
+for ``grid_valid``, ``grid_data[0]`` to ``grid_data[31]`` and ``grid_ready``
+at the same y and on met3, so that each connection is a straight met3 wire
+across the abutment at 6.8 um pitch. No other pin of the block is on the west
+edge, and the block's cells keep 4.6 um from it.
+
+Keep-out and the thermal sensor
+-------------------------------
+
+The north-east square of 686.32 um on a side (x from 2,745.28 um, y from
+1,601.20 um) is free of the block's cells, wires, supply and pins on every
+layer. The SoC places its thermal sensor and process monitor there as fixed
+macros inside the block's outline and wires them on any layer. The lanes, the
+hottest logic of the block, wrap the keep-out's south-west corner (their
+centroid is 27 um from it), so the sensor should sit within 100 um
+of that corner, inside the keep-out. The abstract leaves the square without
+obstruction (below), and a placement check at the top will report the
+sensor's overlap with the block's outline, which is intended.
 
 Power
 -----
 
-The block's supplies are on met5 straps over the whole core outside the
-keep-out, with met4 straps below and the SRAM rings strapped from met5. The
-SoC grid feeds them from above. The static drop inside the block was 1.45 mV
-(0.09% of 1.60 V) at the sign-off workload when fed over all its met5 pin
-shapes, so nearly all of the 3% (48 mV) per rail is left to the SoC's own
-grid. The SoC must count its share from its own feed points.
+The block's supply pins are its met5 straps, ``VDD`` and ``VSS``, over the
+whole core outside the keep-out, with met4 straps and met1 rails below and
+the SRAM rings strapped from met5. The SoC grid feeds them from above.
+
+The static drop is limited to 3% per rail (48 mV at 1.60 V). Inside the
+block, fed over all its met5 pins, sign-off measured 1.45 mV (0.09%) on
+either rail at the sign-off workload, so the block takes under 0.1% and leaves the rest, about
+46 mV a rail, to the SoC's grid from its bumps to the block's met5 pins. The
+SoC must count its own share from its feed points and add the block's.
 
 .. list-table:: Power at ss, 1.60 V, 100 C, sign-off workload at 80 MHz
    :header-rows: 1
@@ -95,22 +294,246 @@ grid. The SoC must count its share from its own feed points.
    * - Part
      - Power
    * - each SRAM, the specification's 10 mW plus the view's own clock energy
-     - about 14.45 mW
+     - 14.44 to 14.46 mW (estimate)
    * - ten SRAMs
-     - 144.5 mW
+     - 144.5 mW (estimate)
+   * - standard cells
+     - 52.0 mW
    * - whole block
-     - 197.0 mW
+     - 196.5 mW (estimate)
 
-The SRAM figures rest on the macro's typical-only view and the stated 10 mW,
-so they are estimates.
+The density by unit is in the plan (*Power density by unit*) and in the
+power report of ``make reports``.
+
+Scan
+----
+
+In scan shift ``test_mode`` and ``scan_en`` are 1 and both resets are held
+inactive. Eight chains run from ``scan_in[n]`` to ``scan_out[n]``: chains 0
+to 5 on ``clk`` with 1,638 flops each, chain 6 on ``clk`` with 1,636, and
+chain 7 on ``pclk`` with 100, at up to 25 MHz on both clocks. No chain
+crosses clocks, so there are no lockup latches. Within a chain, the flops of
+one clock leaf follow each other. In functional use ``scan_en`` and
+``test_mode`` must be 0, and ``scan_out`` carries no meaning.
+
+``scan_en`` and ``test_mode`` reach their loads through planned buffer trees
+from their pins. The tester must hold ``scan_en`` steady for the settle time
+below before the first capture edge after shift, and before the first shift
+edge after capture.
+
+.. list-table:: Test control trees, final layout, ss with the Grade 1 derates
+   :header-rows: 1
+
+   * - Control
+     - Loads
+     - Cells, levels
+     - Settle time, port to last load
+     - Worst transition at a load
+   * - ``scan_en``
+     - 11,575 (scan flops and clock gates)
+     - 422, 7
+     - 5.06 ns
+     - 0.62 ns
+   * - ``test_mode``
+     - 6 (reset bypasses)
+     - 4, 3
+     - 0.96 ns
+     - 0.05 ns
 
 Hand-off views
 --------------
 
-``make final`` writes the routed GDS, DEF and netlist under
-``build/flow/final``. The constraints are ``constraints/ofe_func.sdc`` and
-``constraints/ofe_shift.sdc``. An abstract LEF, Liberty views for each
-corner and SPEF are not built by the Makefile yet.
+``make views`` writes everything that the SoC team needs to place and time
+the block into ``build/views`` (the folder is the make variable
+``VIEWS_DIR``). It reads the final layout and never starts a stage of the
+flow. The source is the database of the stage whose DEF ``make final``
+copied, which is the ECO stage after ``make eco`` and the routing stage
+before. ``VIEWS_SOURCE`` can name another database, and its DEF must then be
+the final DEF.
 
-The north-east square of 686.32 um on a side is free of cells, wires and
-power on every layer, for the thermal sensor and process monitor.
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Written by
+   * - ``ofe.gds``
+     - the routed GDS, as ``make final`` merged it
+     - a copy
+   * - ``ofe.v``, ``ofe_pg.v``
+     - the final netlist, without and with the ``VDD`` and ``VSS``
+       connections (taps and fill included)
+     - ``write_verilog`` on the source database
+   * - ``ofe.lef``
+     - abstract: 156 signal pins on their layers and positions, the ``VDD``
+       and ``VSS`` pins on met5, obstructions on li1 and met1 to met4
+     - ``write_abstract_lef``, with its obstructions written again
+   * - ``ofe_ss_100C_1v60.lib``, ``ofe_tt_025C_1v80.lib``,
+       ``ofe_ff_n40C_1v95.lib``
+     - timing view of the functional mode at each corner
+     - ``write_timing_model``, one session a corner
+   * - ``ofe_ss_100C_1v60.spef``, ``ofe_tt_025C_1v80.spef``,
+       ``ofe_ff_n40C_1v95.spef``
+     - parasitics of every net at each corner
+     - the router's extraction, in the same session as the timing view
+   * - ``sdc/ofe_func.sdc``, ``sdc/ofe_shift.sdc``, ``sdc/grade1.tcl``,
+       ``sdc/ports.tcl``
+     - the constraints of both modes with the Grade 1 tightening script
+     - copies of ``constraints/``
+
+The scripts are ``flow/views_abstract.tcl`` and ``flow/views_timing.tcl``,
+and the rules are in ``flow/views.mk``.
+
+Abstract and keep-out
+~~~~~~~~~~~~~~~~~~~~~
+
+The macro's size is the whole outline, 3431.60 x 2287.52 um. Every layer
+from li1 to met4 is obstructed over the die except where the pins lie and
+except the north-east square of 686.32 um, so the SoC's router reaches each
+pin from outside the outline and never runs over the block's own wires in
+the margin. On met5 the block holds only its supply straps, and these are
+the ``VDD`` and ``VSS`` pins, so met5 between the straps is free. The
+abstract script stops if any met5 shape of the supplies lies outside those
+pins.
+
+The keep-out has no obstruction and no pin on any layer. The thermal sensor
+and process monitor are placed there as fixed macros, inside the block's
+outline, and the SoC wires them on any layer. The block's cells, supply,
+pins and wiring never enter the square, because the floorplan blocks it for
+placement and on every routing layer. Note that a placement check at the top
+will see the sensor overlap the block's outline, which is intended.
+
+Timing views and parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each view is written in a session that has only its own corner loaded, from
+the functional constraints with clocks propagated. The copy of the
+constraints used for this has no driving cell on ``clk`` and ``pclk``, so
+that no arc carries the delay of a port driver. The SoC's clock tree drives
+those pins.
+
+.. list-table:: Arcs in each view (the same at every corner)
+   :header-rows: 1
+
+   * - Arc
+     - Count
+     - Ports
+   * - setup
+     - 61
+     - grid, flow, APB and ``scan_in`` inputs that reach a register,
+       ``rst_n`` and ``presetn``
+   * - hold
+     - 59
+     - the same, without the two resets
+   * - clock to output, late and early
+     - 61 each
+     - every output
+   * - clock tree path, pulse width, period
+     - 2 each
+     - ``clk`` and ``pclk``
+
+The functional constraints give the resets no hold check, and the views
+keep that. ``scan_en`` and ``test_mode`` are held at 0 in this mode, so they
+have no arcs, and neither have the APB inputs that no register reads
+(``paddr[1:0]`` and ``pwdata[31:4]``). Scan shift is timed in the block
+only.
+
+Three things matter when the SoC times the block from these views:
+
+* The setup and hold checks already hold the block's own Grade 1 derates
+  and OCV. The clock-to-output arcs carry no derate, and the derates that
+  ``grade1.tcl`` sets on the whole design at the top apply to them.
+* Time the block with propagated clocks. With ideal clocks the timer moves
+  the block's clock pin early by the view's insertion delay (about 3.4 to
+  4.7 ns at ss), as if the top's tree were already balanced to the block's
+  registers.
+* The constraints in ``sdc/`` source their neighbours from their own
+  folder, and still source the sign-off command's SDC helper for the port
+  budgets.
+
+The parasitics use the extraction rules of sign-off: the kit's max rules at
+ss, nominal at tt and min at ff. The cut resistances are the kit's nominal
+values (mcon 9.3, via 4.5, via2 3.41, via3 3.41, via4 0.38 ohm) at all three
+corners, as sign-off takes them. On the views' SPEF of the release layout
+the router's timer reads +1.340 ns of setup at ss in the functional mode and
++0.036 ns of hold at ff, where sign-off read +1.467 ns and +0.104 ns
+with its own extraction and timer.
+
+Check of the views
+~~~~~~~~~~~~~~~~~~
+
+``make views-check`` uses the views as the SoC will. At ss and at ff it times
+the routed block flat, on the views' SPEF, and then the abstract and the
+timing view under a small top that holds one instance of ``ofe``. Both
+sessions put every port at zero delay from its own clock at the port, with
+the drivers and loads of the hand-off constraints and the Grade 1 derates of
+the corner. The check compares, port by port and clock by clock, the setup
+and hold slack of each input and the late and early arrival at each output,
+and an arc that is on one side only is a failure. The tolerance is 20 ps,
+under half the hold uncertainty of 50 ps. The view interpolates its tables
+at the slew and load of each port, which accounts for the differences seen.
+
+The same session reads the abstract, and its pins are compared with the
+final DEF's by name, layer and position, including the supply pins. The
+check also measures that each of met1 to met4 is obstructed over exactly the
+die less the keep-out and the pins, that met5 has no obstruction, and that
+nothing of the abstract lies in the keep-out. The flat session reads both
+modes' constraints from ``sdc/`` and reports their worst slack.
+
+The figures below came from the ECO stage's database of the layout that
+passed the third whole sign-off (ECO at commit ea2753d). Its final DEF has
+the same checksum as the one that sign-off read.
+
+.. list-table:: View against flat timing, worst difference in ns
+   :header-rows: 1
+
+   * - Figure
+     - Ports
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - input setup slack
+     - 61
+     - -0.0023 (``flow_ready``)
+     - -0.0007 (``paddr[4]``)
+   * - input hold slack
+     - 59
+     - +0.0019 (``flow_ready``)
+     - +0.0006 (``scan_in[5]``)
+   * - late clock to output
+     - 61
+     - +0.0113 (``scan_out[5]``)
+     - +0.0029 (``flow_valid``)
+   * - early clock to output
+     - 61
+     - -0.0063 (``flow_data[14]``)
+     - -0.0011 (``flow_data[12]``)
+
+All 158 pins (323 shapes) matched the DEF, and the check ended with
+``30 passed, 0 failed``. ``make views`` took 24 s, the check 9 s.
+
+``make views-check-faults`` runs the same check on copies of the views with
+the faults listed in ``tests/cases/views_faults.txt``: ``flow_valid`` moved
+0.46 um north in the abstract, and 0.1 ns added to the setup check of
+``grid_data[5]`` and to the late clock-to-output arc of ``prdata[3]`` in the
+ss view. It passes only if the check fails and names every fault. It did:
+
+.. code-block:: text
+
+   FAIL ss_100C_1v60: late prdata[3] (pclk) view 2.7979 flat 2.6864 ns, off by +0.1115
+   FAIL ss_100C_1v60: setup grid_data[5] (clk) view 13.4437 flat 13.5447 ns, off by -0.1010
+   FAIL ss_100C_1v60 abstract: pin flow_valid met3 (3430800, 1502310, 3431600, 1502610) of the DEF is not in the abstract
+   FAIL ss_100C_1v60 abstract: pin flow_valid met3 (3430800, 1502770, 3431600, 1503070) of the abstract is not in the DEF
+   FAIL ss_100C_1v60 abstract: met3 obstructed outside the keep-out and pins, 106 rectangles, 7378806.0 of 7378806.0 um2, 1 on pins, 0 overlapping
+   24 passed, 12 failed
+
+The tt view and its SPEF are written the same way but not compared.
+
+What rests on estimates
+-----------------------
+
+The SRAM has a typical view only. Every timing figure of a path into or out
+of an SRAM, at any corner, scales that view with a 10% derate (and the Grade
+1 factors), and every SRAM power figure adds the specification's 10 mW to
+the view's own, so both are estimates. The SRAM address and mask pins are
+held to the design's 1.0 ns of transition in place of the view's 0.04 ns,
+which no cell meets at ss.

@@ -749,8 +749,8 @@ port paths within 300 ps of their mean, so 0.3 ns leaves half of that in hand,
 and the register clock pins must stay under 150 ps of slew at tt, which the
 tree builder's aim of 0.2 ns at ss keeps. A tighter skew bound of 0.15 ns made
 the tree builder add a level (0.4 ns) and 15% more cells. The routed tree
-met the latency budget (4.16 ns mean at ss in sign-off) but not the skew
-budget (0.77 ns), because the branches behind clock gates are balanced only
+met the latency budget (3.85 ns mean at ss in the fourth whole sign-off) but
+not the skew budget (0.64 ns), because the branches behind clock gates are balanced only
 coarsely against the rest. The run record *Clock tree to its budget* has the
 figures and what would be tried next.
 
@@ -847,7 +847,14 @@ list of ``signoff/`` with its figure.
      - sustained workload in the testbench
    * - static IR drop
      - 1.45 mV (0.09%), fed over the block's met5 pins
-     - *First whole sign-off*
+     - *First* and *Fourth whole sign-off*
    * - clock trunk layers and widths
      - all trunk nets on met3 and met4 at 0.6 um after the trunk repair
      - *Trunk rule*
+   * - lanes against the keep-out
+     - centroid 27 um from its south-west corner, 88.9% of their area
+       within 300 um
+     - *Fourth whole sign-off*
+   * - ``clk`` insertion delay and skew at ss, hold buffers
+     - 3.85 ns mean, 0.64 ns skew, 914 hold buffers
+     - *Fourth whole sign-off*

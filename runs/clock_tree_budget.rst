@@ -106,27 +106,38 @@ Result
    * - Figure
      - Third whole sign-off (ea2753d)
      - Run 3 of the new floorplan
+     - Fourth whole sign-off (2c27e27)
    * - clk latency at ss, sign-off (mean)
      - 4.84 ns
      - 4.16 ns
+     - 3.85 ns
    * - clk latency at ss, flow (earliest to latest register)
      - 4.49 to 4.84 ns
      - 3.78 to 4.42 ns
+     - 3.65 to 4.32 ns
    * - clk skew, sign-off
      - 0.40 ns
      - 0.77 ns
+     - 0.64 ns
    * - port register skew, sign-off
      - 0.21 ns
      - 0.38 ns
+     - 0.36 ns
    * - Hold buffers in the layout
      - 5,845
      - 649
+     - 914
    * - Trunk nets, all on met3 and met4 at 0.6 um
      - 195
      - 133
+     - 157
 
 The latency is within the budget of 4.3 ns, but the skew over the whole tree
-is not within 0.3 ns. The latest registers sit behind clock gates (for
+is not within 0.3 ns. The release layout has more hold buffers than run 3
+(914 against 649) because the planned scan_en tree and the keep-out fixes
+changed the placement. Of the nets that end in hold buffers, 150 reach scan
+data pins and 494 functional data pins, against 1,674 scan data pins before
+the reorder. The latest registers sit behind clock gates (for
 example ``u_history.u_hold_gate``), whose branches the tree builder balances
 only coarsely against the ungated tree, and three levels behind the gate
 reach 4.77 ns where ungated leaves of the same region reach about 4.1 ns.

@@ -302,7 +302,27 @@ layout.
      - 46.7%
      - 4.16 ns (sign-off)
      - 649
-RELEASE_ROWS
+   * - `Fourth whole sign-off`_, trial on b172618
+     - sign-off, 7 checks fail
+     - +1.61
+     - 0
+     - +0.10
+     - 0
+     - 0 (deck)
+     - 46.9%
+     - 4.09 ns (sign-off)
+     - 785
+   * - `Fourth whole sign-off`_, 2c27e27
+     - sign-off, PASS
+     - +1.47
+     - 0
+     - +0.10
+     - 0
+     - 0 (deck)
+     - 46.9%
+     - 3.85 ns (sign-off)
+     - 914
+RELEASE_ROW
 From run 2 on, the flow's routed report extracts as sign-off does (max rules
 and cut resistances at ss), so its WNS is comparable with sign-off's.
 
@@ -324,3 +344,4 @@ test controls, which sign-off holds constant.
 .. _Third whole sign-off: third_signoff.rst
 .. _Lanes round the keep-out: keepout_floorplan.rst
 .. _Clock tree to its budget: clock_tree_budget.rst
+.. _Fourth whole sign-off: fourth_signoff.rst

@@ -127,12 +127,17 @@ Three runs of the full flow followed, each adding fixes.
    * - Lanes' centroid, within 300 um
      - 96 um, 71.1%
      - 86 um, 71.9%
-     - see below
+     - 39 um, 88.9%
 
 On run 3 with the ECO stage, sign-off's slack, electrical and clock checks
 passed (``--only slack,electrical,clocks``): setup +1.504 ns at ss, hold
 +0.084 ns at ff, clk latency 4.16 ns at ss against 4.84 ns on the layout of
 ea2753d.
+
+The layout that was signed off (*Fourth whole sign-off*, 2c27e27) has the
+lanes' centroid 27 um from the corner, 88.9% of their area within 300 um,
+and a mean distance from the keep-out of 179 um for the lanes and for the
+window. The picture in the README is of that layout.
 
 Still open after these runs: the core reset's distribution is still built by
 repair (F-6), and no check of our own holds the SRAM read registers beside
