@@ -89,6 +89,37 @@ hand-off views (30 passed, worst difference 9.7 ps against a tolerance of
      - 1.45 mV (0.09%)
      - 1.45 mV (0.09%)
 
+Flow and sign-off side by side
+------------------------------
+
+The flow's routed report now extracts as sign-off does (max rules and cut
+resistances at ss, min rules at ff), so the routing stage repairs what
+sign-off reads. On this layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flow (``make reports``, ECO stage)
+     - Sign-off
+   * - Worst setup slack, func, ss
+     - +1.340 ns
+     - +1.467 ns
+   * - Worst hold slack, ff
+     - +0.106 ns
+     - +0.104 ns
+   * - Worst data slew, ss
+     - 0.847 ns at ``rebuffer705/A``
+     - 0.831 ns at ``u_history.u_sram_1.u_macro/addr1[2]``
+   * - Worst clock slew, ss
+     - 0.487 ns at ``clkbuf_leaf_38__00647_/A``
+     - under 0.5 ns (electrical check passed)
+
+The two timers name different pins as the worst slew. On the third
+sign-off's layout the flow's new extraction read +0.885 ns of setup at ss
+against sign-off's +0.946 ns, and on this one it reads 0.13 ns under
+sign-off, so the flow errs on the safe side.
+
 Worst paths
 -----------
 
@@ -133,4 +164,4 @@ What was not run
 ----------------
 
 The run was not made with ``--release``, which the command does not allow
-together with ``--record``. The release run is recorded in *Release 1.0*.
+together with ``--record``. The release run on the same layout is recorded in *Release 1.0*.

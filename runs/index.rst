@@ -322,7 +322,16 @@ layout.
      - 46.9%
      - 3.85 ns (sign-off)
      - 914
-RELEASE_ROW
+   * - `Release 1.0`_, 0bdcd39
+     - sign-off, release, PASS
+     - +1.47
+     - 0
+     - +0.10
+     - 0
+     - 0 (deck)
+     - 46.9%
+     - 3.85 ns (sign-off)
+     - 914
 From run 2 on, the flow's routed report extracts as sign-off does (max rules
 and cut resistances at ss), so its WNS is comparable with sign-off's.
 
@@ -345,3 +354,4 @@ test controls, which sign-off holds constant.
 .. _Lanes round the keep-out: keepout_floorplan.rst
 .. _Clock tree to its budget: clock_tree_budget.rst
 .. _Fourth whole sign-off: fourth_signoff.rst
+.. _Release 1.0: release_1_0.rst
