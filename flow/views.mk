@@ -6,8 +6,17 @@ endif
 
 VIEWS_DIR ?= build/views
 VIEWS_WORK := $(VIEWS_DIR)/work
+
+# Timing views, as MODE/CORNER
+# The functional mode at ss, tt and ff, named ofe_CORNER.lib, and the scan shift mode at ss and ff,
+# named ofe_shift_CORNER.lib. Each view is written, and checked, in a session of its own.
 VIEWS_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEWS_CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
+VIEWS_SHIFT_CORNERS := ss_100C_1v60 ff_n40C_1v95
+VIEWS_TIMING := $(addprefix func/,$(VIEWS_CORNERS)) $(addprefix shift/,$(VIEWS_SHIFT_CORNERS))
+view_mode = $(firstword $(subst /, ,$(1)))
+view_corner = $(lastword $(subst /, ,$(1)))
+# File name of a view's Liberty, without the folder: ofe_CORNER.lib in func, ofe_MODE_CORNER.lib else
+view_lib = ofe_$(if $(filter func,$(call view_mode,$(1))),,$(call view_mode,$(1))_)$(call view_corner,$(1)).lib
 
 # Final layout
 # The source database is the stage whose DEF make final copied, the ECO's after make eco, else the
@@ -22,8 +31,9 @@ VIEWS_RUN = SRAM_LIB=$(VIEWS_SRAM_LIB) SRAM_LEF=$(VIEWS_SRAM_LEF) VIEWS_DIR=$(VI
   VIEWS_SOURCE=$$(sed -n 's/^source //p' $(VIEWS_WORK)/source.sha) $(LAYOUT_RUN)
 
 VIEWS_SDC := $(addprefix $(VIEWS_DIR)/sdc/,ofe_func.sdc ofe_shift.sdc grade1.tcl ports.tcl)
-VIEWS_MODEL_SDC := $(addprefix $(VIEWS_WORK)/sdc/,ofe_func.sdc grade1.tcl ports.tcl)
-VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/ofe_$(corner).lib)
+VIEWS_MODEL_SDC := $(addprefix $(VIEWS_WORK)/sdc/,ofe_func.sdc ofe_shift.sdc grade1.tcl ports.tcl)
+VIEWS_SHIFT_LIBS := $(foreach corner,$(VIEWS_SHIFT_CORNERS),$(VIEWS_DIR)/ofe_shift_$(corner).lib)
+VIEWS_LIBS := $(foreach view,$(VIEWS_TIMING),$(VIEWS_DIR)/$(call view_lib,$(view)))
 VIEWS_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/ofe_$(corner).spef)
 VIEWS_ALL := $(VIEWS_DIR)/ofe.gds $(VIEWS_DIR)/ofe.v $(VIEWS_DIR)/ofe_pg.v $(VIEWS_DIR)/ofe.lef \
   $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDC)
@@ -76,39 +86,63 @@ $(VIEWS_WORK)/sdc/ports.tcl: $(VIEWS_DIR)/sdc/ports.tcl
 	@grep -q -e '^set_driving_cell .*\[all_inputs -no_clocks\]$$' $@.new
 	mv $@.new $@
 
-# Parasitics and timing view of each corner, one session each
+# Parasitics and functional timing view of each corner, one session each
 $(VIEWS_DIR)/ofe_%.lib $(VIEWS_DIR)/ofe_%.spef: $(VIEWS_WORK)/source.sha flow/views_timing.tcl flow/settings.tcl \
-  $(VIEWS_MODEL_SDC)
+  $(addprefix $(VIEWS_WORK)/sdc/,ofe_func.sdc grade1.tcl ports.tcl)
 	@mkdir -p $(VIEWS_DIR)/logs
-	VIEWS_CORNER=$* $(VIEWS_RUN) flow/views_timing.tcl > $(VIEWS_DIR)/logs/timing_$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/logs/timing_$*.log; exit 1)
+	VIEWS_MODE=func VIEWS_CORNER=$* $(VIEWS_RUN) flow/views_timing.tcl > $(VIEWS_DIR)/logs/timing_$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/logs/timing_$*.log; exit 1)
 	@grep "^views:" $(VIEWS_DIR)/logs/timing_$*.log
 
+# Shift timing view of each shift corner, one session each, on the SPEF of the functional session
+# A static pattern rule, so that the pattern rule above, whose ofe_% would also match these names,
+# never makes them.
+$(VIEWS_SHIFT_LIBS): $(VIEWS_DIR)/ofe_shift_%.lib: $(VIEWS_DIR)/ofe_%.spef $(VIEWS_WORK)/source.sha flow/views_timing.tcl \
+  flow/settings.tcl $(addprefix $(VIEWS_WORK)/sdc/,ofe_shift.sdc grade1.tcl ports.tcl)
+	@mkdir -p $(VIEWS_DIR)/logs
+	VIEWS_MODE=shift VIEWS_CORNER=$* $(VIEWS_RUN) flow/views_timing.tcl > $(VIEWS_DIR)/logs/timing_shift_$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/logs/timing_shift_$*.log; exit 1)
+	@grep "^views:" $(VIEWS_DIR)/logs/timing_shift_$*.log
+
 # Check of the views where they are used
-# Each corner is timed twice, the routed block on its SPEF and the abstract with the timing view
-# under a small top, and the port figures are compared. The abstract's pins are compared with the
-# final DEF's, and its obstructions with the keep-out.
+# Each view is timed twice, in its own mode and corner: the routed block flat on the corner's SPEF,
+# and the abstract with the timing view under a small top. The port figures are compared. The
+# view's arcs are checked for its mode: none on the pins that the mode holds by case analysis, and
+# in shift a setup and hold on every scan_in and clock-to-output arcs on every scan_out. The port
+# figures alone would hardly tell a shift view from a functional one: the timer checks both D and
+# SCD of a mux-scan flop in either mode, so the two views differ only on the held pins and on paths
+# through logic that the test controls steer (flow_ready's setup, 11 ps at ss). The abstract's pins
+# are compared with the final DEF's, and its obstructions with the keep-out, in each model session.
 VIEWS_CHECK_DIR := $(VIEWS_DIR)/check
 
 # Tolerance of a port figure, view against flat
 # A view interpolates its tables at the slew and load of the port, which took about 10 ps on the
-# routed block at ss. 20 ps is under half the hold uncertainty of 50 ps.
+# routed block at ss, in both modes, and less at tt and ff. 20 ps is under half the hold uncertainty
+# of 50 ps.
 VIEWS_TOLERANCE_NS ?= 0.020
-VIEWS_CHECK_FLAT := $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_CHECK_DIR)/flat_$(corner).txt)
+VIEWS_CHECK_FLAT := $(foreach view,$(VIEWS_TIMING),$(VIEWS_CHECK_DIR)/flat_$(subst /,_,$(view)).txt)
 VIEWS_CHECK_INPUTS = $(VIEWS_CHECK_FLAT) flow/views_check.tcl flow/views_probe.sdc scripts/check_views.py
 VIEWS_COMPARE = python3 scripts/check_views.py --def $(VIEWS_DEF) --tolerance $(VIEWS_TOLERANCE_NS) \
-  $(foreach corner,$(VIEWS_CHECK_CORNERS),--corner $(corner) $(VIEWS_CHECK_DIR)/flat_$(corner).txt $(1)/model_$(corner).txt)
+  $(foreach view,$(VIEWS_TIMING),--view $(subst /, ,$(view)) $(VIEWS_CHECK_DIR)/flat_$(subst /,_,$(view)).txt \
+    $(1)/model_$(subst /,_,$(view)).txt)
 
-$(VIEWS_CHECK_DIR)/flat_%.txt: $(VIEWS_DIR)/ofe_%.spef $(VIEWS_SDC) $(VIEWS_MODEL_SDC) flow/views_check.tcl flow/views_probe.sdc
+# Flat side, one session a view: the mode's hand-off constraints and its probe, on the corner's SPEF
+define views_flat_run
 	@mkdir -p $(dir $@)
-	VIEWS_CORNER=$* VIEWS_CHECK_SIDE=flat VIEWS_CHECK_OUT=$(basename $@) $(VIEWS_RUN) flow/views_check.tcl \
+	VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_CHECK_SIDE=flat VIEWS_CHECK_OUT=$(basename $@) $(VIEWS_RUN) flow/views_check.tcl \
 	  > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; exit 1)
+endef
+VIEWS_FLAT_INPUTS := $(VIEWS_SDC) $(VIEWS_MODEL_SDC) flow/views_check.tcl flow/views_probe.sdc
+$(VIEWS_CHECK_DIR)/flat_func_%.txt: $(VIEWS_DIR)/ofe_%.spef $(VIEWS_FLAT_INPUTS)
+	$(call views_flat_run,func,$*)
+$(VIEWS_CHECK_DIR)/flat_shift_%.txt: $(VIEWS_DIR)/ofe_%.spef $(VIEWS_FLAT_INPUTS)
+	$(call views_flat_run,shift,$*)
 
 # The model side reads the views named in $(1), the folder of its results in $(2)
 define views_model_run
 	@mkdir -p $(2)
-	$(foreach corner,$(VIEWS_CHECK_CORNERS),VIEWS_CORNER=$(corner) VIEWS_CHECK_SIDE=model VIEWS_CHECK_OUT=$(2)/model_$(corner) \
-	  VIEWS_CHECK_LEF=$(1)/ofe.lef VIEWS_CHECK_LIB=$(1)/ofe_$(corner).lib $(VIEWS_RUN) flow/views_check.tcl \
-	  > $(2)/model_$(corner).log 2>&1 || { tail -20 $(2)/model_$(corner).log; exit 1; };)
+	$(foreach view,$(VIEWS_TIMING),VIEWS_MODE=$(call view_mode,$(view)) VIEWS_CORNER=$(call view_corner,$(view)) \
+	  VIEWS_CHECK_SIDE=model VIEWS_CHECK_OUT=$(2)/model_$(subst /,_,$(view)) \
+	  VIEWS_CHECK_LEF=$(1)/ofe.lef VIEWS_CHECK_LIB=$(1)/$(call view_lib,$(view)) $(VIEWS_RUN) flow/views_check.tcl \
+	  > $(2)/model_$(subst /,_,$(view)).log 2>&1 || { tail -20 $(2)/model_$(subst /,_,$(view)).log; exit 1; };)
 endef
 
 views-check: $(VIEWS_ALL) $(VIEWS_CHECK_INPUTS)
@@ -116,8 +150,8 @@ views-check: $(VIEWS_ALL) $(VIEWS_CHECK_INPUTS)
 	$(call VIEWS_COMPARE,$(VIEWS_CHECK_DIR)) --report $(VIEWS_CHECK_DIR)/views_check.rpt
 
 # The check on faulty copies: a pin moved in the abstract, a setup check and a clock-to-output
-# delay changed in the ss view. This target passes only when the check fails, with exit status 1,
-# and reports every fault.
+# delay changed in the functional ss view, and a setup check changed in the shift ff view. This
+# target passes only when the check fails, with exit status 1, and reports every fault.
 VIEWS_FAULT_DIR := $(VIEWS_DIR)/faults
 VIEWS_FAULTS := tests/cases/views_faults.txt
 views-check-faults: $(VIEWS_ALL) $(VIEWS_CHECK_INPUTS) scripts/views_faults.py $(VIEWS_FAULTS)

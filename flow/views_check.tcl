@@ -1,25 +1,27 @@
-# Port timing at one corner, of the routed block or of its hand-off views under a small top
+# Port timing in one mode at one corner, of the routed block or of its hand-off view under a small top
+# VIEWS_MODE (func or shift) and VIEWS_CORNER name the view; both sides read flow/views_probe.sdc in
+# that mode.
 
 source flow/settings.tcl
 set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
 set side $::env(VIEWS_CHECK_SIDE)
 set views_dir $::env(VIEWS_DIR)
 set out $::env(VIEWS_CHECK_OUT)
+if {$mode ni {func shift}} { error "views check: VIEWS_MODE is func or shift, not $mode" }
 read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
 
-# Routed block, with the hand-off constraints of both modes read from the views folder
+# Routed block, with the mode's hand-off constraints read from the views folder, and the probe
 if {$side eq "flat"} {
   read_liberty $sram_lib
   read_db $::env(VIEWS_SOURCE)
   set ::clock_tree_built 1
   set ::env(SIGNOFF_CORNER) $corner
-  foreach mode {func shift} {
-    read_sdc -mode $mode $views_dir/sdc/ofe_$mode.sdc
-  }
+  read_sdc -mode $mode $views_dir/sdc/ofe_$mode.sdc
   read_sdc -mode probe flow/views_probe.sdc
   set libraries [list sky130_fd_sc_hd__$corner [get_name [lindex [get_libs *sram*] 0]]]
-  foreach mode {func shift probe} {
-    define_scene $mode -mode $mode -liberty $libraries
+  foreach name [list $mode probe] {
+    define_scene $name -mode $name -liberty $libraries
   }
   read_spef $views_dir/ofe_$corner.spef
 }
@@ -81,6 +83,21 @@ if {$side eq "model"} {
     puts $handle "obs [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
   }
   close $handle
+
+  # Arcs of the timing view as the timer read them: setup, hold, late and early clock to output,
+  # and the clock pins' own checks. write_timing_model puts the early clock-to-output times in the
+  # groups with an sdf_cond, so those are the early arcs.
+  set handle [open $out.arcs.txt w]
+  foreach arc_set [[lindex [get_lib_cells */ofe] 0] timing_arc_sets] {
+    set role [$arc_set role]
+    switch -- $role {
+      setup - hold { set kind $role }
+      "Reg Clk to Q" { set kind [expr {[$arc_set sdf_cond] eq "" ? "late" : "early"}] }
+      default { set kind [string map {" " _} $role] }
+    }
+    puts $handle "arc [get_name [$arc_set from]] [get_name [$arc_set to]] $kind"
+  }
+  close $handle
 }
 
 # Port timing, per port and clock: setup and hold slack of inputs, late and early arrival at outputs
@@ -107,7 +124,7 @@ foreach clock {clk pclk} {
   }
 }
 
-# Worst slack of the hand-off constraints on the routed block
+# Worst slack of the mode's hand-off constraints on the routed block
 if {$side eq "flat"} {
   foreach scene [sta::scenes] {
     if {[$scene name] eq "probe"} continue

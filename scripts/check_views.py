@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
-"""Hand-off views against the routed block: port timing by corner, abstract pins and keep-out."""
+"""Hand-off views against the routed block: port timing by mode and corner, the views' arcs, abstract
+pins and keep-out."""
 import argparse
 import re
 import sys
 from pathlib import Path
 
 KINDS = {"input": ("setup", "hold"), "output": ("late", "early")}
+ARC_KINDS = ("setup", "hold", "late", "early")
+# Pins that each mode holds constant by case analysis, so that its views must give them no arc
+CONSTANT = {"func": ("scan_en", "test_mode"), "shift": ("scan_en", "test_mode", "rst_n", "presetn")}
 OBSTRUCTED = ["met1", "met2", "met3", "met4"]
 SUPPLY_LAYER = "met5"
 results = []
@@ -35,6 +39,39 @@ def read_timing(path):
     if not figures:
         cannot_run(f"{path} holds no port figures")
     return figures, modes
+
+
+def read_arcs(path):
+    """Arcs of a timing view as the timer read them: {pin: {kind: {related pins}}}."""
+    arcs = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if len(words) != 4 or words[0] != "arc":
+            cannot_run(f"{path}:{number}: unreadable line: {line}")
+        _, start, end, kind = words
+        # A check belongs to its data pin, a clock-to-output arc to its output
+        pin, related = (end, start) if kind in ARC_KINDS else (start, end)
+        arcs.setdefault(pin, {}).setdefault(kind, set()).add(related)
+    if not arcs:
+        cannot_run(f"{path} holds no arcs")
+    return arcs
+
+
+def check_arcs(label, mode, arcs, ports):
+    """Arcs of the view in its mode: none on the pins held constant, and in shift every scan port timed."""
+    counts = {kind: sum(1 for kinds in arcs.values() for related in kinds.get(kind, ())) for kind in ARC_KINDS}
+    held = [pin for pin in CONSTANT[mode] if pin in arcs]
+    verdict(not held, f"{label}: no arc on {', '.join(CONSTANT[mode])}, held by case analysis"
+            + (f" (arcs on {', '.join(held)})" if held else ""))
+    if mode == "shift":
+        scan_in = sorted(port for port in ports if port.startswith("scan_in["))
+        scan_out = sorted(port for port in ports if port.startswith("scan_out["))
+        untimed = [port for port in scan_in if not {"setup", "hold"} <= arcs.get(port, {}).keys()]
+        untimed += [port for port in scan_out if not {"late", "early"} <= arcs.get(port, {}).keys()]
+        verdict(scan_in and scan_out and not untimed,
+                f"{label}: setup and hold on {len(scan_in)} scan_in, clock to output late and early on "
+                f"{len(scan_out)} scan_out" + (f" (missing on {', '.join(untimed)})" if untimed else ""))
+    return counts
 
 
 def read_abstract(path):
@@ -131,23 +168,28 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tolerance", type=float, required=True, help="ns")
-    parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "FLAT", "MODEL"))
+    parser.add_argument("--view", nargs=4, action="append", required=True, metavar=("MODE", "CORNER", "FLAT", "MODEL"),
+                        help="a timing view: its mode (func or shift), corner, and the flat and model port figures")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     layout = read_def(args.def_file)
     table = []
+    arc_table = []
     notes = []
-    for corner, flat_file, model_file in args.corner:
+    for mode, corner, flat_file, model_file in args.view:
+        if mode not in CONSTANT:
+            cannot_run(f"unknown mode {mode}")
+        label = f"{mode} {corner}"
         flat, modes = read_timing(flat_file)
         model, model_modes = read_timing(model_file)
-        if model_modes or not modes:
-            cannot_run(f"mode lines belong to the flat side only ({corner})")
-        for mode, setup, hold in modes:
-            notes.append(f"{corner} {mode}: hand-off constraints from the views folder, worst setup {setup:+.3f} ns, hold {hold:+.3f} ns")
+        if model_modes or [found[0] for found in modes] != [mode]:
+            cannot_run(f"the flat side has the mode line of {mode} only, the model side none ({label})")
+        for _, setup, hold in modes:
+            notes.append(f"{label}: hand-off constraints from the views folder, worst setup {setup:+.3f} ns, hold {hold:+.3f} ns")
 
         # Port figures, view against flat
-        verdict(flat.keys() == model.keys(), f"{corner}: the same ports and clocks on both sides ({len(flat)} figures)")
+        verdict(flat.keys() == model.keys(), f"{label}: the same ports and clocks on both sides ({len(flat)} figures)")
         worst = {kind: (0.0, "-") for pair in KINDS.values() for kind in pair}
         counts = dict.fromkeys(worst, 0)
         for key in sorted(flat.keys() & model.keys()):
@@ -156,29 +198,37 @@ def main():
             if a is None and b is None:
                 continue
             if a is None or b is None:
-                verdict(False, f"{corner}: {kind} {port} ({clock}) {'only in the view' if a is None else 'missing from the view'}")
+                verdict(False, f"{label}: {kind} {port} ({clock}) {'only in the view' if a is None else 'missing from the view'}")
                 continue
             counts[kind] += 1
             difference = b - a
             if abs(difference) > abs(worst[kind][0]):
                 worst[kind] = (difference, f"{port} ({clock})")
             if abs(difference) > args.tolerance:
-                verdict(False, f"{corner}: {kind} {port} ({clock}) view {b:.4f} flat {a:.4f} ns, off by {difference:+.4f}")
+                verdict(False, f"{label}: {kind} {port} ({clock}) view {b:.4f} flat {a:.4f} ns, off by {difference:+.4f}")
         for kind, (difference, where) in worst.items():
             verdict(counts[kind] > 0 and abs(difference) <= args.tolerance,
-                    f"{corner}: {kind} of {counts[kind]} ports within {args.tolerance:.3f} ns, worst {difference:+.4f} at {where}")
-            table.append((corner, kind, counts[kind], difference, where))
+                    f"{label}: {kind} of {counts[kind]} ports within {args.tolerance:.3f} ns, worst {difference:+.4f} at {where}")
+            table.append((mode, corner, kind, counts[kind], difference, where))
+
+        # Arcs of the view in its mode
+        ports = {port for _, port, _ in flat}
+        arc_counts = check_arcs(label, mode, read_arcs(Path(model_file).with_suffix(".arcs.txt")), ports)
+        arc_table.append((mode, corner, arc_counts))
 
         # Abstract as read beside the timing view
         lef_file = Path(model_file).with_suffix(".lef.txt")
-        layers = check_abstract(f"{corner} abstract", read_abstract(lef_file), layout)
-        notes.append(f"{corner} abstract: obstruction layers {' '.join(layers)}")
+        layers = check_abstract(f"{label} abstract", read_abstract(lef_file), layout)
+        notes.append(f"{label} abstract: obstruction layers {' '.join(layers)}")
 
     failed = sum(1 for line in results if line.startswith("FAIL"))
     lines = results + [""] + [f"note: {note}" for note in notes] + [""]
-    lines.append(f"{'corner':<14} {'figure':<6} {'ports':>5} {'worst view - flat, ns':>22}  at")
-    for corner, kind, count, difference, where in table:
-        lines.append(f"{corner:<14} {kind:<6} {count:>5} {difference:>+22.4f}  {where}")
+    lines.append(f"{'mode':<6} {'corner':<14} {'figure':<6} {'ports':>5} {'worst view - flat, ns':>22}  at")
+    for mode, corner, kind, count, difference, where in table:
+        lines.append(f"{mode:<6} {corner:<14} {kind:<6} {count:>5} {difference:>+22.4f}  {where}")
+    lines += ["", f"{'mode':<6} {'corner':<14} " + " ".join(f"{kind + ' arcs':>11}" for kind in ARC_KINDS)]
+    for mode, corner, arc_counts in arc_table:
+        lines.append(f"{mode:<6} {corner:<14} " + " ".join(f"{arc_counts[kind]:>11}" for kind in ARC_KINDS))
     lines += ["", f"{len(results) - failed} passed, {failed} failed"]
     Path(args.report).write_text("\n".join(lines) + "\n")
     print("\n".join(line for line in lines if not line.startswith("PASS")))

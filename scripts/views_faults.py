@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Faulty copies of the hand-off views, and whether the views check reported every fault."""
+"""Faulty copies of the hand-off views, and whether the views check reported every fault.
+
+Faults are pins moved in the abstract and arcs changed in a timing view of either mode."""
 import argparse
 import re
 import shutil
@@ -15,8 +17,8 @@ def read_faults(path):
             continue
         if words[0] == "pin" and len(words) == 4:
             faults.append(("pin", words[1], float(words[2]), float(words[3])))
-        elif words[0] == "arc" and len(words) == 5:
-            faults.append(("arc", words[1], words[2], words[3], float(words[4])))
+        elif words[0] == "arc" and len(words) == 6 and words[1] in ("func", "shift"):
+            faults.append(("arc", words[1], words[2], words[3], words[4], float(words[5])))
         else:
             raise SystemExit(f"views_faults: {path}:{number}: unreadable line: {line}")
     return faults
@@ -77,8 +79,8 @@ def main():
             if fault[0] == "pin":
                 pattern = rf"^FAIL .*abstract: pin {re.escape(fault[1])} "
             else:
-                kind = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "late"}[fault[3]]
-                pattern = rf"^FAIL {re.escape(fault[1])}: {kind} {re.escape(fault[2])} "
+                kind = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "late"}[fault[4]]
+                pattern = rf"^FAIL {re.escape(fault[1])} {re.escape(fault[2])}: {kind} {re.escape(fault[3])} "
             found = re.search(pattern, report, re.M)
             print(("found  " if found else "MISSED ") + " ".join(map(str, fault)))
             if not found:
@@ -97,8 +99,12 @@ def main():
             path = out / "ofe.lef"
             path.write_text(move_pin(path.read_text(), *fault[1:]))
         else:
-            path = out / f"ofe_{fault[1]}.lib"
-            path.write_text(raise_arc(path.read_text(), *fault[2:]))
+            # The views' names: ofe_CORNER.lib in func, ofe_MODE_CORNER.lib in another mode
+            mode, corner = fault[1:3]
+            path = out / (f"ofe_{corner}.lib" if mode == "func" else f"ofe_{mode}_{corner}.lib")
+            if not path.exists():
+                raise SystemExit(f"views_faults: no view {path.name} for {mode} at {corner}")
+            path.write_text(raise_arc(path.read_text(), *fault[3:]))
         print("views_faults: " + " ".join(map(str, fault)))
     return 0
 
