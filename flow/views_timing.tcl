@@ -27,23 +27,21 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_CORNER) $corner
 read_sdc $views_dir/work/sdc/ofe_$mode.sdc
 
-# Extraction rules by corner, as sign-off extracts
-# The kit gives one resistance per cut layer (its nominal values below), and sign-off takes
-# those at every corner, so tt and ff use the same cut resistance as ss. Only the wire rules
-# follow the corner: max at ss, nominal at tt, min at ff, as settings.tcl's corner_extraction_rules.
+# Extraction rules by corner, as sign-off extracts: settings.tcl's corner_extraction_rules, the max
+# rules at ss, nominal at tt and min at ff, each with extraction_cut_resistance. The kit gives one
+# resistance per cut layer (its nominal values), and sign-off takes those at every corner, so tt and
+# ff use the same cut resistance as ss. Only the wire rules follow the corner.
 if {$mode eq "func"} {
-  set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-  set corner_rules {
-    ss_100C_1v60 max
-    tt_025C_1v80 nom
-    ff_n40C_1v95 min
+  set corner_roles {
+    ss_100C_1v60 slow
+    tt_025C_1v80 typical
+    ff_n40C_1v95 fast
   }
-  set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
   set tech [ord::get_db_tech]
-  dict for {name ohms} $cut_resistance { [$tech findLayer $name] setResistance $ohms }
+  dict for {name ohms} $extraction_cut_resistance { [$tech findLayer $name] setResistance $ohms }
 
   # Parasitics
-  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.[dict get $corner_rules $corner].calibre
+  extract_parasitics -ext_model_file [dict get $corner_extraction_rules [dict get $corner_roles $corner]]
   write_spef $spef
 }
 read_spef $spef
