@@ -82,7 +82,7 @@ $(eval $(call layout_stage,1_floorplan,floorplan,$(NETLIST) flow/pins.tcl flow/p
 $(eval $(call layout_stage,2_scan,scan_swap,$(STAGE_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_power,power,$(STAGE_DIR)/2_scan.odb))
 $(eval $(call layout_stage,4_global,global_place,$(STAGE_DIR)/3_power.odb scripts/unit_map.py))
-$(eval $(call layout_stage,5_stitch,scan_stitch,$(STAGE_DIR)/4_global.odb))
+$(eval $(call layout_stage,5_stitch,scan_stitch,$(STAGE_DIR)/4_global.odb flow/spares.tcl scripts/spare_plan.py))
 $(eval $(call layout_stage,6_repair,repair,$(STAGE_DIR)/5_stitch.odb flow/test_trees.tcl))
 $(eval $(call layout_stage,7_detail,detail_place,$(STAGE_DIR)/6_repair.odb))
 $(eval $(call layout_stage,8_cts,cts,$(STAGE_DIR)/7_detail.odb flow/scan_reorder.tcl))

@@ -88,4 +88,8 @@ foreach inst [$block getInsts] {
   if {!$used} { odb::dbInst_destroy $inst }
 }
 
+# Spare cells, after the ties are swept
+source flow/spares.tcl
+place_spare_groups $block
+
 save_stage 5_stitch

@@ -96,6 +96,28 @@ set region_inset 5.44
 set read_register_band 20.0
 set tap_distance 14
 
+# Spare cells for metal-only changes: kind, cell and count in each group. The tie comes first, because
+# the group's inputs hang on its low output.
+set spare_cells {
+  tie   sky130_fd_sc_hd__conb_1    1
+  inv   sky130_fd_sc_hd__inv_2     2
+  nand2 sky130_fd_sc_hd__nand2_2   2
+  nor2  sky130_fd_sc_hd__nor2_2    2
+  aoi21 sky130_fd_sc_hd__a21oi_2   1
+  oai21 sky130_fd_sc_hd__o21ai_2   1
+  mux2  sky130_fd_sc_hd__mux2_2    1
+  xor2  sky130_fd_sc_hd__xor2_2    1
+  buf   sky130_fd_sc_hd__buf_2     1
+  bufx8 sky130_fd_sc_hd__buf_8     1
+  flop  sky130_fd_sc_hd__sdfrtp_2  2
+}
+set spare_prefix spare
+set spare_groups 128
+# Every register lies within this distance of a group's centre, manhattan
+set spare_distance 250
+# Centres keep this far from the SRAMs and the keep-out, so that a group's rows stay in the core rows
+set spare_clearance 30
+
 # Clock tree
 # The slew aim at ss keeps the register clock pins under 0.15 ns at the typical corner.
 # At 0.25 ns the typical corner read 0.161 ns at 454 registers.

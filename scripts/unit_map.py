@@ -122,6 +122,8 @@ class Placed:
 
 def unit_of_name(name):
     name = name.replace("\\", "")
+    if name.startswith("spare_"):
+        return "spares"
     if "." not in name:
         return None
     head = name.split(".")[0]

@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+"""Centres of the spare cell groups, from a globally placed DEF."""
+
+import argparse
+import re
+import sys
+
+import numpy
+
+PHYSICAL = re.compile(r"__(tapvpwrvgnd|fill|decap|diode)_")
+REGISTER = re.compile(r"__(s?df|s?edf)[a-z]*_[0-9]+$")
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+
+
+def read_settings(path):
+    settings = {}
+    text = open(path).read()
+    for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
+        settings[match.group(1)] = match.group(2).strip("{}").strip()
+    return settings
+
+
+def read_def(path):
+    cells = []
+    macros = []
+    blockages = []
+    units = 1000
+    section = None
+    pending = ""
+    for line in open(path):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = int(line.split()[3])
+        elif line.startswith("COMPONENTS"):
+            section = "components"
+        elif line.startswith("BLOCKAGES"):
+            section = "blockages"
+        elif line.startswith("END "):
+            section = None
+        elif section == "components":
+            pending += line
+            if not line.rstrip().endswith(";"):
+                continue
+            match = COMPONENT.match(pending.replace("\n", " "))
+            pending = ""
+            if not match:
+                continue
+            name, master, status, x, y = match.groups()
+            point = (int(x) / units, int(y) / units)
+            if "sram" in master:
+                macros.append((name, point))
+            elif not PHYSICAL.search(master):
+                cells.append((name, master, point))
+        elif section == "blockages" and "PLACEMENT" in line and "SOFT" not in line:
+            numbers = [int(value) / units for value in re.findall(r"-?\d+", line)]
+            if len(numbers) >= 4:
+                blockages.append(tuple(numbers[-4:]))
+    return units, cells, macros, blockages
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="placed", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--macro-size", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.settings)
+    groups = int(settings["spare_groups"])
+    limit = float(settings["spare_distance"])
+    clearance = float(settings["spare_clearance"])
+    units, cells, macros, blockages = read_def(arguments.placed)
+    if len(cells) < groups:
+        sys.exit(f"error: {len(cells)} placed cells read from {arguments.placed}")
+    # Cells that global placement left over a macro are moved out by legalization, so they are not counted
+    width, height = arguments.macro_size
+    boxes = [(x, y, x + width, y + height) for _, (x, y) in macros] + blockages
+
+    def outside(point):
+        return not any(x0 < point[0] < x1 and y0 < point[1] < y1 for x0, y0, x1, y1 in boxes)
+
+    points = numpy.array([cell[2] for cell in cells if outside(cell[2])])
+    registers = numpy.array([cell[2] for cell in cells if REGISTER.search(cell[1]) and outside(cell[2])])
+    if not len(registers):
+        sys.exit("error: no registers found")
+
+    # Farthest-point start over the registers, then Lloyd rounds over all logic cells,
+    # so that groups are denser where the logic is
+    centres = [registers[numpy.argmin(registers.sum(axis=1))]]
+    distance = numpy.abs(registers - centres[0]).sum(axis=1)
+    for _ in range(groups - 1):
+        far = registers[numpy.argmax(distance)]
+        centres.append(far)
+        distance = numpy.minimum(distance, numpy.abs(registers - far).sum(axis=1))
+    centres = numpy.array(centres, dtype=float)
+    for _ in range(40):
+        nearest = numpy.abs(points[:, None, :] - centres[None, :, :]).sum(axis=2).argmin(axis=1)
+        for group in range(groups):
+            members = points[nearest == group]
+            if len(members):
+                centres[group] = members.mean(axis=0)
+
+    # Registers left beyond the rule take the group that serves the fewest cells
+    def reach_of(centres):
+        return numpy.abs(registers[:, None, :] - centres[None, :, :]).sum(axis=2).min(axis=1)
+
+    for _ in range(groups):
+        reach = reach_of(centres)
+        if reach.max() <= 0.8 * limit:
+            break
+        worst = registers[numpy.argmax(reach)]
+        near = registers[(reach > 0.8 * limit) & (numpy.abs(registers - worst).sum(axis=1) < limit / 2)]
+        members = numpy.bincount(numpy.abs(points[:, None, :] - centres[None, :, :]).sum(axis=2).argmin(axis=1),
+                                 minlength=groups)
+        centres[numpy.argmin(members)] = near.mean(axis=0)
+
+    # Groups stay clear of the SRAMs and the keep-out, by the clearance
+    for group, (x, y) in enumerate(centres):
+        for x0, y0, x1, y1 in boxes:
+            if x0 - clearance < x < x1 + clearance and y0 - clearance < y < y1 + clearance:
+                moves = [(x0 - clearance - x, 0), (x1 + clearance - x, 0), (0, y0 - clearance - y), (0, y1 + clearance - y)]
+                dx, dy = min(moves, key=lambda move: abs(move[0]) + abs(move[1]))
+                x, y = x + dx, y + dy
+        centres[group] = (x, y)
+
+    reach = numpy.abs(registers[:, None, :] - centres[None, :, :]).sum(axis=2).min(axis=1)
+    members = numpy.bincount(numpy.abs(points[:, None, :] - centres[None, :, :]).sum(axis=2).argmin(axis=1),
+                             minlength=groups)
+    with open(arguments.out, "w") as out:
+        for group, (x, y) in enumerate(centres):
+            out.write(f"{group} {x:.2f} {y:.2f}\n")
+    print(f"spare groups {groups} over {len(points)} logic cells and {len(registers)} registers, "
+          f"{len(cells) - len(points)} cells over macros left out")
+    print(f"logic cells per group {members.min()} to {members.max()}, mean {members.mean():.0f}")
+    print(f"register to nearest group (manhattan): mean {reach.mean():.1f} um, "
+          f"worst {reach.max():.1f} um, rule {limit:.0f} um")
+    if reach.max() > limit:
+        print("error: a register lies beyond the distance rule")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
