@@ -207,6 +207,12 @@ Each was seen to fail once on a bad input.
      - ``scripts/unit_map.py --check lanes,window``
      - ``tests/cases/hot_unit_far.def`` holds lane registers where the layout
        of ea2753d had them; all four measures fail
+   * - SRAM read registers within ``read_register_distance`` (100 um) of
+       their ``dout1`` pin, with no gate between, placed and routed (part
+       of the floorplan check)
+     - ``scripts/check_floorplan.py --only read-registers``
+     - ``tests/cases/read_register_moved.def`` moves P0's ``rd_data[11]``
+       250 um east and feeds ``rd_data[4]`` through a gate; both are found
    * - pins against the pin table (part of the floorplan check)
      - ``scripts/pin_table.py``
      - ``tests/cases/pins_swapped.def`` swaps ``grid_data[3]`` and

@@ -94,6 +94,11 @@ set output_band 120.0
 set region_inset 5.44
 # SRAM read registers are held this close to the read face of their macro during global placement
 set read_register_band 20.0
+# After placement each read register must lie this close to its dout1 pin, measured manhattan. The pin may
+# drive 27.6 fF and the register's D takes 1.6 fF at ss, which leaves 25.9 fF, or 103 um of met1 to met3 at
+# 0.252 fF/um (maximum extraction rules, neighbours at minimum spacing). That wire adds about 1 ps, against
+# some 4.8 ns of slack in the half-cycle read, so the load limit sets the distance.
+set read_register_distance 100.0
 set tap_distance 14
 
 # Spare cells for metal-only changes: kind, cell and count in each group. The tie comes first, because

@@ -6,7 +6,9 @@ import os
 import re
 import sys
 
+import lef_cells
 import pin_table
+import read_registers
 import unit_map
 
 # Targets of the specification
@@ -27,10 +29,10 @@ PIN_TABLE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow
 PASS_THROUGH = re.compile(r"__(buf|clkbuf|bufbuf|dlygate|dlymetal|clkdlybuf|inv|clkinv)")
 
 
-def read_settings(path):
+def read_settings(path, values=None):
     """Plain 'set name value' lines of a Tcl settings file, with $::env(NAME) and $name filled in."""
     text = open(path).read()
-    values = {}
+    values = {} if values is None else values
     for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
         name, value = match.groups()
         value = value.strip("{}").strip()
@@ -381,33 +383,68 @@ def check_hot_units(path, lefs, hot_units, report):
         report.check(passed, text)
 
 
+def check_read_registers(design, cells, settings, report):
+    try:
+        limit = float(settings["read_register_distance"])
+    except (KeyError, ValueError):
+        report.check(False, f"read registers: read_register_distance '{settings.get('read_register_distance')}'"
+                            " in the settings is no distance")
+        return
+    for passed, text in read_registers.read_register_faults(design, cells, settings["sram_master"], limit):
+        report.check(passed, text)
+
+
+RULES = ["settings", "utilization", "keepout", "macros", "pins", "layers", "chains", "hot-units",
+         "read-registers"]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
-    parser.add_argument("--floorplan", required=True, help="DEF after the scan swap, before taps and repair")
-    parser.add_argument("--settings", required=True, help="the flow's settings.tcl")
+    parser.add_argument("--floorplan", help="DEF after the scan swap, before taps and repair")
+    parser.add_argument("--settings", required=True, nargs="+",
+                        help="the flow's settings.tcl, then any files that override some of its values")
+    parser.add_argument("--only", help="comma-separated rules to run: " + ", ".join(RULES))
     arguments = parser.parse_args()
+    rules = arguments.only.split(",") if arguments.only else RULES
+    unknown = [rule for rule in rules if rule not in RULES]
+    if unknown:
+        parser.error(f"unknown rules: {' '.join(unknown)}")
+    if not arguments.floorplan and {"utilization", "keepout", "macros"} & set(rules):
+        parser.error("the utilization, keep-out and macro rules need --floorplan")
 
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for path in arguments.settings:
+        read_settings(path, settings)
     lefs = [settings["tech_lef"], settings["cell_lef"], settings["sram_lef"]]
     sizes, routing = read_lef_sizes(lefs)
     report = Report()
-    check_settings(settings, report)
-
-    floorplan = Design(arguments.floorplan, sizes)
-    check_utilization(floorplan, report)
+    if "settings" in rules:
+        check_settings(settings, report)
 
     design = Design(arguments.placed, sizes)
     design.routing_layers = routing
-    design.core_box = floorplan.core()
-    check_keepout(design, report)
-    check_macros(design, report)
-    check_pins(design, report)
-    check_layers(design, report)
-    check_chains(design, report)
-    for passed, text in pin_table.pin_faults(arguments.placed, PIN_TABLE):
-        report.check(passed, text)
-    check_hot_units(arguments.placed, lefs, settings["hot_units"].split(), report)
+    if arguments.floorplan:
+        floorplan = Design(arguments.floorplan, sizes)
+        design.core_box = floorplan.core()
+        if "utilization" in rules:
+            check_utilization(floorplan, report)
+    if "keepout" in rules:
+        check_keepout(design, report)
+    if "macros" in rules:
+        check_macros(design, report)
+    if "pins" in rules:
+        check_pins(design, report)
+        for passed, text in pin_table.pin_faults(arguments.placed, PIN_TABLE):
+            report.check(passed, text)
+    if "layers" in rules:
+        check_layers(design, report)
+    if "chains" in rules:
+        check_chains(design, report)
+    if "hot-units" in rules:
+        check_hot_units(arguments.placed, lefs, settings["hot_units"].split(), report)
+    if "read-registers" in rules:
+        check_read_registers(design, lef_cells.read_cells(lefs), settings, report)
 
     print(f"{report.failed} failed")
     return 1 if report.failed else 0
