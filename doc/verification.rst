@@ -213,6 +213,16 @@ Each was seen to fail once on a bad input.
      - ``scripts/check_floorplan.py --only read-registers``
      - ``tests/cases/read_register_moved.def`` moves P0's ``rd_data[11]``
        250 um east and feeds ``rd_data[4]`` through a gate; both are found
+   * - spare cell groups: their number and mix, inputs tied low (flop
+       clocks on the ``clk`` tree), no output connected, and every register
+       within ``spare_distance`` of a group's centre (part of the floorplan
+       check, which also leaves spare flops out of the scan count)
+     - ``scripts/check_floorplan.py --only spares --settings
+       flow/settings.tcl tests/cases/spare_settings.tcl``
+     - ``tests/cases/spare_used.def`` has a spare NAND drive a register; the
+       output rule fails. ``tests/cases/spare_group_missing.def`` leaves out
+       one of two groups; the count fails, and the distance rule with
+       1,087 um against 250 um
    * - pins against the pin table (part of the floorplan check)
      - ``scripts/pin_table.py``
      - ``tests/cases/pins_swapped.def`` swaps ``grid_data[3]`` and

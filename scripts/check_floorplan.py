@@ -9,6 +9,7 @@ import sys
 import lef_cells
 import pin_table
 import read_registers
+import spare_cells
 import unit_map
 
 # Targets of the specification
@@ -373,8 +374,9 @@ def check_chains(design, report):
         report.check(ended and length > 0, f"scan chain {chain}: {length} flops from {port} to {end}")
         if last:
             report.check("stage1" not in last, f"scan chain {chain}: ends on {last}")
-    flops = sum(1 for c in design.components.values() if "__sdf" in c[0])
-    report.check(total == flops, f"scan chains: {total} of {flops} scan flops stitched")
+    flops = sum(1 for n, c in design.components.items() if "__sdf" in c[0] and not spare_cells.is_spare(n))
+    spares = sum(1 for n, c in design.components.items() if "__sdf" in c[0] and spare_cells.is_spare(n))
+    report.check(total == flops, f"scan chains: {total} of {flops} scan flops stitched ({spares} spare flops left out)")
 
 
 def check_hot_units(path, lefs, hot_units, report):
@@ -394,8 +396,14 @@ def check_read_registers(design, cells, settings, report):
         report.check(passed, text)
 
 
+def check_spares(design, cells, settings, report):
+    flops = tuple(master + "_" for master in settings.get("scan_flops", "").split())
+    for passed, text in spare_cells.spare_faults(design, cells, settings, flops):
+        report.check(passed, text)
+
+
 RULES = ["settings", "utilization", "keepout", "macros", "pins", "layers", "chains", "hot-units",
-         "read-registers"]
+         "read-registers", "spares"]
 
 
 def main():
@@ -443,8 +451,12 @@ def main():
         check_chains(design, report)
     if "hot-units" in rules:
         check_hot_units(arguments.placed, lefs, settings["hot_units"].split(), report)
-    if "read-registers" in rules:
-        check_read_registers(design, lef_cells.read_cells(lefs), settings, report)
+    if {"read-registers", "spares"} & set(rules):
+        cells = lef_cells.read_cells(lefs)
+        if "read-registers" in rules:
+            check_read_registers(design, cells, settings, report)
+        if "spares" in rules:
+            check_spares(design, cells, settings, report)
 
     print(f"{report.failed} failed")
     return 1 if report.failed else 0
