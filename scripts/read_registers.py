@@ -109,13 +109,15 @@ def read_register_faults(design, cells, sram_master, limit):
         count += registers
         if longest[0] > worst[0]:
             worst = longest
-        text = (f"read registers of {sram}: {registers} ({buffered} behind repair buffers, {unused} pins unused), "
-                f"worst {longest[0]:.1f} um ({longest[1]}), at most {limit:g} um")
+        text = f"read registers of {sram}: {registers} ({buffered} behind repair buffers, {unused} pins unused)"
+        if longest[1]:
+            text += f", worst {longest[0]:.1f} um ({longest[1]}), at most {limit:g} um"
         if not registers:
             faults.append("no register found")
-        faults = far + faults
-        verdicts.append((not faults, f"{text}: {len(far)} further, {listing(faults)}" if faults else text))
-    verdicts.append((count > 0 and count >= used and worst[0] <= limit,
-                     f"read registers: {count} for {used} read data pins of {len(srams)} SRAM{'s' * (len(srams) > 1)}, "
-                     f"worst {worst[0]:.1f} um ({worst[1]})"))
+        faults = ([f"{len(far)} further"] if far else []) + far + faults
+        verdicts.append((not faults, f"{text}: {listing(faults)}" if faults else text))
+    text = f"read registers: {count} for {used} read data pins of {len(srams)} SRAM{'s' * (len(srams) > 1)}"
+    if worst[1]:
+        text += f", worst {worst[0]:.1f} um ({worst[1]})"
+    verdicts.append((count > 0 and count >= used and worst[0] <= limit, text))
     return verdicts
