@@ -316,7 +316,7 @@ def check_layers(design, report):
     report.check(not extra, f"layers: supply wires on met1 rails, met4 and met5 (others: {' '.join(extra) or 'none'})")
 
 
-def check_chains(design, report):
+def check_chains(design, report, spare_prefix):
     loads = {}
     drivers = {}
     for net, (connections, layers) in design.nets.items():
@@ -374,8 +374,9 @@ def check_chains(design, report):
         report.check(ended and length > 0, f"scan chain {chain}: {length} flops from {port} to {end}")
         if last:
             report.check("stage1" not in last, f"scan chain {chain}: ends on {last}")
-    flops = sum(1 for n, c in design.components.items() if "__sdf" in c[0] and not spare_cells.is_spare(n))
-    spares = sum(1 for n, c in design.components.items() if "__sdf" in c[0] and spare_cells.is_spare(n))
+    scan = [name for name, c in design.components.items() if "__sdf" in c[0]]
+    spares = sum(1 for name in scan if spare_cells.is_spare(name, spare_prefix))
+    flops = len(scan) - spares
     report.check(total == flops, f"scan chains: {total} of {flops} scan flops stitched ({spares} spare flops left out)")
 
 
@@ -448,7 +449,7 @@ def main():
     if "layers" in rules:
         check_layers(design, report)
     if "chains" in rules:
-        check_chains(design, report)
+        check_chains(design, report, settings.get("spare_prefix", "spare"))
     if "hot-units" in rules:
         check_hot_units(arguments.placed, lefs, settings["hot_units"].split(), report)
     if {"read-registers", "spares"} & set(rules):

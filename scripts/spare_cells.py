@@ -5,7 +5,6 @@ import re
 import lef_cells
 from read_registers import connection_maps, listing
 
-SPARE_NAME = re.compile(r"spare_(\d{3})_([a-z0-9]+)_(\d+)$")
 CLOCK_PORT = "clk"
 CLOCK_CELL = re.compile(r"^sky130_fd_sc_hd__(clkbuf|clkinv|buf|inv)_")
 TIE_LOW = "LO"
@@ -15,8 +14,8 @@ class SettingsError(Exception):
     pass
 
 
-def is_spare(name):
-    return name.startswith("spare_")
+def is_spare(name, prefix="spare"):
+    return name.startswith(prefix + "_")
 
 
 def verdict(faults, text):
@@ -75,14 +74,16 @@ def spare_faults(design, cells, settings, flop_masters):
         return [(False, "spare cells: no NETS in the DEF")]
 
     # Groups by name
+    prefix = settings.get("spare_prefix", "spare")
+    pattern = re.compile(re.escape(prefix) + r"_(\d{3})_([a-z0-9]+)_(\d+)")
     groups = {}
     faults = []
     for name, component in design.components.items():
-        if not is_spare(name):
+        if not is_spare(name, prefix):
             continue
-        match = SPARE_NAME.fullmatch(name)
+        match = pattern.fullmatch(name)
         if not match:
-            faults.append(f"{name} is no spare_GGG_KIND_N name")
+            faults.append(f"{name} is no {prefix}_GGG_KIND_N name")
             continue
         group, kind, index = match.groups()
         groups.setdefault(int(group), {})[(kind, int(index))] = name
@@ -90,7 +91,8 @@ def spare_faults(design, cells, settings, flop_masters):
     missing = [f"{g:03d}" for g in sorted(wanted - set(groups))]
     extra = [f"{g:03d}" for g in sorted(set(groups) - wanted)]
     faults += [f"group {g} missing" for g in missing] + [f"group {g} beyond the count" for g in extra]
-    verdicts = [verdict(faults, f"spare cells: {len(groups)} group{'s' * (len(groups) != 1)} (target {group_count})")]
+    plural = "s" * (len(groups) != 1)
+    verdicts = [verdict(faults, f"spare cells: {len(groups)} group{plural} (target {group_count})")]
 
     # Mix of every group
     faults = []
@@ -99,7 +101,7 @@ def spare_faults(design, cells, settings, flop_masters):
             for index in range(count):
                 name = members.get((kind, index))
                 if name is None:
-                    faults.append(f"spare_{group:03d}_{kind}_{index} missing")
+                    faults.append(f"{prefix}_{group:03d}_{kind}_{index} missing")
                 elif design.components[name][0] != master:
                     faults.append(f"{name} is {design.components[name][0]}, not {master}")
         faults += [f"{name} not in the mix" for (kind, index), name in sorted(members.items())
@@ -119,7 +121,7 @@ def spare_faults(design, cells, settings, flop_masters):
     input_faults = []
     output_faults = []
     for group, members in sorted(groups.items()):
-        low = f"spare_{group:03d}_low"
+        low = f"{prefix}_{group:03d}_low"
         tie = members.get((tie_kind, 0))
         if tie is None or net_of.get((tie, TIE_LOW)) != low:
             input_faults.append(f"{low} not driven by the group's own {TIE_LOW}")
@@ -160,11 +162,12 @@ def spare_faults(design, cells, settings, flop_masters):
                 continue
             points.append(lef_cells.cell_centre(place[1:], cells[master]))
         if points:
-            centres.append((group, sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
+            count = len(points)
+            centres.append((group, sum(p[0] for p in points) / count, sum(p[1] for p in points) / count))
     if unplaced:
         verdicts.append((False, f"spare cells: {len(unplaced)} not placed: {listing(unplaced)}"))
     registers = [(name, component) for name, component in design.components.items()
-                 if component[0].startswith(flop_masters) and not is_spare(name)]
+                 if component[0].startswith(flop_masters) and not is_spare(name, prefix)]
     worst = (-1.0, None, None)
     far = 0
     for name, component in registers:
@@ -173,9 +176,9 @@ def spare_faults(design, cells, settings, flop_masters):
             far += 1
             continue
         x, y = lef_cells.cell_centre(place[1:], cells[master])
-        nearest = min(((abs(x - gx) + abs(y - gy)), group) for group, gx, gy in centres) if centres else (None, None)
-        if nearest[0] is None:
+        if not centres:
             break
+        nearest = min((abs(x - gx) + abs(y - gy), group) for group, gx, gy in centres)
         far += nearest[0] > limit
         if nearest[0] > worst[0]:
             worst = (nearest[0], name, nearest[1])
