@@ -83,25 +83,57 @@ set east_band [list [lindex $south_arm 2] [lindex $south_arm 1] [$core xMax] [li
 lappend regions [hold_in_region flow_fifo [list $east_band] $fifo_cells]
 puts "flow FIFO region: [llength $fifo_cells] cells"
 
-# SRAM read registers along the read face of their macro
+# SRAM read registers along the read face of their macro, over their own pins
 # The read data is valid late in the cycle on the typical-only view, so its registers stay at the
 # pins. Placed freely, they followed the window up to 1.3 mm away. The read face is the north face in
-# R0 and the south face in MX.
+# R0 and the south face in MX. The 32 pins take only the middle 390 um of the 683 um face, and one
+# strip along the whole face left a third of the registers over 100 um from their pins, so the strip
+# is cut into one region for every four bits, each reaching halfway to the next group's pins and the
+# outer ones 30 um past the last pin.
 set band [expr {round($read_register_band * $dbu)}]
+set bits_per_region 4
 foreach inst [sram_instances] {
   set wrapper [string range [$inst getName] 0 [string last . [$inst getName]]-1]
   set readers {}
   foreach flop [$block getInsts] {
-    if {[string first "${wrapper}.rd_data" [$flop getName]] == 0} { lappend readers $flop }
+    if {[string first "${wrapper}.rd_data" [$flop getName]] != 0} continue
+    set pin_x ""
+    foreach iterm [[[$flop findITerm D] getNet] getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        set pin [$iterm getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      }
+    }
+    if {$pin_x eq ""} { error "[$flop getName] is not fed by [$inst getName]" }
+    lappend readers [list $pin_x $flop]
   }
   if {![llength $readers]} { error "no read registers found for [$inst getName]" }
+  set readers [lsort -integer -index 0 $readers]
   set box [$inst getBBox]
   if {[$inst getOrient] eq "R0"} {
-    set face [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $band}]]
+    set y0 [$box yMax]
+    set y1 [expr {[$box yMax] + $band}]
   } else {
-    set face [list [$box xMin] [expr {[$box yMin] - $band}] [$box xMax] [$box yMin]]
+    set y0 [expr {[$box yMin] - $band}]
+    set y1 [$box yMin]
   }
-  lappend regions [hold_in_region read_[llength $regions] [list $face] $readers]
+  set groups {}
+  for {set first 0} {$first < [llength $readers]} {incr first $bits_per_region} {
+    lappend groups [lrange $readers $first [expr {$first + $bits_per_region - 1}]]
+  }
+  set reach [expr {round(30 * $dbu)}]
+  set west [expr {max([$box xMin], [lindex $readers 0 0] - $reach)}]
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    set group [lindex $groups $index]
+    if {$index + 1 < [llength $groups]} {
+      set east [expr {([lindex $group end 0] + [lindex $groups $index+1 0 0]) / 2}]
+    } else {
+      set east [expr {min([$box xMax], [lindex $readers end 0] + $reach)}]
+    }
+    lappend regions [hold_in_region read_[llength $regions] [list [list $west $y0 $east $y1]] \
+      [lmap reader $group { lindex $reader 1 }]]
+    set west $east
+  }
 }
 
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
