@@ -130,12 +130,13 @@ proc reorder_scan_chains {chains report_file} {
   }
 
   # Buffers that served only the old chain order
+  # Spare buffers and inverters have no loads either, and they are dont_touch.
   set removed 0
   set again 1
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![chain_pass_through $inst] || [[$inst getMaster] getType] ne "CORE"} continue
+      if {![chain_pass_through $inst] || [[$inst getMaster] getType] ne "CORE" || [$inst isDoNotTouch]} continue
       set out [chain_output $inst]
       if {$out eq "NULL"} continue
       set net [$out getNet]

@@ -50,7 +50,7 @@ def read_def(path):
                 macros.append((name, point))
             elif not PHYSICAL.search(master):
                 cells.append((name, master, point))
-        elif section == "blockages" and "PLACEMENT" in line and "SOFT" not in line:
+        elif section == "blockages" and "PLACEMENT" in line:
             numbers = [int(value) / units for value in re.findall(r"-?\d+", line)]
             if len(numbers) >= 4:
                 blockages.append(tuple(numbers[-4:]))
@@ -72,15 +72,23 @@ def main():
     units, cells, macros, blockages = read_def(arguments.placed)
     if len(cells) < groups:
         sys.exit(f"error: {len(cells)} placed cells read from {arguments.placed}")
-    # Cells that global placement left over a macro are moved out by legalization, so they are not counted
+    # Cells that global placement left over a macro or a blockage are counted where legalization
+    # will put them, at the nearest edge
     width, height = arguments.macro_size
     boxes = [(x, y, x + width, y + height) for _, (x, y) in macros] + blockages
 
-    def outside(point):
-        return not any(x0 < point[0] < x1 and y0 < point[1] < y1 for x0, y0, x1, y1 in boxes)
+    def pushed_out(point, margin):
+        x, y = point
+        for x0, y0, x1, y1 in boxes:
+            if x0 - margin < x < x1 + margin and y0 - margin < y < y1 + margin:
+                moves = [(x0 - margin - x, 0), (x1 + margin - x, 0), (0, y0 - margin - y), (0, y1 + margin - y)]
+                dx, dy = min(moves, key=lambda move: abs(move[0]) + abs(move[1]))
+                x, y = x + dx, y + dy
+        return x, y
 
-    points = numpy.array([cell[2] for cell in cells if outside(cell[2])])
-    registers = numpy.array([cell[2] for cell in cells if REGISTER.search(cell[1]) and outside(cell[2])])
+    moved = sum(1 for cell in cells if pushed_out(cell[2], 0.0) != cell[2])
+    points = numpy.array([pushed_out(cell[2], 0.0) for cell in cells])
+    registers = numpy.array([pushed_out(cell[2], 0.0) for cell in cells if REGISTER.search(cell[1])])
     if not len(registers):
         sys.exit("error: no registers found")
 
@@ -100,28 +108,24 @@ def main():
             if len(members):
                 centres[group] = members.mean(axis=0)
 
-    # Registers left beyond the rule take the group that serves the fewest cells
-    def reach_of(centres):
-        return numpy.abs(registers[:, None, :] - centres[None, :, :]).sum(axis=2).min(axis=1)
+    # Groups stay clear of the SRAMs, the keep-out and the blocked gaps, by the clearance
+    for group, centre in enumerate(centres):
+        centres[group] = pushed_out(centre, clearance)
 
+    # Registers left beyond the rule take a group that the others can spare: the one whose
+    # registers lie nearest to their second group
     for _ in range(groups):
-        reach = reach_of(centres)
+        spread = numpy.abs(registers[:, None, :] - centres[None, :, :]).sum(axis=2)
+        order = numpy.argsort(spread, axis=1)
+        reach = spread[numpy.arange(len(registers)), order[:, 0]]
         if reach.max() <= 0.8 * limit:
             break
+        second = spread[numpy.arange(len(registers)), order[:, 1]]
+        cost = numpy.zeros(groups)
+        numpy.maximum.at(cost, order[:, 0], second)
         worst = registers[numpy.argmax(reach)]
         near = registers[(reach > 0.8 * limit) & (numpy.abs(registers - worst).sum(axis=1) < limit / 2)]
-        members = numpy.bincount(numpy.abs(points[:, None, :] - centres[None, :, :]).sum(axis=2).argmin(axis=1),
-                                 minlength=groups)
-        centres[numpy.argmin(members)] = near.mean(axis=0)
-
-    # Groups stay clear of the SRAMs and the keep-out, by the clearance
-    for group, (x, y) in enumerate(centres):
-        for x0, y0, x1, y1 in boxes:
-            if x0 - clearance < x < x1 + clearance and y0 - clearance < y < y1 + clearance:
-                moves = [(x0 - clearance - x, 0), (x1 + clearance - x, 0), (0, y0 - clearance - y), (0, y1 + clearance - y)]
-                dx, dy = min(moves, key=lambda move: abs(move[0]) + abs(move[1]))
-                x, y = x + dx, y + dy
-        centres[group] = (x, y)
+        centres[numpy.argmin(cost)] = pushed_out(near.mean(axis=0), clearance)
 
     reach = numpy.abs(registers[:, None, :] - centres[None, :, :]).sum(axis=2).min(axis=1)
     members = numpy.bincount(numpy.abs(points[:, None, :] - centres[None, :, :]).sum(axis=2).argmin(axis=1),
@@ -130,7 +134,7 @@ def main():
         for group, (x, y) in enumerate(centres):
             out.write(f"{group} {x:.2f} {y:.2f}\n")
     print(f"spare groups {groups} over {len(points)} logic cells and {len(registers)} registers, "
-          f"{len(cells) - len(points)} cells over macros left out")
+          f"{moved} cells over macros or blockages counted at their nearest edge")
     print(f"logic cells per group {members.min()} to {members.max()}, mean {members.mean():.0f}")
     print(f"register to nearest group (manhattan): mean {reach.mean():.1f} um, "
           f"worst {reach.max():.1f} um, rule {limit:.0f} um")
