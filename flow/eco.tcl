@@ -43,6 +43,7 @@ proc keep_sram_nets_low {} {
 # Parasitics at ss as sign-off extracts them, read into the slow scenes alone
 source flow/extraction.tcl
 source flow/trunk_repair.tcl
+source flow/decap.tcl
 set slow_scenes {}
 foreach mode $modes { lappend slow_scenes ${mode}_slow }
 
@@ -186,6 +187,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     break
   }
   remove_fillers
+  remove_decap
   set locked {}
   foreach inst [$block getInsts] {
     if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
@@ -224,8 +226,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # Rerouted neighbours can narrow a trunk beside them, as in the routing stage
   repair_trunks $trunks
-  filler_placement $fill_cells
-  global_connect
+  place_decap_and_fill $report_dir/decap.rpt
 }
 
 check_placement -verbose -report_file_name $stage_dir/eco_placement_faults.rpt

@@ -86,10 +86,10 @@ $(eval $(call layout_stage,5_stitch,scan_stitch,$(STAGE_DIR)/4_global.odb flow/s
 $(eval $(call layout_stage,6_repair,repair,$(STAGE_DIR)/5_stitch.odb flow/test_trees.tcl))
 $(eval $(call layout_stage,7_detail,detail_place,$(STAGE_DIR)/6_repair.odb))
 $(eval $(call layout_stage,8_cts,cts,$(STAGE_DIR)/7_detail.odb flow/scan_reorder.tcl))
-$(eval $(call layout_stage,9_route,route,$(STAGE_DIR)/8_cts.odb flow/trunk_repair.tcl))
+$(eval $(call layout_stage,9_route,route,$(STAGE_DIR)/8_cts.odb flow/trunk_repair.tcl flow/decap.tcl))
 
 # ECO on the routed design: slow drivers upsized, presetn buffered
-$(eval $(call layout_stage,10_eco,eco,$(STAGE_DIR)/9_route.odb flow/trunk_repair.tcl))
+$(eval $(call layout_stage,10_eco,eco,$(STAGE_DIR)/9_route.odb flow/trunk_repair.tcl flow/decap.tcl))
 
 # Reports of a stage: name, stage
 define stage_report

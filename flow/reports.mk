@@ -20,7 +20,8 @@ REPORT_TIMING := $(foreach corner,$(REPORT_CORNERS),$(REPORT_DIR)/timing_$(first
 .PHONY: reports report-layout
 .NOTPARALLEL: reports
 
-reports: $(REPORT_TIMING) $(REPORT_DIR)/trunks.rpt $(REPORT_DIR)/power.rpt $(REPORT_DIR)/test_trees.rpt
+reports: $(REPORT_TIMING) $(REPORT_DIR)/trunks.rpt $(REPORT_DIR)/power.rpt $(REPORT_DIR)/test_trees.rpt \
+  $(REPORT_DIR)/decap.rpt
 	@echo "reports of stage $$(sed -n 's/^stage //p' $(REPORT_DIR)/layout.sha) in $(REPORT_DIR):"
 	@ls $(REPORT_DIR)/*.rpt
 
@@ -67,4 +68,11 @@ $(REPORT_DIR)/power.rpt: $(REPORT_DIR)/unit_power.tsv scripts/power_report.py si
   $(REPORT_SIGNOFF)/report.json $(REPORT_SIGNOFF)/ir/VDD.log $(REPORT_SIGNOFF)/ir/VSS.log
 	python3 scripts/power_report.py --def $(REPORT_DEF) --signoff $(REPORT_SIGNOFF) --limits signoff/ofe.limits.toml \
 	  --units $< --report $@.new > $(REPORT_DIR)/power.log 2>&1 || (tail -5 $(REPORT_DIR)/power.log; exit 1)
+	mv $@.new $@
+
+# Decap by region, against its target, and the leakage that it adds
+$(REPORT_DIR)/decap.rpt: $(REPORT_DIR)/layout.sha scripts/decap_report.py flow/settings.tcl
+	python3 scripts/decap_report.py --def $(REPORT_DEF) --settings flow/settings.tcl \
+	  --liberty-dir $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib --report $@.new > $(REPORT_DIR)/decap.log 2>&1 \
+	  || (tail -5 $(REPORT_DIR)/decap.log; exit 1)
 	mv $@.new $@

@@ -104,9 +104,9 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 repair_trunks $trunks
 
-# Fill and supplies of the new cells
-filler_placement $fill_cells
-global_connect
+# Decap and fill, with the supplies of the new cells
+source flow/decap.tcl
+place_decap_and_fill $report_dir/decap.rpt
 check_placement -verbose -report_file_name $stage_dir/route_placement_faults.rpt
 
 # Antenna check on the detailed routes

@@ -143,6 +143,18 @@ set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set sram_net_layer_max met3
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+# Decap cells and their capacitance in fF at ss, 1.60 V and 100 C, from an AC analysis of each cell
+# (scripts/decap_capacitance.sh). The target is the charge that the cells and the SRAM clocks draw in
+# one cycle over the allowed local droop of 70 mV, less the charge that nets held high keep.
+set decap_cells {
+  sky130_fd_sc_hd__decap_12 50.8
+  sky130_fd_sc_hd__decap_8  31.1
+  sky130_fd_sc_hd__decap_6  21.3
+  sky130_fd_sc_hd__decap_4  11.6
+  sky130_fd_sc_hd__decap_3  6.6
+}
+set decap_target_pf 10500
+set decap_bin 10
 set routed_hold_margin 0.05
 
 # Extraction as sign-off does it: max rules at ss, nominal at tt and min at ff, each with these cut
