@@ -13,7 +13,10 @@ and the snapshot registers, and that change is reviewed again in the same way
 (C-1 to C-7). The floorplan was later changed to put the lanes round the
 keep-out's south-west corner, and that change was reviewed against the
 requirements and the changed plan, with the placed and routed trial of the
-new floorplan to read from (F-1 to F-13).
+new floorplan to read from (F-1 to F-13). For release 1.1 the plan added
+spare cells, decap and planned reset trees and set a method for the clock
+skew budget. Those changes were reviewed the same way, with the placement of
+the first spare trial to read from (R11-1 to R11-11).
 
 Severity is serious where the case breaks the function, a port contract or a
 sign-off limit, and minor where it breaks a status, a figure or the plan's
@@ -390,3 +393,90 @@ own consistency. Tests are runs of the top-level testbench (``+test=NAME``).
      - The plan now says which cells are held by region and which go where
        placement puts them.
      - plan, *Macros*
+   * - **Release 1.1: spares, decap, clock tree and reset trees**
+     -
+     -
+     -
+     -
+   * - R11-1
+     - The floorplan check counts every scan flop against the chains, and
+       the 256 spare flops are on none, so ``11564 of 11820 scan flops
+       stitched`` fails CI on every DEF with spares. Stitching them is no
+       way out, because their reset is held and Q stays 0.
+     - serious
+     - The chain count leaves out the spares by name, and the spare rule
+       checks their inputs (tie net, ``clk``) in its place.
+     - floorplan check in CI, spare fault cases
+   * - R11-2
+     - The spare plan dropped the 317 cells that global placement left over
+       SRAMs, and legalization put some of them in the channel west of the
+       history SRAMs, 311 to 372 um from the nearest group on the placed
+       DEF (``u_history.write_data[0][8]``).
+     - serious
+     - Those cells are counted at the SRAM's nearest edge, and a register
+       beyond 0.8 of the rule takes a group that the others can spare.
+     - floorplan check, spare distance on the placed and routed DEF
+   * - R11-3
+     - An 80 mV droop slows the worst path's flops and majority gates by 14
+       to 15% (the kit's 1.40 V library), so the 1.47 ns of setup slack
+       covers about 70 mV, not 80 mV.
+     - serious
+     - The allowed droop is 70 mV, taken from that slowdown, and the decap
+       target follows from it.
+     - plan, *Decoupling capacitance*; decap report
+   * - R11-4
+     - The lanes and window draw 188 pC a cycle, but the gaps in their
+       region hold only about 0.85 nF of decap, a local droop of some
+       220 mV if taken from those alone.
+     - serious
+     - None in the layout: the region's density is set by the keep-out
+       measure. The lanes rank first for decap, the figure is stated, and
+       the droop inside the region stays unknown, since no analysis of the
+       grid's dynamic drop is made. Listed as open.
+     - decap report by region; open item
+   * - R11-5
+     - The quiet-net credit of 0.6 nF counts nets that switch, and the SRAM
+       charge leaves out the specification's 10 mW without a reason.
+     - minor
+     - Credit 0.26 nF (nets held high). The 10 mW is drawn inside the
+       macro from capacitance the abstract does not show, which the plan
+       now says.
+     - decap report, target line
+   * - R11-6
+     - The skew paragraph named no method, understated the clock gate's
+       delay (0.44 to 0.91 ns at ss) and counted SRAM clock pins in a
+       figure that sign-off takes over register pins only.
+     - minor
+     - See the clock tree run record for the method; the text is corrected
+       and names the flow's clock report for the SRAM pins.
+     - sign-off ``clock_skew_ns``, flow clock report
+   * - R11-7
+     - The budget paragraph gave sign-off's port-register bar as 300 ps
+       (it is 500 ps for a block with macros) and eight to nine levels as
+       4.0 to 4.5 ns (it is 4.4 to 5.0 ns).
+     - minor
+     - Text corrected.
+     - plan, *Clock tree*
+   * - R11-8
+     - A 250 um fix wire was said to cost 40 ps. It costs 0.15 to 0.28 ns
+       behind a spare gate and up to 0.5 ns behind a small design gate.
+     - minor
+     - Figure corrected, with the slack that a fix with two such legs needs.
+     - plan, *Spare cells*
+   * - R11-9
+     - 128 groups of 12 gates are 1,536 spare gates, not 1,408.
+     - minor
+     - Count corrected.
+     - plan, *Spare cells*
+   * - R11-10
+     - Spares add about 4% of cell area, over the 2% that the release
+       run's record check allows.
+     - minor
+     - A whole sign-off with ``--record`` comes before the release run.
+     - release run, record check
+   * - R11-11
+     - The spare plan read only hard blockages and put group 43 in the
+       soft-blocked gap between the history SRAM columns.
+     - minor
+     - Soft blockages are kept clear like the SRAMs.
+     - spare plan report, floorplan check

@@ -94,6 +94,17 @@ runt pulse and without any use of the possibly metastable first stage. The held 
 none either, and load only when a new request arrives, so an APB reset can
 never change a snapshot that the core is taking.
 
+Each synchronizer's two outputs reach the reset pins of its domain through a
+buffer tree of their own, built by plan like the ``scan_en`` tree and held
+against repair. The ``rst_n`` tree serves about 400 asynchronous reset pins
+and the synchronous resets of the port handshakes and crossings, and the
+``presetn`` tree about 80. The release is timed like data: the tree's delay
+from the synchronizer's flop to the last reset pin, with the recovery time,
+must fit in one clock period at ss (12.5 ns for ``clk``, 25 ns for ``pclk``),
+and removal must hold at ff. A reset assertion takes the same trees, so it
+reaches every flop within one period of the synchronizer, and the minimum
+reset lengths count that period.
+
 Modes and scan
 ~~~~~~~~~~~~~~
 
@@ -616,6 +627,92 @@ the south edge (490.23 um each), clear of the other groups. For example,
 chain 0 is at x 244.95 and chain 6 at x 3186.65. Chain 7 holds the ``pclk``
 flops of the register block, so its pair sits just west of the APB group.
 
+Spare cells
+~~~~~~~~~~~
+
+Once the base layers are out, a functional fix must be made in metal only. It
+can use only cells that are already placed, so the block carries spare cells
+in groups spread over the standard-cell area. A typical fix is a gate or two
+in a register's next-state cone, one more register bit, or a mux on a control
+signal. One group holds enough for two such fixes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+     - Use
+   * - tie
+     - conb_1
+     - 1
+     - ties the group's inputs low, its high output is free
+   * - inverter
+     - inv_2
+     - 2
+     - polarity, a small buffer
+   * - NAND, NOR
+     - nand2_2, nor2_2
+     - 2 each
+     - any two-input function with the inverters
+   * - AND-OR
+     - a21oi_2, o21ai_2
+     - 1 each
+     - an enable or a clear folded into a next-state term
+   * - mux
+     - mux2_2
+     - 1
+     - a control that picks between two sources
+   * - XOR
+     - xor2_2
+     - 1
+     - a parity or a compare bit
+   * - buffer
+     - buf_2, buf_8
+     - 1 each
+     - a long net or a heavy load
+   * - flop
+     - sdfrtp_2
+     - 2
+     - a register bit with asynchronous reset, scan-ready
+
+A group is 15 cells and 166 um\ :sup:`2`. The logic has about 39,000 cells
+and 11,600 registers, and we place 128 groups, one for every 300 logic cells
+or 90 registers. That is 1,920 cells and 21,300 um\ :sup:`2`, about 4% of the
+cell area, with 256 spare flops (2% of the registers), 1,536 spare gates and
+128 ties.
+
+The groups go where the logic is. After global placement the flow takes a
+k-means of the logic cells' places, so a group's centre is the centre of
+about 300 cells and the groups are densest in the lanes round the keep-out,
+the cost engine and the window. Cells that global placement leaves over an
+SRAM are counted at the SRAM's nearest edge, where legalization puts them.
+Registers that the k-means leaves far out (the control and APB block by the
+pins, the ends of the read channels) take a group that the others can spare,
+the one whose registers lie nearest to their second group. Every register
+must lie within 250 um (manhattan) of a group's centre. At that length a new
+wire on met2 or met3 adds about 45 fF, which costs 0.15 to 0.28 ns at ss
+behind a spare gate of drive 2 and up to 0.5 ns behind a small gate of the
+design. A fix that goes out to a group and back therefore needs 0.5 to 0.9 ns
+of slack on its path, which the block has at ss (1.47 ns at sign-off of
+release 1.0). Group centres stay 30 um clear of the SRAMs, the keep-out and
+the soft-blocked gaps between SRAM columns, and legalization places the cells
+in the rows round the centre.
+
+Inputs are tied to the low output of the group's own conb_1 and every output
+is left open. The flops' clock pins are on the ``clk`` tree, so that a fix can
+use a spare flop without a new clock branch. Their reset pins are tied low,
+which holds them cleared, and their scan enable and scan data are low, so
+they never shift. A fix on ``pclk`` moves the clock pin to a ``pclk`` leaf.
+The gates and ties are ``dont_touch``, so no repair uses or resizes them. The
+flops are left free, because the tree builder must connect their clock pins.
+Every spare is named ``spare_GGG_KIND_N`` (group, kind and index, for example
+``spare_017_nand2_1``), so an ECO script finds them by name.
+
+The floorplan check holds the spares on the placed and on the routed DEF: the
+number of groups, each group's mix, every input tied, no output connected,
+and the distance from every register to its nearest group.
+
 Power grid
 ----------
 
@@ -716,6 +813,87 @@ against 5.1 W/cm\ :sup:`2` over an SRAM's footprint, so the L lies between
 two SRAM blocks of similar density. The SRAM figure rests on the typical-only
 view and is an estimate.
 
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each clock edge draws a burst of charge from the rails, and the grid cannot
+bring it in from the block's pins as fast as the cells draw it. Decap cells
+near the switching logic supply it, so that the local supply drops by no more
+than an allowed amount. The kit's ss libraries at 1.40 V and 1.60 V put cell
+delays 1.23 to 1.49 times apart, so a droop of 70 mV makes ordinary cells
+about 9% slower and the flops and majority gates of the worst path 12 to 13%.
+The worst path at ss in release 1.0 (4.25 ns of launch clock and 9.75 ns of
+data) then uses up its 1.47 ns of slack. We therefore allow 70 mV (4.4% of
+the 1.60 V supply) on top of the static drop.
+
+On the sign-off workload at ss the standard cells draw 51.96 mW and the SRAM
+clocks 44.5 mW (the view's own power, an estimate). At 80 MHz and 1.60 V that
+is a charge of 406 pC and 348 pC per cycle, 754 pC in all. The
+specification's 10 mW of each SRAM is drawn inside the macro, from its own
+array and supply capacitance, which the abstract does not show, so the decap
+covers the clock energy at the macro's pins only. Taken from decap alone
+within the allowed droop the charge needs 754 pC / 70 mV = 10.8 nF. Nets that
+are held high in a cycle hold charge too. The sign-off extraction at tt gives
+571 pF of wire on 41,974 nets, and the pins add about 0.2 nF. Up to 254 pF of
+that is charged in each cycle, and about half of the rest is high, so we
+count 0.26 nF, which leaves 10.5 nF to place. This takes the whole cycle's
+charge from the decap, which is an upper bound, because the grid brings
+charge in during the cycle too.
+
+An AC analysis of each decap cell with the kit's models at ss, 1.60 V and
+100 C (``scripts/decap_capacitance.sh``) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Width um
+     - fF
+     - fF/um\ :sup:`2`
+   * - decap_12
+     - 5.52
+     - 50.8
+     - 3.4
+   * - decap_8
+     - 3.68
+     - 31.1
+     - 3.1
+   * - decap_6
+     - 2.76
+     - 21.3
+     - 2.8
+   * - decap_4
+     - 1.84
+     - 11.6
+     - 2.3
+   * - decap_3
+     - 1.38
+     - 6.6
+     - 1.8
+
+Filled into every free gap of the routed layout of release 1.0, the decap
+cells would hold 12.3 nF, so the target takes about seven eighths of the free
+sites. The flow fills every gap with decap, ranks each decap cell by its
+distance to the nearest lane or window cell, clock tree cell or SRAM edge,
+keeps the nearest until they hold 10.5 nF and puts plain fill in the rest.
+Decap is never placed against a tie cell, which keeps a free site on either
+side.
+
+The block-wide figure hides the lanes. The lanes and the window draw 24.1 mW,
+188 pC a cycle, but their region is dense with cells, and its own gaps hold
+only about 0.85 nF of decap. Taken from those alone, the charge would drop
+the supply by some 220 mV. The rest comes from the decap round the region
+through the met1 rails and the met4 and met5 straps, which is why the lanes
+rank first. How far the supply inside the region drops in the cycle needs a
+dynamic analysis of the grid, which neither the flow nor sign-off makes, so
+the droop in the lanes is not known.
+This happens after routing and the ECO, together with the fill. On this kit
+decap cells have no signal pins and only li1 and the met1 rails, like fill,
+and placed before routing they would take the sites that timing repair and
+antenna diodes need after it. The Liberty leakage of a decap cell is 3 to
+4 pW, so the decap adds under 1 uW. ``make reports`` gives the decap's total
+capacitance, its share by nearest neighbour and its leakage.
+
 Clock tree
 ----------
 
@@ -748,11 +926,20 @@ ss and 0.3 ns of skew over the whole tree. Sign-off holds the registers on
 port paths within 300 ps of their mean, so 0.3 ns leaves half of that in hand,
 and the register clock pins must stay under 150 ps of slew at tt, which the
 tree builder's aim of 0.2 ns at ss keeps. A tighter skew bound of 0.15 ns made
-the tree builder add a level (0.4 ns) and 15% more cells. The routed tree
+the tree builder add a level (0.4 ns) and 15% more cells. Release 1.0
 met the latency budget (3.85 ns mean at ss in the fourth whole sign-off) but
-not the skew budget (0.64 ns), because the branches behind clock gates are balanced only
-coarsely against the rest. The run record *Clock tree to its budget* has the
-figures and what would be tried next.
+not the skew budget (0.64 ns), because the branches behind clock gates are
+balanced only coarsely against the rest (run record *Clock tree to its
+budget*).
+
+*Skew.* The 0.3 ns hold over every register and SRAM clock pin at ss as
+sign-off counts it, gated or not, and over the 256 spare flops, which are
+sinks of the ``clk`` tree like any register. A clock gate adds 0.3 to 0.5 ns
+at ss to its branch, so the tree must start the gated branches that much
+earlier than the free ones. The SRAM clock pins hang on buffers of their own
+beside a register leaf and must arrive within the same 0.3 ns. What routing
+adds is evened out on the routed tree. Hold buffers should stay near the 914
+of release 1.0, and the register clock pins under 150 ps of slew at tt.
 
 *Hold.* Scan chains are stitched by location after global placement, and
 seven of ten hops then crossed from one clock leaf to another. At ff in shift
