@@ -168,14 +168,28 @@ def spare_faults(design, cells, settings, flop_masters):
         verdicts.append((False, f"spare cells: {len(unplaced)} not placed: {listing(unplaced)}"))
     registers = [(name, component) for name, component in design.components.items()
                  if component[0].startswith(flop_masters) and not is_spare(name, prefix)]
+    # Before legalization a register may still lie over an SRAM; it is measured from the SRAM's nearest
+    # edge, where legalization will put it
+    macros = []
+    for name, component in design.components.items():
+        master, place = component[:2]
+        if master == settings.get("sram_master") and place and master in cells:
+            x0, y0 = lef_cells.placed_point(place[1:], cells[master], 0, 0)
+            x1, y1 = lef_cells.placed_point(place[1:], cells[master], cells[master].width, cells[master].height)
+            macros.append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
     worst = (-1.0, None, None)
     far = 0
+    over = 0
     for name, component in registers:
         master, place = component[:2]
         if not place or master not in cells:
             far += 1
             continue
         x, y = lef_cells.cell_centre(place[1:], cells[master])
+        for x0, y0, x1, y1 in macros:
+            if x0 < x < x1 and y0 < y < y1:
+                x, y = min([(x0, y), (x1, y), (x, y0), (x, y1)], key=lambda p: abs(p[0] - x) + abs(p[1] - y))
+                over += 1
         if not centres:
             break
         nearest = min((abs(x - gx) + abs(y - gy), group) for group, gx, gy in centres)
@@ -188,5 +202,7 @@ def spare_faults(design, cells, settings, flop_masters):
     else:
         text = (f"spare cells: {len(registers)} registers within {limit:g} um of a group's centre, "
                 f"worst {worst[0]:.1f} um ({worst[1]} to group {worst[2]:03d})")
+        if over:
+            text += f", {over} over an SRAM measured from its nearest edge"
         verdicts.append((far == 0, f"{text}: {far} further" if far else text))
     return verdicts

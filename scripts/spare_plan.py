@@ -53,7 +53,7 @@ def read_def(path):
         elif section == "blockages" and "PLACEMENT" in line:
             numbers = [int(value) / units for value in re.findall(r"-?\d+", line)]
             if len(numbers) >= 4:
-                blockages.append(tuple(numbers[-4:]))
+                blockages.append((tuple(numbers[-4:]), "SOFT" in line))
     return units, cells, macros, blockages
 
 
@@ -72,12 +72,13 @@ def main():
     units, cells, macros, blockages = read_def(arguments.placed)
     if len(cells) < groups:
         sys.exit(f"error: {len(cells)} placed cells read from {arguments.placed}")
-    # Cells that global placement left over a macro or a blockage are counted where legalization
-    # will put them, at the nearest edge
+    # Cells that global placement left over a macro or the keep-out are counted where legalization
+    # will put them, at the nearest edge. Cells may stay in the soft-blocked gaps, but groups may not.
     width, height = arguments.macro_size
-    boxes = [(x, y, x + width, y + height) for _, (x, y) in macros] + blockages
+    hard = [(x, y, x + width, y + height) for _, (x, y) in macros] + [box for box, soft in blockages if not soft]
+    every = hard + [box for box, soft in blockages if soft]
 
-    def pushed_out(point, margin):
+    def pushed_out(point, margin, boxes=hard):
         x, y = point
         for x0, y0, x1, y1 in boxes:
             if x0 - margin < x < x1 + margin and y0 - margin < y < y1 + margin:
@@ -110,7 +111,7 @@ def main():
 
     # Groups stay clear of the SRAMs, the keep-out and the blocked gaps, by the clearance
     for group, centre in enumerate(centres):
-        centres[group] = pushed_out(centre, clearance)
+        centres[group] = pushed_out(centre, clearance, every)
 
     # Registers left beyond the rule take a group that the others can spare: the one whose
     # registers lie nearest to their second group
@@ -125,7 +126,7 @@ def main():
         numpy.maximum.at(cost, order[:, 0], second)
         worst = registers[numpy.argmax(reach)]
         near = registers[(reach > 0.8 * limit) & (numpy.abs(registers - worst).sum(axis=1) < limit / 2)]
-        centres[numpy.argmin(cost)] = pushed_out(near.mean(axis=0), clearance)
+        centres[numpy.argmin(cost)] = pushed_out(near.mean(axis=0), clearance, every)
 
     reach = numpy.abs(registers[:, None, :] - centres[None, :, :]).sum(axis=2).min(axis=1)
     members = numpy.bincount(numpy.abs(points[:, None, :] - centres[None, :, :]).sum(axis=2).argmin(axis=1),
