@@ -21,7 +21,7 @@ REPORT_TIMING := $(foreach corner,$(REPORT_CORNERS),$(REPORT_DIR)/timing_$(first
 .NOTPARALLEL: reports
 
 reports: $(REPORT_TIMING) $(REPORT_DIR)/trunks.rpt $(REPORT_DIR)/power.rpt $(REPORT_DIR)/test_trees.rpt \
-  $(REPORT_DIR)/decap.rpt
+  $(REPORT_DIR)/decap.rpt $(REPORT_DIR)/spares.rpt
 	@echo "reports of stage $$(sed -n 's/^stage //p' $(REPORT_DIR)/layout.sha) in $(REPORT_DIR):"
 	@ls $(REPORT_DIR)/*.rpt
 
@@ -75,4 +75,11 @@ $(REPORT_DIR)/decap.rpt: $(REPORT_DIR)/layout.sha scripts/decap_report.py flow/s
 	python3 scripts/decap_report.py --def $(REPORT_DEF) --settings flow/settings.tcl \
 	  --liberty-dir $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib --report $@.new > $(REPORT_DIR)/decap.log 2>&1 \
 	  || (tail -5 $(REPORT_DIR)/decap.log; exit 1)
+	mv $@.new $@
+
+# Spare cell groups, with the table of their centres that the integration notes include
+$(REPORT_DIR)/spares.rpt: $(REPORT_DIR)/layout.sha scripts/spare_report.py
+	python3 scripts/spare_report.py --def $(REPORT_DEF) --report $@.new --table $(REPORT_DIR)/spare_groups.rst \
+	  --source "the final DEF ($$(sed -n 's/^stage //p' $<)) by make reports" > $(REPORT_DIR)/spares.log 2>&1 \
+	  || (tail -5 $(REPORT_DIR)/spares.log; exit 1)
 	mv $@.new $@
