@@ -90,6 +90,10 @@ foreach iterm $sram_pins {
     [[$iterm getMTerm] getName] [$master getName] [$parent getName] [expr {$best_distance / double($dbu)}]]
   incr count
 }
+# Spare flops held, now that their clock pins are on the tree
+source flow/spares.tcl
+hold_spare_flops $block
+
 # Scan chains by clock leaf
 source flow/scan_reorder.tcl
 reorder_scan_chains [expr {$scan_clk_chains + 1}] $stage_dir/scan_reorder.rpt

@@ -85,7 +85,7 @@ $(eval $(call layout_stage,4_global,global_place,$(STAGE_DIR)/3_power.odb script
 $(eval $(call layout_stage,5_stitch,scan_stitch,$(STAGE_DIR)/4_global.odb flow/spares.tcl scripts/spare_plan.py))
 $(eval $(call layout_stage,6_repair,repair,$(STAGE_DIR)/5_stitch.odb flow/test_trees.tcl))
 $(eval $(call layout_stage,7_detail,detail_place,$(STAGE_DIR)/6_repair.odb))
-$(eval $(call layout_stage,8_cts,cts,$(STAGE_DIR)/7_detail.odb flow/scan_reorder.tcl))
+$(eval $(call layout_stage,8_cts,cts,$(STAGE_DIR)/7_detail.odb flow/scan_reorder.tcl flow/spares.tcl))
 $(eval $(call layout_stage,9_route,route,$(STAGE_DIR)/8_cts.odb flow/trunk_repair.tcl flow/decap.tcl))
 
 # ECO on the routed design: slow drivers upsized, presetn buffered

@@ -70,3 +70,26 @@ proc place_spare_groups {block} {
   global_connect
   puts "spare cells: $created in [llength $centres] groups"
 }
+
+# Spare flops held once the clock tree stands
+# They stay free until the tree builder has connected their clock pins, and the tree stage sizes
+# sinks by their load. Each one is given its planned cell back and made dont_touch.
+proc hold_spare_flops {block} {
+  global spare_cells spare_prefix
+  set planned [dict create]
+  foreach {kind master count} $spare_cells { dict set planned $kind $master }
+  set restored 0
+  set held 0
+  foreach inst [$block getInsts] {
+    if {![regexp "^${spare_prefix}_\[0-9\]+_(\[a-z0-9\]+)_\[0-9\]+\$" [$inst getName] -> kind]} continue
+    if {[$inst isDoNotTouch]} continue
+    set master [dict get $planned $kind]
+    if {[[$inst getMaster] getName] ne $master} {
+      replace_cell [$inst getName] $master
+      incr restored
+    }
+    $inst setDoNotTouch 1
+    incr held
+  }
+  puts "spare cells: $held held after the clock tree, $restored given their planned cell back"
+}
