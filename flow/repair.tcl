@@ -7,11 +7,15 @@ load_design $::env(STAGE_DIR)/5_stitch.odb
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 estimate_parasitics -placement
 
-# Port buffers
-# buffer_ports passes over inputs under case analysis. scan_en and test_mode get planned trees, which
-# are dont_touch, and the resets a buffer of their own, behind which repair_design builds the tree.
+# Port buffers and planned trees
+# buffer_ports passes over inputs under case analysis. scan_en and test_mode get planned trees, and the
+# resets a buffer of their own. The domain resets behind the synchronizers get planned trees too. All
+# trees are dont_touch, so the repairs below leave them as built.
 foreach port $test_ports {
   build_test_tree $port
+}
+foreach {port sync} $reset_trees {
+  build_reset_tree $port $sync
 }
 foreach port $reset_ports {
   set net [get_nets -of_objects [get_ports $port]]

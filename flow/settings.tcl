@@ -74,6 +74,24 @@ set test_tree_levels {
 }
 set test_tree_leaf_inverter sky130_fd_sc_hd__inv_12
 set test_tree_port_buffer sky130_fd_sc_hd__buf_16
+# Trees of the domain resets, by reset port and synchronizer instance, built like the test trees from
+# the test-mode bypass behind the synchronizer. The core reset reaches 394 reset pins (3.3 fF each) in
+# clusters over the whole die and presetn 83 within 120 um of its pins. A buf_8 leaf takes up to 24 pins
+# within 250 um, 80 fF of pins and up to 0.13 pF of wire, 0.5 ns at ss against the 0.9 ns left of the
+# 1.0 ns limit by the slew margin. Above the leaves the wires grow to 2 mm (0.35 pF), so buf_16 groups
+# shrink to 4 and 3 as the radius grows and every level stays near 0.6 ns. The core tree then settles
+# about 5 ns after the clock edge at ss, well inside a recovery budget of 12.5 ns, and at ff its five
+# cells delay the release past the removal time of the nearest flop.
+set reset_trees {rst_n u_core_reset presetn u_apb_reset}
+set reset_tree_levels {
+  {sky130_fd_sc_hd__buf_8 24 250}
+  {sky130_fd_sc_hd__buf_16 4 600}
+  {sky130_fd_sc_hd__buf_16 4 1200}
+  {sky130_fd_sc_hd__buf_16 3 2500}
+}
+set reset_tree_leaf_inverter sky130_fd_sc_hd__inv_8
+set reset_tree_root_buffer sky130_fd_sc_hd__buf_16
+set reset_tree_root_span 600
 
 # Routing layers
 set signal_layer_min met1

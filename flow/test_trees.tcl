@@ -154,37 +154,33 @@ proc test_tree_level {name cell groups obstacles} {
   return $inputs
 }
 
-# Tree of one test control. The buffers and inverters that earlier steps put behind the port are
-# taken out, and the loads are grouped level by level from the leaves up to one cell, which the
-# port buffer at the pin drives. Leaves of pins that see the port inverted are inverters.
-# Every cell and net of the tree is marked dont_touch, so later repairs keep it; legalization
-# still moves its cells.
-proc build_test_tree {port} {
-  global test_tree_levels test_tree_leaf_inverter test_tree_port_buffer
+# Fanout tree of the loads behind a net, named name_tree_LEVEL_INDEX. The buffers and inverters that
+# earlier steps put behind the net are taken out, and the loads are grouped level by level from the
+# leaves up to one cell, the last row of the table repeated up to that one. Leaves of pins that see the
+# net inverted are inverters. Returns the top cell's input pin, left unconnected, and the level count.
+proc build_fanout_tree {name net levels leaf_inverter} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set bterm [$block findBTerm $port]
-  set port_net [$bterm getNet]
   set obstacles [test_tree_obstacles]
 
   # Present cone
-  lassign [test_tree_cone $port_net] cells nets loads
+  lassign [test_tree_cone $net] cells nets loads
   foreach load $loads {
     [lindex $load 0] disconnect
   }
-  foreach net $nets {
-    if {[llength [$net getBTerms]]} { error "test tree $port: [$net getName] behind the port drives a port" }
+  foreach inner $nets {
+    if {[llength [$inner getBTerms]]} { error "tree $name: [$inner getName] behind [$net getName] drives a port" }
   }
   foreach inst $cells {
     odb::dbInst_destroy $inst
   }
-  foreach net [lsort -unique $nets] {
-    odb::dbNet_destroy $net
+  foreach inner [lsort -unique $nets] {
+    odb::dbNet_destroy $inner
   }
-  puts "test tree $port: [llength $loads] loads, [llength $cells] buffers and inverters taken out"
+  puts "tree $name: [llength $loads] loads, [llength $cells] buffers and inverters taken out"
 
   # Leaves, by polarity
-  lassign [lindex $test_tree_levels 0] cell size radius
+  lassign [lindex $levels 0] cell size radius
   set sinks {}
   foreach parity {0 1} {
     set points {}
@@ -193,22 +189,34 @@ proc build_test_tree {port} {
     }
     if {![llength $points]} continue
     set groups [test_tree_groups $points $size [expr {$radius * $dbu}]]
-    set leaf_cell [expr {$parity ? $test_tree_leaf_inverter : $cell}]
-    set name [expr {$parity ? "${port}_tree_1_inverted" : "${port}_tree_1"}]
-    lappend sinks {*}[test_tree_level $name $leaf_cell $groups $obstacles]
-    puts "test tree $port: level 1, [llength $points] pins in [llength $groups] groups of $leaf_cell"
+    set leaf_cell [expr {$parity ? $leaf_inverter : $cell}]
+    set leaf_name [expr {$parity ? "${name}_tree_1_inverted" : "${name}_tree_1"}]
+    lappend sinks {*}[test_tree_level $leaf_name $leaf_cell $groups $obstacles]
+    puts "tree $name: level 1, [llength $points] pins in [llength $groups] groups of $leaf_cell"
   }
 
-  # Upper levels, the last row of the table repeated up to a single cell
+  # Upper levels
   set level 1
   while {[llength $sinks] > 1} {
     incr level
-    lassign [lindex $test_tree_levels [expr {min($level, [llength $test_tree_levels]) - 1}]] cell size radius
+    lassign [lindex $levels [expr {min($level, [llength $levels]) - 1}]] cell size radius
     set groups [test_tree_groups $sinks $size [expr {$radius * $dbu}]]
-    if {[llength $groups] >= [llength $sinks]} { error "test tree $port: level $level does not narrow" }
-    puts "test tree $port: level $level, [llength $sinks] pins in [llength $groups] groups of $cell"
-    set sinks [test_tree_level ${port}_tree_$level $cell $groups $obstacles]
+    if {[llength $groups] >= [llength $sinks]} { error "tree $name: level $level does not narrow" }
+    puts "tree $name: level $level, [llength $sinks] pins in [llength $groups] groups of $cell"
+    set sinks [test_tree_level ${name}_tree_$level $cell $groups $obstacles]
   }
+  list [lindex $sinks 0 2] $level
+}
+
+# Tree of one test control, driven by a buffer at the pin.
+# Every cell and net of the tree is marked dont_touch, so later repairs keep it; legalization
+# still moves its cells.
+proc build_test_tree {port} {
+  global test_tree_levels test_tree_leaf_inverter test_tree_port_buffer
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  lassign [build_fanout_tree $port $port_net $test_tree_levels $test_tree_leaf_inverter] top level
 
   # Port buffer at the pin
   set master [[ord::get_db] findMaster $test_tree_port_buffer]
@@ -221,7 +229,7 @@ proc build_test_tree {port} {
   set buffered [odb::dbNet_create $block ${port}_buffered]
   [$buffer findITerm $input] connect $port_net
   [$buffer findITerm $output] connect $buffered
-  [lindex $sinks 0 2] connect $buffered
+  $top connect $buffered
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "test tree $port: [expr {$level + 1}] levels"
@@ -229,4 +237,80 @@ proc build_test_tree {port} {
   # Marks for later repairs
   set_dont_touch [get_cells [list ${port}_buffer ${port}_tree_*]]
   set_dont_touch [get_nets [list $port ${port}_buffered ${port}_tree_*]]
+}
+
+# Net of a domain reset behind the test-mode bypass of its synchronizer, the bypass and the flop before it.
+# The synchronizer's flops are the instances under its name. Of the gates that they drive, through
+# buffers, the bypass is the one whose output reaches the most asynchronous reset pins.
+proc reset_tree_source {sync} {
+  set block [ord::get_db_block]
+  set async {}
+  foreach pin [all_registers -async_pins] {
+    dict set async [sta::sta_to_db_pin $pin] 1
+  }
+  set best_count 0
+  foreach inst [$block getInsts] {
+    if {![string match $sync.* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    foreach output [$inst getITerms] {
+      if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
+      lassign [test_tree_cone [$output getNet]] cells nets loads
+      foreach load $loads {
+        set gate [[lindex $load 0] getInst]
+        if {[[$gate getMaster] isSequential]} continue
+        foreach gate_output [$gate getITerms] {
+          if {[$gate_output getIoType] ne "OUTPUT" || [$gate_output getNet] eq "NULL"} continue
+          lassign [test_tree_cone [$gate_output getNet]] cells nets reached
+          set count 0
+          foreach pin $reached {
+            if {[dict exists $async [lindex $pin 0]]} { incr count }
+          }
+          if {$count > $best_count} {
+            set best_count $count
+            set best [list [$gate_output getNet] $gate $inst]
+          }
+        }
+      }
+    }
+  }
+  if {!$best_count} { error "reset tree: no gate behind $sync reaches a reset pin" }
+  return $best
+}
+
+# Tree of one domain reset, marked dont_touch like the test trees. It is driven from the bypass behind
+# the synchronizer by a chain of buffers no more than the root span apart, because a longer net ahead
+# of the reset pins is one that switching neighbours could flip.
+proc build_reset_tree {name sync} {
+  global reset_tree_levels reset_tree_leaf_inverter reset_tree_root_buffer reset_tree_root_span
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [reset_tree_source $sync] net bypass
+  puts "reset tree $name: [$net getName] from [$bypass getName] behind $sync"
+  lassign [build_fanout_tree $name $net $reset_tree_levels $reset_tree_leaf_inverter] top level
+
+  # Chain from the bypass to the top
+  set obstacles [test_tree_obstacles]
+  lassign [$bypass getLocation] x y
+  lassign [[$top getInst] getLocation] top_x top_y
+  set span [expr {$reset_tree_root_span * $dbu}]
+  set count [expr {max(1, int(ceil(double(abs($top_x - $x) + abs($top_y - $y)) / $span)))}]
+  set master [[ord::get_db] findMaster $reset_tree_root_buffer]
+  lassign [test_tree_pins $master] input output
+  set driven $net
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master ${name}_tree_root_$index]
+    [$buffer findITerm $input] connect $driven
+    set driven [odb::dbNet_create $block ${name}_tree_root_net_$index]
+    [$buffer findITerm $output] connect $driven
+    set fraction [expr {double($index) / $count}]
+    lassign [test_tree_free_spot [expr {round($x + ($top_x - $x) * $fraction)}] \
+      [expr {round($y + ($top_y - $y) * $fraction)}] $obstacles] spot_x spot_y
+    $buffer setLocation $spot_x $spot_y
+    $buffer setPlacementStatus PLACED
+  }
+  $top connect $driven
+  puts "reset tree $name: [expr {$level + $count}] levels, $count of them in the chain from the bypass"
+
+  set_dont_touch [get_cells ${name}_tree_*]
+  set_dont_touch [get_nets ${name}_tree_*]
+  $net setDoNotTouch 1
 }
