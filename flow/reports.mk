@@ -21,7 +21,7 @@ REPORT_TIMING := $(foreach corner,$(REPORT_CORNERS),$(REPORT_DIR)/timing_$(first
 .NOTPARALLEL: reports
 
 reports: $(REPORT_TIMING) $(REPORT_DIR)/trunks.rpt $(REPORT_DIR)/power.rpt $(REPORT_DIR)/test_trees.rpt \
-  $(REPORT_DIR)/decap.rpt $(REPORT_DIR)/spares.rpt
+  $(REPORT_DIR)/reset_trees.rpt $(REPORT_DIR)/decap.rpt $(REPORT_DIR)/spares.rpt
 	@echo "reports of stage $$(sed -n 's/^stage //p' $(REPORT_DIR)/layout.sha) in $(REPORT_DIR):"
 	@ls $(REPORT_DIR)/*.rpt
 
@@ -52,6 +52,14 @@ $(REPORT_DIR)/test_trees.rpt: $(REPORT_DIR)/layout.sha flow/test_tree_report.tcl
 	  SRAM_LIB=$(REPORT_SRAM).lib SRAM_LEF=$(REPORT_SRAM).lef $(LAYOUT_RUN) flow/test_tree_report.tcl \
 	  > $(REPORT_DIR)/test_trees.log 2>&1 || (tail -20 $(REPORT_DIR)/test_trees.log; exit 1); \
 	  mv $(REPORT_DIR)/test_trees_$$stage.rpt $@
+
+# Trees of rst_n and presetn: levels, settle time at ss, recovery at ss and removal at ff
+$(REPORT_DIR)/reset_trees.rpt: $(REPORT_DIR)/layout.sha flow/test_tree_report.tcl flow/test_trees.tcl flow/extraction.tcl
+	stage=$$(sed -n 's/^stage //p' $<); REPORT_TREES=reset REPORT_STAGE=$$stage REPORT_DIR=$(REPORT_DIR) \
+	  STAGE_DIR=$(REPORT_SOURCE)/stages SRAM_LIB=$(REPORT_SRAM).lib SRAM_LEF=$(REPORT_SRAM).lef \
+	  $(LAYOUT_RUN) flow/test_tree_report.tcl > $(REPORT_DIR)/reset_trees.log 2>&1 \
+	  || (tail -20 $(REPORT_DIR)/reset_trees.log; exit 1); \
+	  mv $(REPORT_DIR)/reset_trees_$$stage.rpt $@
 
 # Every clock trunk net, measured on the final DEF
 $(REPORT_DIR)/trunks.rpt: $(REPORT_DIR)/layout.sha scripts/check_trunks.py constraints/grade1.tcl
