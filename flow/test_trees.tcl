@@ -276,39 +276,74 @@ proc reset_tree_source {sync} {
   return $best
 }
 
-# Tree of one domain reset, marked dont_touch like the test trees. It is driven from the bypass behind
-# the synchronizer by a chain of buffers no more than the root span apart, because a longer net ahead
-# of the reset pins is one that switching neighbours could flip.
-proc build_reset_tree {name sync} {
-  global reset_tree_levels reset_tree_leaf_inverter reset_tree_root_buffer reset_tree_root_span
+# Count buffers of a reset tree on the way from a cell at from (x y) to the pin sink, the first beside
+# that cell and the others evenly spaced
+proc reset_tree_chain {name sink from count obstacles counter} {
+  global reset_tree_root_buffer
+  upvar $counter index
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+  lassign $from x y
+  lassign [[$sink getInst] getLocation] sink_x sink_y
+  set master [[ord::get_db] findMaster $reset_tree_root_buffer]
+  lassign [test_tree_pins $master] input output
+  set driven [$sink getNet]
+  $sink disconnect
+  for {set step 0} {$step < $count} {incr step} {
+    set buffer [odb::dbInst_create $block $master ${name}_tree_chain_$index]
+    [$buffer findITerm $input] connect $driven
+    set driven [odb::dbNet_create $block ${name}_tree_chain_net_$index]
+    [$buffer findITerm $output] connect $driven
+    incr index
+    set fraction [expr {double($step) / $count}]
+    lassign [test_tree_free_spot [expr {round($x + ($sink_x - $x) * $fraction)}] \
+      [expr {round($y + ($sink_y - $y) * $fraction)}] $obstacles] spot_x spot_y
+    $buffer setLocation $spot_x $spot_y
+    $buffer setPlacementStatus PLACED
+  }
+  $sink connect $driven
+}
+
+# Tree of one domain reset, marked dont_touch like the test trees, and driven by a buffer beside the
+# bypass behind the synchronizer. Long branches get buffers on their way, because a long net ahead of
+# the reset pins is one that switching neighbours could flip.
+proc build_reset_tree {name sync} {
+  global reset_tree_levels reset_tree_leaf_inverter reset_tree_root_buffer reset_tree_span
+  set block [ord::get_db_block]
+  set span [expr {$reset_tree_span * [$block getDbUnitsPerMicron]}]
+  set obstacles [test_tree_obstacles]
   lassign [reset_tree_source $sync] net bypass
   puts "reset tree $name: [$net getName] from [$bypass getName] behind $sync"
   lassign [build_fanout_tree $name $net $reset_tree_levels $reset_tree_leaf_inverter] top level
 
-  # Chain from the bypass to the top
-  set obstacles [test_tree_obstacles]
-  lassign [$bypass getLocation] x y
-  lassign [[$top getInst] getLocation] top_x top_y
-  set span [expr {$reset_tree_root_span * $dbu}]
-  set count [expr {max(1, int(ceil(double(abs($top_x - $x) + abs($top_y - $y)) / $span)))}]
+  # Root buffer beside the bypass
   set master [[ord::get_db] findMaster $reset_tree_root_buffer]
   lassign [test_tree_pins $master] input output
-  set driven $net
-  for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block $master ${name}_tree_root_$index]
-    [$buffer findITerm $input] connect $driven
-    set driven [odb::dbNet_create $block ${name}_tree_root_net_$index]
-    [$buffer findITerm $output] connect $driven
-    set fraction [expr {double($index) / $count}]
-    lassign [test_tree_free_spot [expr {round($x + ($top_x - $x) * $fraction)}] \
-      [expr {round($y + ($top_y - $y) * $fraction)}] $obstacles] spot_x spot_y
-    $buffer setLocation $spot_x $spot_y
-    $buffer setPlacementStatus PLACED
+  set root [odb::dbInst_create $block $master ${name}_tree_root]
+  [$root findITerm $input] connect $net
+  set root_net [odb::dbNet_create $block ${name}_tree_root_net]
+  [$root findITerm $output] connect $root_net
+  $top connect $root_net
+  $root setLocation {*}[$bypass getLocation]
+  $root setPlacementStatus PLACED
+
+  # Long branches
+  set drivers {}
+  foreach inst [$block getInsts] {
+    if {[string match ${name}_tree_* [$inst getName]]} { lappend drivers $inst }
   }
-  $top connect $driven
-  puts "reset tree $name: [expr {$level + $count}] levels, $count of them in the chain from the bypass"
+  set chained 0
+  foreach inst $drivers {
+    lassign [$inst getLocation] x y
+    foreach sink [[[$inst findITerm [lindex [test_tree_pins [$inst getMaster]] 1]] getNet] getITerms] {
+      if {[$sink getIoType] ne "INPUT"} continue
+      lassign [[$sink getInst] getLocation] sink_x sink_y
+      set length [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$length <= $span} continue
+      set count [expr {max(2, int(ceil(double($length) / $span)))}]
+      reset_tree_chain $name $sink [list $x $y] $count $obstacles chained
+    }
+  }
+  puts "reset tree $name: [expr {$level + 1}] levels, $chained buffers on long branches"
 
   set_dont_touch [get_cells ${name}_tree_*]
   set_dont_touch [get_nets ${name}_tree_*]
