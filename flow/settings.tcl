@@ -75,13 +75,12 @@ set test_tree_levels {
 set test_tree_leaf_inverter sky130_fd_sc_hd__inv_12
 set test_tree_port_buffer sky130_fd_sc_hd__buf_16
 # Trees of the domain resets, by port and synchronizer instance, from the bypass behind the synchronizer.
-# rst_n reaches 394 reset pins (3.3 fF) in clusters over the whole die and presetn 83 beside its pins, so
-# a buf_8 leaf takes up to 24 pins within 250 um (80 fF of pins and up to 0.13 pF of wire, 0.5 ns at ss
-# against the 0.9 ns that the slew margin leaves of 1.0 ns) and buf_16 groups above it shrink as the
-# radius grows. Branches of more than 500 um get buffers, which keeps every level under 0.5 ns and every
-# net short enough that switching neighbours cannot flip it. The core tree then settles in about 6 ns at
-# ss, half the 12.5 ns that recovery allows, and at ff its seven or more cells hold the release well past
-# the removal time of the nearest flop.
+# rst_n reaches 394 reset pins (3.3 fF) in clusters over the whole die and presetn 83 beside its pins,
+# so a buf_8 leaf takes up to 24 pins within 250 um (80 fF of pins and up to 0.13 pF of wire, 0.5 ns at
+# ss against the 0.9 ns that the slew margin leaves of 1.0 ns), and buf_16 groups above it shrink as the
+# radius grows. Branches over 500 um get buffers, so that no net is long enough for switching neighbours
+# to flip it, and the core tree then settles in about 7 ns at ss, within the 12.5 ns that recovery
+# allows, while at ff its fourteen or more cells hold the release well past the removal time.
 set reset_trees {rst_n u_core_reset presetn u_apb_reset}
 set reset_tree_levels {
   {sky130_fd_sc_hd__buf_8 24 250}
