@@ -47,7 +47,7 @@ $(REPORT_DIR)/timing_%.rpt: $(REPORT_DIR)/layout.sha $(REPORT_SCRIPTS)
 	  || (rm -f $@; tail -20 $(REPORT_DIR)/timing_$*.log; exit 1)
 
 # Trees of scan_en and test_mode: levels, transitions and settle time at ss
-$(REPORT_DIR)/test_trees.rpt: $(REPORT_DIR)/layout.sha flow/test_tree_report.tcl flow/extraction.tcl
+$(REPORT_DIR)/test_trees.rpt: $(REPORT_DIR)/layout.sha flow/test_tree_report.tcl flow/test_trees.tcl flow/extraction.tcl
 	stage=$$(sed -n 's/^stage //p' $<); REPORT_STAGE=$$stage REPORT_DIR=$(REPORT_DIR) STAGE_DIR=$(REPORT_SOURCE)/stages \
 	  SRAM_LIB=$(REPORT_SRAM).lib SRAM_LEF=$(REPORT_SRAM).lef $(LAYOUT_RUN) flow/test_tree_report.tcl \
 	  > $(REPORT_DIR)/test_trees.log 2>&1 || (tail -20 $(REPORT_DIR)/test_trees.log; exit 1); \
