@@ -101,29 +101,68 @@ proc sram_clock_pins_of {clock} {
   return $found
 }
 
+# Cells of the tree above a clock pin, from its leaf driver up to the root, and the first clock gate
+# on the way ("" when ungated)
+set tree_paths {}
+proc tree_path {pin} {
+  global tree_paths
+  set block [ord::get_db_block]
+  set name [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
+  set iterm [[$block findInst $name] findITerm [get_property $pin lib_pin_name]]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return [list {} ""] }
+  set key [$net getName]
+  if {[dict exists $tree_paths $key]} { return [dict get $tree_paths $key] }
+  set cells {}
+  set gate ""
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other getIoType] eq "OUTPUT"} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} break
+    lappend cells [$driver getName]
+    set gated [string match *sdlclkp* [[$driver getMaster] getName]]
+    if {$gated && $gate eq ""} { set gate [$driver getName] }
+    set net [[$driver findITerm [expr {$gated ? "CLK" : "A"}]] getNet]
+  }
+  dict set tree_paths $key [list $cells $gate]
+  return [list $cells $gate]
+}
+
 set report [open $::env(CLOCK_REPORT) w]
 puts $report "stage $stage, parasitics $parasitics"
 puts $report "latency: rising edge at the clock pin, midway between early and late, ns"
 puts $report ""
 puts $report [format "%-6s %-11s %-10s %6s %7s %7s %7s %7s %9s" clock scene sinks count least most mean skew off_mean]
+set slow_latency {}
 foreach clock {clk pclk} {
   lassign [sinks $clock] registers macros
   set period [get_property [get_clocks $clock] period]
   foreach scene [lmap scene [sta::scenes] { $scene name }] {
     set all {}
     set ports {}
+    set ungated {}
+    set gated {}
     foreach pin $registers {
       set value [latency $pin $scene $clock]
       if {$value eq ""} continue
       lappend all $value
       if {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} { lappend ports $value }
+      if {[lindex [tree_path $pin] 1] eq ""} { lappend ungated $value } else { lappend gated $value }
+      if {$clock eq "clk" && $scene eq "func_slow"} { dict set slow_latency [get_full_name $pin] $value }
     }
     set sram {}
     foreach pin [concat $macros [sram_clock_pins_of $clock]] {
       set value [latency $pin $scene $clock]
-      if {$value ne ""} { lappend sram $value }
+      if {$value eq ""} continue
+      lappend sram $value
+      if {$clock eq "clk" && $scene eq "func_slow"} { dict set slow_latency [get_full_name $pin] $value }
     }
-    foreach {label values} [list registers $all port_regs $ports srams $sram] {
+    # Sign-off takes the register and SRAM clock pins together
+    set sinks [concat $all $sram]
+    foreach {label values} [list registers $all ungated $ungated gated $gated port_regs $ports srams $sram \
+      all_sinks $sinks] {
       if {![llength $values]} continue
       lassign [spread $values] count least most mean skew off
       puts $report [format "%-6s %-11s %-10s %6d %7.3f %7.3f %7.3f %7.3f %9.3f" \
@@ -181,6 +220,53 @@ foreach {label found} [list latest $latest earliest $earliest] {
   foreach line [clock_levels $pin $slow] {
     puts $report $line
   }
+}
+
+# Groups of clk sinks at ss: each clock gate's registers, the ungated ones, the SRAM clock pins, and the
+# branches two levels below the root buffer
+proc group_line {label values} {
+  lassign [spread $values] count least most mean skew
+  return [format "%-36s %6d %7.3f %7.3f %7.3f %7.3f" $label $count $least $most $mean $skew]
+}
+set by_gate {}
+set by_branch {}
+set by_leaf {}
+dict for {name value} $slow_latency {
+  set pin [get_pins $name]
+  lassign [tree_path $pin] cells gate
+  set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+  if {$master eq $sram_master} {
+    set gate "SRAM clock pins"
+  } elseif {$gate eq ""} {
+    set gate ungated
+  }
+  dict lappend by_gate $gate $value
+  set depth [llength $cells]
+  dict lappend by_branch "[lindex $cells end-2] (depth $depth)" $value
+  dict lappend by_leaf [lindex $cells 0] $value
+}
+puts $report ""
+puts $report "clk sinks at ss by group"
+puts $report [format "%-36s %6s %7s %7s %7s %7s" group count least most mean skew]
+foreach gate [lsort [dict keys $by_gate]] {
+  puts $report [group_line $gate [dict get $by_gate $gate]]
+}
+puts $report ""
+puts $report "clk sinks at ss by the branch two levels below the root buffer, and depth in cells"
+foreach branch [lsort [dict keys $by_branch]] {
+  puts $report [group_line $branch [dict get $by_branch $branch]]
+}
+set leaves [lsort -real -index 1 [lmap leaf [dict keys $by_leaf] {
+  list $leaf [lindex [spread [dict get $by_leaf $leaf]] 3]
+}]]
+puts $report ""
+puts $report "earliest and latest clk leaves at ss, by the mean of their pins"
+foreach item [concat [lrange $leaves 0 4] [lrange $leaves end-4 end]] {
+  lassign $item leaf mean
+  set inst [$block findInst $leaf]
+  lassign [$inst getLocation] x y
+  puts $report [format "%-36s %-28s %4d pins  %7.3f  at (%.0f, %.0f) um" $leaf [[$inst getMaster] getName] \
+    [llength [dict get $by_leaf $leaf]] $mean [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
 # Skew as the timer sees it on paths, CRPR and uncertainty included
