@@ -77,6 +77,9 @@ detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 {*}$route_option
 source flow/trunk_repair.tcl
 repair_trunks $trunks
 
+source flow/clock_balance.tcl
+balance_clock_trees $route_options
+
 # Timing repair on the extracted wires, for hold at ff above all, which the estimates overrated
 # The repair extracts with one set of rules for every scene, so it takes those of ss, where setup
 # and slew bind. On the ECO's layout they read hold at ff 1 ps better than the min rules do.

@@ -146,14 +146,25 @@ set spare_clearance 30
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_max_slew 0.2
-# Sign-off holds the port registers within 300 ps of their mean, so 0.3 ns over the whole tree leaves
-# half of that in hand. At 0.15 ns the tree builder added a level, 15% more cells and 0.4 ns of delay at ss.
+# Skew budget over every register and SRAM clock pin, for the tree builder and for the balance of the
+# routed tree. Sign-off holds the port registers within 300 ps of their mean, so 0.3 ns over the whole
+# tree leaves half of that in hand. At 0.15 ns the tree builder added a level, 15% more cells and 0.4 ns
+# of delay at ss.
 set clock_max_skew 0.3
+# Cells that the tree walk passes through, clock gates included
 set clock_tree_cells {^sky130_fd_sc_hd__(clkbuf|clkinv|clkinvlp|buf|inv|sdlclkp)_}
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_1
 set clock_trunk_rule clock_trunk
 set sram_clock_pins {clk0 clk1}
+# SRAM clock buffers are resized from these after the balance. A short wire needs a clkbuf_2 or
+# clkbuf_4 to arrive with the register leaves, whose clkbuf_4 and clkbuf_8 drive 10 to 15 pins.
+set sram_clock_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# Hold margin of the tree stage, twice the routed one, because estimates overrate hold at ff
 set cts_hold_margin 0.1
+# Rounds of the balance on the routed wires. On the release layout the skew stopped falling after three.
+set clock_balance_rounds 4
+# Clock net limit during the balance, 10% under the 0.5 ns of the constraints, as the repairs' margin
+set clock_balance_net_slew 0.45
 
 # Routing
 set antenna_diode sky130_fd_sc_hd__diode_2
