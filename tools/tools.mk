@@ -8,6 +8,8 @@ SYNTH_RUN = taskset -c $(FLOW_CPUS) gatesyn tools/synth.tcl
 
 # Layout: laypnr, which runs OpenROAD's Tcl, one script per stage
 LAYOUT_RUN = taskset -c $(FLOW_CPUS) laypnr -no_init -no_splash -threads $(FLOW_THREADS) -exit
+# laypnr's own commands behind the flow's procs, sourced by flow/common.tcl
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # Pictures: OpenROAD's own reader of DEF, off screen, then ImageMagick to 800 pixels wide
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
