@@ -52,9 +52,8 @@ proc balance_clock_trees {route_options} {
   }
 
   set kit_cut_resistance [set_cut_resistance $extraction_cut_resistance]
-  repair_clock_tree -max_skew $clock_max_skew -max_slew $clock_max_slew -no_timing -judge_by skew \
-    -rounds $clock_balance_rounds -more_rounds \
-    -extract_args [list -ext_model_file [dict get $corner_extraction_rules slow]] -route_args $route_options
+  balance_routed_clock $clock_max_skew $clock_max_slew $clock_balance_rounds \
+    [dict get $corner_extraction_rules slow] $route_options
   set_cut_resistance $kit_cut_resistance
   read_constraints
   foreach inst $kept { $inst setDoNotTouch 0 }
@@ -78,7 +77,7 @@ proc balance_clock_trees {route_options} {
     if {!$changed} continue
     if {[$net getNonDefaultRule] eq "NULL"} {
       assign_ndr -ndr $clock_trunk_rule -net $name
-      set_net_routing -layers [lindex $clock_trunk_layers 0]-[lindex $clock_trunk_layers end] [get_nets $name]
+      keep_net_layers [lindex $clock_trunk_layers 0]-[lindex $clock_trunk_layers end] [get_nets $name]
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

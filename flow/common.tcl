@@ -1,6 +1,7 @@
 # Design loading shared by the stages
 
 source flow/settings.tcl
+source $::env(LAYOUT_HOOKS)
 
 # Views, the netlist or a stage's database, and the constraints of every mode at both corners.
 # Each mode and corner is a scene of its own, read with the corner named as sign-off names it,

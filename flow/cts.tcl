@@ -129,7 +129,7 @@ set trunks 0
 dict for {name kinds} [clock_tree_nets] {
   if {[lindex $kinds 0] ne "trunk"} continue
   assign_ndr -ndr $clock_trunk_rule -net $name
-  set_net_routing -layers [lindex $clock_trunk_layers 0]-[lindex $clock_trunk_layers end] [get_nets $name]
+  keep_net_layers [lindex $clock_trunk_layers 0]-[lindex $clock_trunk_layers end] [get_nets $name]
   incr trunks
 }
 puts "trunk rule on $trunks nets"

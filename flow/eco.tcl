@@ -37,7 +37,7 @@ proc keep_sram_nets_low {} {
   global signal_layer_min signal_layer_max sram_net_layer_max
   set nets [sram_top_layer_nets]
   puts "SRAM input nets below $signal_layer_max: [llength $nets]"
-  set_net_routing -layers $signal_layer_min-$sram_net_layer_max $nets
+  keep_net_layers $signal_layer_min-$sram_net_layer_max $nets
 }
 
 # Parasitics at ss as sign-off extracts them, read into the slow scenes alone

@@ -17,7 +17,8 @@ SRAM_KIT_VIEW := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram
 SRAM_ABSTRACT := $(FLOW_DIR)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 SRAM_KIT_ABSTRACT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 CONSTRAINTS := constraints/grade1.tcl constraints/ports.tcl constraints/ofe_func.sdc constraints/ofe_shift.sdc
-STAGE_COMMON := flow/common.tcl flow/settings.tcl flow/extraction.tcl $(CONSTRAINTS) $(SRAM_VIEW) $(SRAM_ABSTRACT)
+STAGE_COMMON := flow/common.tcl flow/settings.tcl flow/extraction.tcl tools/layout_hooks.tcl $(CONSTRAINTS) $(SRAM_VIEW) \
+  $(SRAM_ABSTRACT)
 
 export SRAM_LIB := $(SRAM_VIEW)
 export SRAM_LEF := $(SRAM_ABSTRACT)
@@ -86,7 +87,8 @@ $(eval $(call layout_stage,5_stitch,scan_stitch,$(STAGE_DIR)/4_global.odb flow/s
 $(eval $(call layout_stage,6_repair,repair,$(STAGE_DIR)/5_stitch.odb flow/test_trees.tcl))
 $(eval $(call layout_stage,7_detail,detail_place,$(STAGE_DIR)/6_repair.odb))
 $(eval $(call layout_stage,8_cts,cts,$(STAGE_DIR)/7_detail.odb flow/scan_reorder.tcl flow/spares.tcl))
-$(eval $(call layout_stage,9_route,route,$(STAGE_DIR)/8_cts.odb flow/trunk_repair.tcl flow/decap.tcl))
+$(eval $(call layout_stage,9_route,route,$(STAGE_DIR)/8_cts.odb flow/trunk_repair.tcl flow/decap.tcl \
+  flow/clock_balance.tcl))
 
 # ECO on the routed design: slow drivers upsized, presetn buffered
 $(eval $(call layout_stage,10_eco,eco,$(STAGE_DIR)/9_route.odb flow/trunk_repair.tcl flow/decap.tcl))

@@ -35,7 +35,7 @@ proc keep_sram_nets_low {} {
   global signal_layer_min signal_layer_max sram_net_layer_max
   set nets [sram_top_layer_nets]
   puts "SRAM input nets below $signal_layer_max: [llength $nets]"
-  set_net_routing -layers $signal_layer_min-$sram_net_layer_max $nets
+  keep_net_layers $signal_layer_min-$sram_net_layer_max $nets
 }
 keep_sram_nets_low
 
@@ -86,9 +86,7 @@ balance_clock_trees $route_options
 source flow/extraction.tcl
 keep_sram_nets_low
 set kit_cut_resistance [set_cut_resistance $extraction_cut_resistance]
-repair_routed_timing -setup_margin 0 -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file [dict get $corner_extraction_rules slow]] \
-  -route_args $route_options
+repair_extracted_timing 0 $routed_hold_margin [dict get $corner_extraction_rules slow] $route_options
 set_cut_resistance $kit_cut_resistance
 repair_trunks $trunks
 
