@@ -92,6 +92,29 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $row_site {*}$origin $orient HORIZONTAL $sites $spacing
 }
 
+# Corner of the keep-out
+# The clk trunks that follow the lanes round the keep-out's south-west corner pass within a few
+# microns of it, among the lanes' pins, and the router narrowed them there below the trunk rule after
+# the ECO's reroute. The rows just below the keep-out are split at the corner, so that a square there
+# holds no cells, taps included, and is left to the wires.
+set corner [expr {round($keepout_corner_clearance * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $keepout_y || [$box yMax] <= $keepout_y - $corner || [$box xMax] <= $keepout_x} continue
+  set row_site [$row getSite]
+  lassign [$row getOrigin] x0 y0
+  set spacing [$row getSpacing]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set end [$box xMax]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($keepout_x - $corner - $x0) / $spacing}]
+  odb::dbRow_create $block ${name}_west $row_site $x0 $y0 $orient HORIZONTAL $west_sites $spacing
+  set east_x [expr {$x0 + (($keepout_x - $x0 + $spacing - 1) / $spacing) * $spacing}]
+  set east_sites [expr {($end - $east_x) / $spacing}]
+  odb::dbRow_create $block ${name}_east $row_site $east_x $y0 $orient HORIZONTAL $east_sites $spacing
+}
+
 # SRAM placement
 # Rows of SRAMs come in pairs. The upper one is mirrored (MX) so that both read faces (port 1 data,
 # north in R0) open into the channel between them. Top edges sit just above the 6.9 um grid, which routes.

@@ -33,6 +33,8 @@ set core_margin_y 5.44
 set keepout_share 0.2
 # Rows stop this far short of the keep-out's west side, six sites
 set keepout_halo 2.76
+# Square at the keep-out's south-west corner with no cells, where the clk trunks turn round it
+set keepout_corner_clearance 20.0
 set macro_channel 60.0
 set read_channel 120.0
 # Room between the history's east face and the keep-out for the window and the west arm of the lanes
