@@ -369,7 +369,8 @@ def main():
                              "or taper to the minimum width, um; default one routing cell of the DEF")
     parser.add_argument("--report", help="table of every trunk net")
     parser.add_argument("--spots", help="list of the failing wires: net, layer, box in um, and the nets "
-                                        "with wire on the trunk layers within a micron of it")
+                                        "with wire on the trunk layers near it")
+    parser.add_argument("--around", type=float, default=1.0, help="how near, in um, for --spots")
     arguments = parser.parse_args()
 
     trunk_layers, width_scale, spacing_scale = read_rule(arguments.rule)
@@ -471,10 +472,11 @@ def main():
             for net, layer, box in sorted(set(spots)):
                 around = set()
                 for other_layer in trunk_layers:
-                    for bx in range(int((box[0] - 1) // BUCKET_UM), int((box[2] + 1) // BUCKET_UM) + 1):
-                        for by in range(int((box[1] - 1) // BUCKET_UM), int((box[3] + 1) // BUCKET_UM) + 1):
+                    reach = arguments.around
+                    for bx in range(int((box[0] - reach) // BUCKET_UM), int((box[2] + reach) // BUCKET_UM) + 1):
+                        for by in range(int((box[1] - reach) // BUCKET_UM), int((box[3] + reach) // BUCKET_UM) + 1):
                             for owner, other in buckets.get((other_layer, bx, by), []):
-                                if owner not in (net, "(supply)") and gap(box, other) < 1.0:
+                                if owner not in (net, "(supply)") and gap(box, other) < reach:
                                     around.add(owner)
                 names = " ".join(sorted(around))
                 handle.write(f"{net} {layer} {box[0]:.3f} {box[1]:.3f} {box[2]:.3f} {box[3]:.3f} {names}\n".rstrip() + "\n")
