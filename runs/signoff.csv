@@ -2,16 +2,16 @@ name,figure,value
 ofe,bench_frame_cycles,132236
 ofe,bench_workload_from_ns,702
 ofe,bench_workload_to_ns,3.30645e+06
-ofe,cell_area_um2,516344
+ofe,cell_area_um2,532102
 ofe,core_area_um2,7.79157e+06
 ofe,die_area_um2,7.84985e+06
 ofe,excepted_endpoints,64
 ofe,exceptions,16
-ofe,hold_slack_ns,0.104138
+ofe,hold_slack_ns,0.075976
 ofe,max_delays_ns,12.5
 ofe,period_ns,12.5
-ofe,power_mw,196.477
-ofe,setup_slack_ns,1.46679
+ofe,power_mw,196.184
+ofe,setup_slack_ns,1.67571
 ofe,synth_cells,32973
 ofe,timed_endpoints,47854
-ofe,wire_length_um,3.29136e+06
+ofe,wire_length_um,3.24932e+06
