@@ -17,7 +17,7 @@ the register clock pins on extracted wires with the Grade 1 derates. Mean is
 the mean over the registers of the midpoint between early and late arrival,
 and skew is the spread of that midpoint.
 
-.. list-table:: Insertion delay at the registers (ns)
+.. list-table:: Insertion delay at the registers (ns), final layout (``make reports``)
    :header-rows: 1
 
    * - Clock
@@ -28,43 +28,46 @@ and skew is the spread of that midpoint.
      - Skew
    * - ``clk``
      - ss, 1.60 V, 100 C
-     - 3.359
-     - 4.657
-     - 3.989
-     - 0.668
+     - 3.559
+     - 4.877
+     - 4.241
+     - 0.655
    * - ``clk``
      - tt, 1.80 V, 25 C
-     - 1.861
-     - 2.398
-     - 2.125
-     - 0.326
+     - 1.949
+     - 2.493
+     - 2.253
+     - 0.322
    * - ``clk``
      - ff, 1.95 V, -40 C
-     - 1.171
-     - 1.577
-     - 1.370
-     - 0.185
+     - 1.215
+     - 1.633
+     - 1.446
+     - 0.188
    * - ``pclk``
      - ss
-     - 1.458
-     - 1.742
-     - 1.602
-     - 0.032
+     - 1.469
+     - 1.741
+     - 1.601
+     - 0.018
    * - ``pclk``
      - tt
-     - 0.790
-     - 0.902
-     - 0.849
-     - 0.027
+     - 0.798
+     - 0.908
+     - 0.852
+     - 0.024
    * - ``pclk``
      - ff
-     - 0.498
-     - 0.605
-     - 0.553
-     - 0.019
+     - 0.502
+     - 0.609
+     - 0.555
+     - 0.017
 
-The twenty SRAM clock pins hang on the ``clk`` tree at the depth of the
-registers (mean 3.820 ns at ss, 2.049 ns at tt, 1.326 ns at ff). Every clock
+The ``clk`` registers include the 256 spare flops. The twenty SRAM clock
+pins hang on the ``clk`` tree at the depth of the registers (mean 4.107 ns at
+ss, 2.187 ns at tt, 1.403 ns at ff). The skew of ``clk`` is over the plan's
+budget of 0.3 ns (sign-off reads 0.72 ns at ss). The port registers stay
+within 0.31 ns of their mean at ss, inside sign-off's bar. Every clock
 trunk net, from the root to the level before the leaf buffers, is on met3
 and met4 at 0.6 um width and spacing, twice the minimum, and the trunk check
 measures all of them (``make reports`` writes the full list).
@@ -84,6 +87,48 @@ progress. Neither stream carries a frame marker, so the grid-update block and
 the tracker must be restarted at a frame boundary whenever ``rst_n`` is
 asserted alone, and software must write CTRL.START again.
 IRQ_STATUS.CORE_RESET tells software that this happened.
+
+Each reset reaches its flops through a buffer tree that starts at the
+test-mode bypass behind the synchronizer's last flop. The trees are built at
+placement from the places of their loads and are held against later repair.
+Branches longer than 500 um get buffers on their way, so that no net of a
+tree is long enough for a switching neighbour to flip it. The settle time is
+counted from the clock edge at the synchronizer's last flop to the last reset
+pin, at ss with the Grade 1 derates.
+
+.. list-table:: Reset trees, final layout (``make reports``)
+   :header-rows: 1
+
+   * - Reset
+     - Reset pins
+     - Cells, depth
+     - Settle time at ss
+     - Recovery slack at ss
+     - Removal slack at ff
+   * - ``rst_n``
+     - 394
+     - 103, 13 to 15
+     - 6.15 ns
+     - 6.33 ns
+     - 0.96 ns
+   * - ``presetn``
+     - 83
+     - 6, 3
+     - 2.51 ns
+     - 22.74 ns
+     - 0.28 ns
+
+The minimum lengths cover these settle times with a wide margin. A ``rst_n``
+pulse of 8 ``clk`` cycles (100 ns) keeps the synchronizer's last flop low for
+at least 7 cycles (87.5 ns), and every reset pin sees both edges of that
+level within 6.15 ns of the clock edge that made them, so each core flop is
+held in reset for at least 81.3 ns. The release reaches the last flop well
+before the next edge at 12.5 ns, so the whole domain leaves reset at the
+same edge. For ``presetn`` the 8 ``pclk`` cycles (200 ns) keep the last flop
+in reset for at least 175 ns, and the tree settles in 2.51 ns of a 25 ns
+cycle. The settle time therefore never sets a minimum length, which comes
+from the synchronizer stages and the crossings alone. In scan shift both
+resets are held inactive and are not timed.
 
 Timing at the boundary
 ----------------------
@@ -298,12 +343,21 @@ SoC must count its own share from its feed points and add the block's.
    * - ten SRAMs
      - 144.5 mW (estimate)
    * - standard cells
-     - 52.0 mW
+     - 51.7 mW, of which 0.8 mW in the spare flops' clock pins
    * - whole block
-     - 196.5 mW (estimate)
+     - 196.2 mW (estimate)
 
 The density by unit is in the plan (*Power density by unit*) and in the
 power report of ``make reports``.
+
+The block holds 10.5 nF of decap in 269,109 cells, nearest the lanes, the
+clock tree and the SRAM edges, with plain fill in the remaining gaps. The
+plan (*Decoupling capacitance*) derives the 10.5 nF from the charge that the
+cells and the SRAM clocks draw in a cycle at 80 MHz and an allowed local
+droop of 70 mV. The decap adds 0.96 uW of leakage at ss by the Liberty
+figures. Inside the lanes' region the decap that fits covers only a part of
+the region's own charge, and the droop there has not been analysed. The SoC's
+own decap near the block is not counted.
 
 Scan
 ----
@@ -331,14 +385,14 @@ edge after capture.
      - Worst transition at a load
    * - ``scan_en``
      - 11,575 (scan flops and clock gates)
-     - 422, 7
-     - 5.06 ns
+     - 410, 7
+     - 5.16 ns
      - 0.62 ns
    * - ``test_mode``
      - 6 (reset bypasses)
      - 4, 3
-     - 0.96 ns
-     - 0.05 ns
+     - 1.00 ns
+     - 0.09 ns
 
 Hand-off views
 --------------
@@ -372,6 +426,10 @@ the final DEF.
        ``ofe_ff_n40C_1v95.lib``
      - timing view of the functional mode at each corner
      - ``write_timing_model``, one session a corner
+   * - ``ofe_shift_ss_100C_1v60.lib``, ``ofe_shift_ff_n40C_1v95.lib``
+     - timing view of the scan shift mode at ss and ff
+     - ``write_timing_model``, one session a mode and corner, on that
+       corner's SPEF
    * - ``ofe_ss_100C_1v60.spef``, ``ofe_tt_025C_1v80.spef``,
        ``ofe_ff_n40C_1v95.spef``
      - parasitics of every net at each corner
@@ -406,8 +464,8 @@ will see the sensor overlap the block's outline, which is intended.
 Timing views and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each view is written in a session that has only its own corner loaded, from
-the functional constraints with clocks propagated. The copy of the
+Each view is written in a session that has only its own mode and corner
+loaded, from that mode's constraints with clocks propagated. The copy of the
 constraints used for this has no driving cell on ``clk`` and ``pclk``, so
 that no arc carries the delay of a port driver. The SoC's clock tree drives
 those pins.
@@ -435,8 +493,13 @@ those pins.
 The functional constraints give the resets no hold check, and the views
 keep that. ``scan_en`` and ``test_mode`` are held at 0 in this mode, so they
 have no arcs, and neither have the APB inputs that no register reads
-(``paddr[1:0]`` and ``pwdata[31:4]``). Scan shift is timed in the block
-only.
+(``paddr[1:0]`` and ``pwdata[31:4]``). The shift views have 59 setup and 59
+hold arcs (the resets are held inactive and have none, nor have ``scan_en``
+and ``test_mode``) and 61 clock-to-output arcs each way, at 40 ns on both
+clocks. Both modes' views hold the ``scan_in`` and ``scan_out`` arcs and the
+functional data arcs, because the timer checks both data pins of a scan flop
+in either mode. Use the shift views with ``sdc/ofe_shift.sdc`` to time scan
+shift through the block.
 
 Three things matter when the SoC times the block from these views:
 
@@ -454,17 +517,19 @@ Three things matter when the SoC times the block from these views:
 The parasitics use the extraction rules of sign-off: the kit's max rules at
 ss, nominal at tt and min at ff. The cut resistances are the kit's nominal
 values (mcon 9.3, via 4.5, via2 3.41, via3 3.41, via4 0.38 ohm) at all three
-corners, as sign-off takes them. On the views' SPEF of the release layout
-the router's timer reads +1.340 ns of setup at ss in the functional mode and
-+0.036 ns of hold at ff, where sign-off read +1.467 ns and +0.104 ns
-with its own extraction and timer.
+corners, as sign-off takes them. On the views' SPEF of the release 1.1
+layout the router's timer reads +1.522 ns of setup at ss in the functional
+mode and +0.097 ns of hold at ff, where sign-off read +1.676 ns and +0.076 ns
+with its own extraction and timer. In shift mode it reads +10.345 ns of setup
+at ss and +0.097 ns of hold at ff.
 
 Check of the views
 ~~~~~~~~~~~~~~~~~~
 
-``make views-check`` uses the views as the SoC will. At ss and at ff it times
-the routed block flat, on the views' SPEF, and then the abstract and the
-timing view under a small top that holds one instance of ``ofe``. Both
+``make views-check`` uses the views as the SoC will. For each of the five
+views (func at ss, tt and ff, shift at ss and ff) it times the routed block
+flat in the same mode and corner, on the views' SPEF, and then the abstract
+and the timing view under a small top that holds one instance of ``ofe``. Both
 sessions put every port at zero delay from its own clock at the port, with
 the drivers and loads of the hand-off constraints and the Grade 1 derates of
 the corner. The check compares, port by port and clock by clock, the setup
@@ -473,60 +538,123 @@ and an arc that is on one side only is a failure. The tolerance is 20 ps,
 under half the hold uncertainty of 50 ps. The view interpolates its tables
 at the slew and load of each port, which accounts for the differences seen.
 
-The same session reads the abstract, and its pins are compared with the
+It also reads each view's arcs: no view may have an arc on a pin that its
+mode holds constant, and each shift view must have setup and hold on every
+``scan_in`` and both clock-to-output arcs on every ``scan_out``, so that a
+functional view handed out as a shift view fails. The same session reads the
+abstract, and its pins are compared with the
 final DEF's by name, layer and position, including the supply pins. The
 check also measures that each of met1 to met4 is obstructed over exactly the
 die less the keep-out and the pins, that met5 has no obstruction, and that
 nothing of the abstract lies in the keep-out. The flat session reads both
 modes' constraints from ``sdc/`` and reports their worst slack.
 
-The figures below came from the ECO stage's database of the layout that
-passed the third whole sign-off (ECO at commit ea2753d). Its final DEF has
-the same checksum as the one that sign-off read.
+The figures below came from the ECO stage's database of the release 1.1
+layout, the one that passed the whole sign-off with the record. Its final
+DEF has the same checksum as the one that sign-off read.
 
 .. list-table:: View against flat timing, worst difference in ns
    :header-rows: 1
 
-   * - Figure
-     - Ports
-     - ss_100C_1v60
-     - ff_n40C_1v95
-   * - input setup slack
-     - 61
-     - -0.0023 (``flow_ready``)
-     - -0.0007 (``paddr[4]``)
-   * - input hold slack
-     - 59
-     - +0.0019 (``flow_ready``)
-     - +0.0006 (``scan_in[5]``)
-   * - late clock to output
-     - 61
-     - +0.0113 (``scan_out[5]``)
-     - +0.0029 (``flow_valid``)
-   * - early clock to output
-     - 61
-     - -0.0063 (``flow_data[14]``)
-     - -0.0011 (``flow_data[12]``)
+   * - View
+     - Input setup
+     - Input hold
+     - Late clock to output
+     - Early clock to output
+   * - func ss
+     - -0.0020 (``flow_ready``)
+     - +0.0017 (``flow_ready``)
+     - +0.0097 (``grid_ready``)
+     - -0.0047 (``flow_data[15]``)
+   * - func tt
+     - -0.0011 (``pwrite``)
+     - +0.0008 (``grid_data[19]``)
+     - +0.0025 (``scan_out[4]``)
+     - -0.0023 (``grid_ready``)
+   * - func ff
+     - -0.0006 (``flow_ready``)
+     - +0.0005 (``flow_ready``)
+     - +0.0025 (``grid_ready``)
+     - -0.0010 (``grid_ready``)
+   * - shift ss
+     - -0.0020 (``flow_ready``)
+     - +0.0018 (``flow_ready``)
+     - +0.0097 (``grid_ready``)
+     - -0.0047 (``flow_data[15]``)
+   * - shift ff
+     - -0.0006 (``flow_ready``)
+     - +0.0005 (``flow_ready``)
+     - +0.0025 (``grid_ready``)
+     - -0.0010 (``grid_ready``)
 
-All 158 pins (323 shapes) matched the DEF, and the check ended with
-``30 passed, 0 failed``. ``make views`` took 24 s, the check 9 s.
+The func views compare 61 setup, 59 hold and 61 clock-to-output ports each
+way, the shift views 59, 59 and 61. All 158 pins (323 shapes) matched the
+DEF in every view, and the check ended with ``82 passed, 0 failed``. ``make
+views`` took about 35 s, the check about 12 s.
 
 ``make views-check-faults`` runs the same check on copies of the views with
 the faults listed in ``tests/cases/views_faults.txt``: ``flow_valid`` moved
-0.46 um north in the abstract, and 0.1 ns added to the setup check of
+0.46 um north in the abstract, 0.1 ns added to the setup check of
 ``grid_data[5]`` and to the late clock-to-output arc of ``prdata[3]`` in the
-ss view. It passes only if the check fails and names every fault. It did:
+func ss view, and 0.1 ns added to the setup check of ``scan_in[3]`` in the
+shift ff view. It passes only if the check fails and names every fault. It
+did, with ``69 passed, 26 failed`` (the moved pin fails in the abstract of
+every view):
 
 .. code-block:: text
 
-   FAIL ss_100C_1v60: late prdata[3] (pclk) view 2.7979 flat 2.6864 ns, off by +0.1115
-   FAIL ss_100C_1v60: setup grid_data[5] (clk) view 13.4437 flat 13.5447 ns, off by -0.1010
-   FAIL ss_100C_1v60 abstract: pin flow_valid met3 (3430800, 1502310, 3431600, 1502610) of the DEF is not in the abstract
-   FAIL ss_100C_1v60 abstract: pin flow_valid met3 (3430800, 1502770, 3431600, 1503070) of the abstract is not in the DEF
-   FAIL ss_100C_1v60 abstract: met3 obstructed outside the keep-out and pins, 106 rectangles, 7378806.0 of 7378806.0 um2, 1 on pins, 0 overlapping
-   24 passed, 12 failed
+   FAIL func ss_100C_1v60: late prdata[3] (pclk) view 2.8359 flat 2.7244 ns, off by +0.1115
+   FAIL func ss_100C_1v60: setup grid_data[5] (clk) view 13.0981 flat 13.1991 ns, off by -0.1010
+   FAIL shift ff_n40C_1v95: setup scan_in[3] (clk) view 40.5471 flat 40.6472 ns, off by -0.1001
+   FAIL shift ss_100C_1v60 abstract: pin flow_valid met3 (3430600, 1298310, 3431600, 1298610) of the DEF is not in the abstract
 
-The tt view and its SPEF are written the same way but not compared.
+Spare cells and metal-only changes
+----------------------------------
+
+The block carries 128 groups of spare cells, so that a functional fix can
+be made in the metal layers alone once the base layers are fixed. Each group
+holds a tie (conb_1), two inv_2, two nand2_2, two nor2_2, an a21oi_2, an
+o21ai_2, a mux2_2, an xor2_2, a buf_2, a buf_8 and two sdfrtp_2 flops, 15
+cells in all. The groups follow the logic (they are densest in the lanes,
+the window and the cost engine), and every register lies within 250 um of a
+group's centre. The plan, section *Spare cells*, derives the mix and the
+count.
+
+Every spare is named ``spare_GGG_KIND_N``, for example ``spare_017_nand2_1``
+or ``spare_017_flop_0``, so ``get_cells spare_*`` finds them all and
+``spare_017_*`` one group. Every input is on the group's tie net
+``spare_GGG_low``, the LO output of ``spare_GGG_tie_0``, and every output is
+open. The tie's HI output is free. The flops' clock pins are on ungated
+``clk`` leaf nets, and their D, SCD, SCE and RESET_B pins are on the tie net,
+so they are held in reset and never shift. The gates and ties are
+``dont_touch``, so no repair of the flow uses them, and the floorplan check
+holds all of this on the placed and routed DEF.
+
+A metal-only change can:
+
+* add a gate or two to a next-state cone, by taking a spare's inputs off the
+  tie net and wiring them to the signals, and its output to the load;
+* add a register bit on ``clk``, with an asynchronous reset (RESET_B to the
+  ``rst_n`` tree) or without (RESET_B to the tie's HI output);
+* put a mux on a control signal, or buffer a long net with buf_2 or buf_8;
+* tie an input high or low with the group's HI or LO output.
+
+It cannot:
+
+* clock a spare flop from ``pclk`` or from behind a clock gate without a new
+  wire to such a leaf, which adds load to that leaf and must be timed again;
+* put a new flop on a scan chain without cutting the chain in metal, which
+  changes the chain's length for the tester, so a new bit is normally not
+  scan-tested;
+* place a new cell: the free sites are taken by decap and fill;
+* use more than the nearest groups hold without longer wires. A new wire of
+  250 um costs 0.15 to 0.28 ns at ss behind a spare gate, so a fix that goes
+  to a group and back needs 0.5 to 0.9 ns of slack on its path.
+
+The group centres on the final layout are listed below. ``make reports``
+writes the same table and a listing of every group's cells.
+
+.. include:: spare_groups.rst
 
 What rests on estimates
 -----------------------

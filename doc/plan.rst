@@ -530,6 +530,35 @@ Positions are in micrometres and the drawing is not to scale. Dashed lines
 are the read channels between flipped pairs. The floorplan check measures the
 lanes against the keep-out as described under *Keep-out*.
 
+Read registers
+~~~~~~~~~~~~~~
+
+An SRAM's read data pin (``dout1``) may drive 27.6 fF in the view, and the
+register's D input takes 1.6 fF at ss, which leaves 25.9 fF for the wire. The
+maximum extraction rules give a minimum-width wire between two neighbours at
+minimum spacing 0.232, 0.234 and 0.252 fF/um on met1, met2 and met3, so with
+the worst of them the wire may be 103 um long. At that length the wire adds
+about 1 ps (0.83 ohm/um on met1), against the 4.8 ns of slack that the read
+leaves. At full load the data is valid 0.529 x 1.166 = 0.62 ns after the
+falling edge, at 6.87 ns, and the register needs it by
+12.5 - 0.35 - 0.45 (setup) = 11.70 ns. The load limit therefore sets the
+distance. Every read register must lie within 100 um of its pin
+(``read_register_distance``), measured manhattan from the centre of the SRAM
+pin to the centre of the register's D pin. The floorplan check measures this
+on the placed and routed DEFs. It follows the data through any buffers that
+repair added and names them, and it fails on any gate between the pin and the
+register.
+
+Release 1.0 did not meet the rule. One 20 um strip along the whole 683 um
+read face held an SRAM's 32 registers during global placement, but the pins
+take only 387 um of the face (143.7 to 530.6 um from the macro's west edge),
+so 109 of the 312 registers came to lie 101 to 463 um from their pins, each
+behind one or two repair buffers. The strip is now cut into one region for
+every four bits, reaching halfway to the next group's pins and 30 um past
+the outer pins. On the layout of release 1.1 the worst read register lies
+69.6 um from its pin and none is behind a buffer. Bits 24 to 31 of C3
+(cost line bits 120 to 127) have no register.
+
 Pins
 ~~~~
 
@@ -920,26 +949,44 @@ stage and the history's west column, about 1.8 mm west and 1.8 mm north
 2.2 mm north. The registers fill about 760 leaf clusters of 15. At two to
 three branches a level that takes six to seven levels above the leaves, and
 a level every 0.5 mm also covers the 3.6 mm, so the two needs share the same
-levels. With the root and the leaf that makes eight to nine levels, 4.0 to
-4.5 ns at ss and about 1.7 ns at ff. We budget 4.3 ns of insertion delay at
-ss and 0.3 ns of skew over the whole tree. Sign-off holds the registers on
-port paths within 300 ps of their mean, so 0.3 ns leaves half of that in hand,
-and the register clock pins must stay under 150 ps of slew at tt, which the
-tree builder's aim of 0.2 ns at ss keeps. A tighter skew bound of 0.15 ns made
+levels. With the root and the leaf that makes eight to nine levels. At about
+0.55 ns a level and 0.13 ns for the port's driver that is 4.5 to 5.1 ns at
+ss, but the upper levels drive short, light trunks and run nearer 0.45 ns,
+and the first routed trial came to 4.3 ns at its mean. We budget 4.3 ns of
+insertion delay at ss and 0.3 ns of skew over the whole tree. The skew
+budget is our own. It keeps the hold repair small, since every 0.1 ns of
+skew between neighbouring leaves must be paid in hold buffers at ff, and it
+keeps the port registers well inside sign-off's bar for a block with macros
+(within 3% of the period or 500 ps of their mean). The register clock pins
+must stay under 150 ps of slew at tt, which the tree builder's aim of 0.2 ns
+at ss keeps. A tighter skew bound of 0.15 ns made
 the tree builder add a level (0.4 ns) and 15% more cells. Release 1.0
 met the latency budget (3.85 ns mean at ss in the fourth whole sign-off) but
 not the skew budget (0.64 ns), because the branches behind clock gates are
 balanced only coarsely against the rest (run record *Clock tree to its
 budget*).
 
-*Skew.* The 0.3 ns hold over every register and SRAM clock pin at ss as
-sign-off counts it, gated or not, and over the 256 spare flops, which are
-sinks of the ``clk`` tree like any register. A clock gate adds 0.3 to 0.5 ns
-at ss to its branch, so the tree must start the gated branches that much
-earlier than the free ones. The SRAM clock pins hang on buffers of their own
-beside a register leaf and must arrive within the same 0.3 ns. What routing
-adds is evened out on the routed tree. Hold buffers should stay near the 914
-of release 1.0, and the register clock pins under 150 ps of slew at tt.
+*Skew.* The 0.3 ns hold at ss over every register clock pin, gated or not,
+as sign-off counts it (``clock_skew_ns``), and over the 256 spare flops,
+which are sinks of the ``clk`` tree like any register. The SRAM clock pins,
+which sign-off leaves out of that figure, are held to the same 0.3 ns in the
+flow's clock report. A clock gate adds 0.44 ns (at 10 fF) to 0.91 ns (at
+50 fF) at ss to its branch, and the tree builder starts the gated branches
+that much earlier. It balances on placement estimates, though, and routing
+does not load the die evenly. Round the keep-out's corner the routed trunk
+nets carried about 1.6 times their estimated wire capacitance (1.2 times in
+the west), so in release 1.0 the lanes and the window arrived up to 0.45 ns
+late (0.64 ns of skew in sign-off). The routing stage therefore balances the
+tree again on wires extracted at ss, after detailed routing and before the
+hold repair on those wires, and then resizes each SRAM clock buffer so that
+its pin arrives with the register mean. The root and the first level are
+left as they are, because a resized first-level buffer left the root net
+narrowed below the trunk width. On the layout of release 1.0 the balance
+brought the skew to 0.365 ns in sign-off. On the release 1.1 layout its only
+round made the skew worse and was undone, and sign-off read 0.72 ns, so the
+budget is not met. The run record *Clock skew to its budget* has the
+attempts and the figures. Hold buffers should stay near the 914 of
+release 1.0.
 
 *Hold.* Scan chains are stitched by location after global placement, and
 seven of ten hops then crossed from one clock leaf to another. At ff in shift

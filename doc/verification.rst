@@ -198,7 +198,9 @@ Each was seen to fail once on a bad input.
        ``flow_data``; every seed fails
    * - floorplan and scan targets of the placed design
      - ``make flow-check``
-     - ``tests/cases/floorplan_faults.def``; 11 misses
+     - ``tests/cases/floorplan_faults.def``; 43 misses with the rules of
+       release 1.1 (the file holds no read registers and no spares, so
+       those rules fail on it as well)
    * - clock trunk layers, width and spacing on the routed design
      - ``scripts/check_trunks.py``
      - ``tests/cases/trunk_faults.def``; 3 of 4 trunk nets fail
@@ -227,8 +229,15 @@ Each was seen to fail once on a bad input.
      - ``scripts/pin_table.py``
      - ``tests/cases/pins_swapped.def`` swaps ``grid_data[3]`` and
        ``grid_data[4]``; the grid group fails
-   * - hand-off views against the routed block, at ss and ff
+   * - hand-off views against the routed block, func at ss, tt and ff and
+       shift at ss and ff, with each view's arcs for its mode
      - ``make views-check``
-     - ``make views-check-faults`` moves ``flow_valid`` by 0.46 um and adds
-       0.1 ns to two arcs (``tests/cases/views_faults.txt``); every fault is
-       found
+     - ``make views-check-faults`` moves ``flow_valid`` by 0.46 um, adds
+       0.1 ns to two arcs of the func ss view and to the setup of
+       ``scan_in[3]`` in the shift ff view (``tests/cases/views_faults.txt``);
+       every fault is found
+   * - decap against its target, by region, with its leakage (part of
+       ``make reports``)
+     - ``scripts/decap_report.py``
+     - the final DEF of release 1.0, which has no decap: ``0.0 pF of decap,
+       under the target of 10500 pF``, exit status 1

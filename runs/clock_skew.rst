@@ -153,6 +153,36 @@ to bring the gated branch of ``u_sums_gate`` in at the tree stage (a larger
 gate, or the gate hung one level higher), and to find a way of changing the
 first level that leaves the root net whole.
 
+On the layout of release 1.1
+----------------------------
+
+The balance went into the flow with attempt 3's settings, on the layout
+with spare flops, planned reset trees and decap. Two whole runs of the flow
+gave very different results from the same method.
+
+- Before the keep-out's corner was cleared of cells, the balance brought
+  the flow's figure over all sinks to 0.267 ns (registers 3.779 to 4.036 ns
+  at ss, SRAM pins within 0.16 ns of their mean), but the ECO's reroute then
+  narrowed two trunks at the corner, which failed the trunk rule.
+- With the corner cleared, which the trunk rule needs (*Release 1.1*), the
+  tree came out differently, and the balance undid its only round, since
+  that made the skew worse by its own count (1.16 ns against 1.03 ns over
+  all ways and edges, derates included).
+
+  The flow then read 0.586 ns over all sinks, from the prior SRAMs' write
+  address registers in the south-west (3.650 ns) to the registers behind the
+  history's clock gate ``_00649_`` (4.236 ns), and sign-off read 0.718 ns.
+
+So the 0.3 ns budget is not met on the release layout, and the best
+sign-off figure of these runs remains attempt 3's 0.365 ns, on the layout of
+release 1.0. The release keeps the balance, because it never makes the tree
+worse (a round that loses is undone), and the item stays open. What limits
+it is that the tree builder balances on placement estimates while the routed
+east half of the die carries up to 1.6 times the estimated trunk load, and
+that the balance after routing, run by skew alone, may find no round that
+helps. Both runs also had 79 and more clock pins over the balance's own
+tighter slew aim of 0.45 ns, which bounds what it can resize.
+
 Failed or not checked
 ---------------------
 
@@ -165,8 +195,6 @@ Failed or not checked
   the flow's check of the routed DEF was not run on this run.
 - Sign-off's electrical, routing, antenna, DRC and LVS checks were not run on
   attempt 3. The routed report reads no clock or data slew over its limit.
-- The routing stage does not list ``flow/clock_balance.tcl`` among its
-  inputs in ``flow/flow.mk``, so a change to that file alone does not rerun it.
 - The method was not tried with the spare flops. The balance and the SRAM
   sizing take whatever sinks the tree has, and nothing in them names a
   register.

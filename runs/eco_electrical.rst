@@ -35,7 +35,7 @@ measured.
 presetn. ``flow/repair.tcl`` buffers the port, but timing repair takes out
 buffers that it finds of no use. It took presetn's first buffer in the same
 stage, the stage's last step put in ``presetn_port8837``, and timing repair
-in the clock tree stage took that one out (``RSZ-0059 Removed 321 buffers``):
+in the clock tree stage took that one out (it removed 321 buffers):
 ``8_cts.def`` has presetn on three loads. scan_en (on an inverter) and
 test_mode (on three loads) had lost theirs as well; sign-off names only
 presetn.

@@ -332,6 +332,57 @@ layout.
      - 46.9%
      - 3.85 ns (sign-off)
      - 914
+   * - `Clock skew to its budget`_, attempt 3, on the layout of release 1.0
+     - sign-off slack and clocks only, ECO trunk check fails
+     - +1.38
+     - 0
+     - +0.06
+     - 0
+     - n/a
+     - 46.9%
+     - 3.96 ns (sign-off)
+     - 915
+   * - `Planned reset trees`_, trial on the layout of release 1.0
+     - ECO, trunk check fails
+     - +1.36
+     - 0
+     - +0.09
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 751
+   * - `Spares, decap and read registers`_, first routed run with decap
+     - routing, placement check fails (decap beside ties)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `Release 1.1`_, flow with the balance before the corner clearance
+     - ECO, trunk check fails on 2 nets
+     - +1.65
+     - 0
+     - +0.07
+     - 0
+     - n/a
+     - n/a
+     - 4.16 ns (flow)
+     - 962
+   * - `Release 1.1`_, whole sign-off with the record, layout of 7995c04
+     - sign-off, PASS
+     - +1.68
+     - 0
+     - +0.08
+     - 0
+     - 0 (deck)
+     - 47.2%
+     - 4.09 ns (sign-off)
+     - 374
+
 From run 2 on, the flow's routed report extracts as sign-off does (max rules
 and cut resistances at ss), so its WNS is comparable with sign-off's.
 
@@ -355,3 +406,7 @@ test controls, which sign-off holds constant.
 .. _Clock tree to its budget: clock_tree_budget.rst
 .. _Fourth whole sign-off: fourth_signoff.rst
 .. _Release 1.0: release_1_0.rst
+.. _Clock skew to its budget: clock_skew.rst
+.. _Planned reset trees: reset_trees.rst
+.. _Spares, decap and read registers: spares_decap.rst
+.. _Release 1.1: release_1_1.rst
