@@ -382,6 +382,16 @@ layout.
      - 47.2%
      - 4.09 ns (sign-off)
      - 374
+   * - `Release 1.1`_, release run from a clean checkout of 7995c04
+     - sign-off, release, PASS
+     - +1.68
+     - 0
+     - +0.08
+     - 0
+     - 0 (deck)
+     - 47.2%
+     - 4.09 ns (sign-off)
+     - 374
 
 From run 2 on, the flow's routed report extracts as sign-off does (max rules
 and cut resistances at ss), so its WNS is comparable with sign-off's.

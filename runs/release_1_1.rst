@@ -153,3 +153,28 @@ Open
   port-register bound and the latency budget are met.
 - The droop inside the lanes' region is not analysed (plan, *Decoupling
   capacitance*).
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+7995c04 (the layout scripts above and the recorded figures), with 8 threads
+for the flow and 12 cores for the sign-off command, rebuilt the layout from
+synthesis to GDS, ECO included, in about 8 minutes. Its final DEF is byte
+for byte the one that the whole sign-off with the record passed (sha256
+a183d3e9...).
+
+.. code-block:: text
+
+   signoff run signoff/ofe.toml -j 12 --release
+   PASS  drc          3 of 3 items passed, 1878 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ofe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS final (404 s), eco (94 s), signoff-run (1892 s), scan-shift, four-state,
+        floorplan, floorplan-final, views, reports
+   9 passed, 0 failed
+
+The release bars passed with ``signoff/pending`` empty, and the record check
+found every figure within 2% of the whole sign-off's. The run took 42
+minutes.

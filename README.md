@@ -16,74 +16,76 @@ north-east keep-out that the SoC's thermal sensor goes into.
 
 ## Status
 
-Release 1.0 is the commit tagged `v1.0`. It differs from commit 0bdcd39, on
-which the release run was made from a clean checkout, only in documents and
-run records.
+Release 1.1 is the layout of commit 7995c04, which holds every layout
+script of the release and the figures of its whole sign-off in
+`runs/signoff.csv`. The commits after it add only documents and run records
+(the README, the integration notes and the run records of 1.1). Release 1.0
+was the layout of commit 0bdcd39 with the documents of commit 3f404ff, and
+its figures stay in runs/fourth_signoff.rst and runs/release_1_0.rst.
 
-**SIGNOFF PASS** from the fourth whole sign-off, on the layout rebuilt from
-a clean checkout of commit 2c27e27 by `make signoff` (runs/fourth_signoff.rst):
-every check of the sign-off command passed at every corner in both modes,
-DRC and LVS included, and its figures are recorded in `runs/signoff.csv`.
-The project's own checks (scan shift through all eight chains of the final
-netlist, the four-state run, the floorplan check on the placed and routed
-DEF, the trunk check, the check of the hand-off views) pass on the same
-layout, and `signoff/pending` is empty. The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of 0bdcd39, rebuilt the same layout byte for byte and gave SIGNOFF
-PASS with the release bars (30 passed, runs/release_1_0.rst). The figures below
-come from the fourth whole sign-off unless the row says otherwise.
+**SIGNOFF PASS** from `make signoff SIGNOFF_FLAGS=--record` on the layout of
+the release 1.1 scripts (29 passed, runs/release_1_1.rst), with the
+project's own checks passing (scan shift through all eight chains, the
+four-state run, the floorplan check on the placed and routed DEF, the trunk
+check, the check of all five timing views) and `signoff/pending` empty. The
+release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+7995c04, rebuilt the same layout byte for byte and gave SIGNOFF PASS with the release bars (30 passed, record within 2%) and all own checks passing. The figures below come from the whole sign-off with
+the record unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss with OCV and derates | 12.5 ns, 0.35 ns uncertainty | +1.47 ns slack (func), +10.36 ns (shift, 40 ns) | sign-off, 2c27e27 |
-| Hold at ff | 50 ps uncertainty | +0.104 ns slack | sign-off, 2c27e27 |
-| APB clock | 25 ns, asynchronous | met, crossings bounded to 12.5 ns | sign-off, 2c27e27 |
-| Port budgets | grid 5.0 ns, flow 6.3 ns, APB 11 ns | met; least margin 1.41 ns at `flow_ready` (flow's report) | sign-off and `make reports`, 2c27e27 |
-| Max transition | 1.0 ns data, 0.5 ns clock | met (register clock pins 136 ps at tt) | sign-off, 2c27e27 |
-| Clock trunks | met3 and met4, twice minimum width and spacing | 157 of 157 trunk nets, all at 0.6 um on met3 and met4 | trunk check, 2c27e27 |
-| clk insertion delay and skew at ss | budget 4.3 ns and 0.3 ns (plan) | 3.85 ns mean, 0.64 ns skew (skew over budget) | sign-off, 2c27e27 |
-| Modes | func, and scan shift at 25 MHz | both timed; 8 chains shift in simulation | sign-off and scan shift |
+| Core clock, setup at ss with OCV and derates | 12.5 ns, 0.35 ns uncertainty | +1.68 ns slack (func), +10.39 ns (shift, 40 ns) | sign-off, 7995c04 |
+| Hold at ff | 50 ps uncertainty | +0.076 ns slack (func and shift) | sign-off, 7995c04 |
+| APB clock | 25 ns, asynchronous | met, crossings bounded to 12.5 ns | sign-off, 7995c04 |
+| Port budgets | grid 5.0 ns, flow 6.3 ns, APB 11 ns | met | sign-off, 7995c04 |
+| Max transition | 1.0 ns data, 0.5 ns clock | met (register clock pins 135 ps at tt) | sign-off, 7995c04 |
+| Clock trunks | met3 and met4, twice minimum width and spacing | 110 of 110 trunk nets at 0.6 um on met3 and met4 | trunk check, 7995c04 |
+| clk insertion delay and skew at ss | budget 4.3 ns and 0.3 ns (plan) | 4.09 ns mean, 0.72 ns skew (skew over budget) | sign-off, 7995c04 |
+| Modes | func, and scan shift at 25 MHz | both timed, timing views of both; 8 chains shift in simulation | sign-off, views check and scan shift |
 | Throughput | 200,000 cycles a frame | 132,236 cycles | testbench workload |
 | Outline | 3:2, 45% starting utilization | 3431.60 x 2287.52 um, 44.9% | floorplan at RTL freeze |
-| Keep-out | north-east, one fifth of the width, sensor beside the hottest logic | 686.32 um square, blocked on every layer; lanes' centroid 27 um from its south-west corner, 88.9% of their area within 300 um | floorplan check, 2c27e27 |
+| Keep-out | north-east, one fifth of the width, sensor beside the hottest logic | 686.32 um square, blocked on every layer; lanes' centroid 34 um from its south-west corner, 88.8% of their area within 300 um | floorplan check, 7995c04 |
 | Edges | grid west, flow east, APB, clock, interrupt south | as specified, every pin from the pin table | floorplan check |
 | Layers | signals met1 to met4, power met4 and met5 | as specified | sign-off routing check |
-| Static IR drop | 3% per rail (48 mV), 10 mW per SRAM | 0.09% (1.45 mV) inside the block, fed over its met5 pins | sign-off, 2c27e27 |
-| Size | about 36,000 cells | 32,973 synthesized, 41,772 placed and routed | sign-off, 2c27e27 |
-| DRC and LVS | clean | clean | sign-off, 2c27e27 |
+| Static IR drop | 3% per rail (48 mV), 10 mW per SRAM | 0.09% (1.45 mV) inside the block, fed over its met5 pins | sign-off, 7995c04 |
+| Size | about 36,000 cells | 32,973 synthesized, 42,498 placed and routed (spares included, decap and fill not) | sign-off, 7995c04 |
+| DRC and LVS | clean | clean, with 269,109 decap cells | sign-off, 7995c04 |
 
 SRAM timing and power rest on the macro's typical-only view, so those figures
 are estimates. The SRAM address and mask pins are held to 1.0 ns, because no
 cell meets the view's 0.04 ns limit at ss with real wire.
 
-Closed in release 1.0:
-- the specification and plan with their reviews, the reference model, the
-  RTL at full size (frozen at 7c7ff07), the testbench (twelve runs, coverage
-  99.9% of lines and 98.5% of branches, mutant bars met, one documented
-  survivor);
-- constraints by mode with the Grade 1 tightening script, and the flow from
-  synthesis to GDS with an ECO stage, driven by make;
-- the lanes, the hottest logic, round the keep-out's south-west corner, held
-  there by the floorplan check on the placed and routed DEF;
-- a pin table that places every pin, checked against the DEF;
-- the clock tree built to a latency budget, with scan chains reordered by
-  clock leaf (914 hold buffers, against 5,845 before);
-- planned scan_en and test_mode trees with their settle time;
-- the flow's routed report and repair extracting as sign-off does;
-- the hand-off views (`make views`: netlists, abstract LEF, Liberty and SPEF
-  at ss, tt and ff, constraints), checked against the routed block by
-  `make views-check`, and the reports (`make reports`).
+Changed since release 1.0:
+- 128 groups of spare cells (1,920 cells: gates, buffers, scan flops with
+  reset, ties) placed where the logic is, every register within 250 um of a
+  group (worst 202 um), inputs tied, outputs open, held against repair, and
+  checked by the floorplan check (plan, *Spare cells*; integration notes,
+  *Spare cells and metal-only changes*);
+- 10.5 nF of decap in 269,109 cells nearest the lanes, the clock tree and
+  the SRAM edges, derived from the charge per cycle and a 70 mV droop, with
+  its report in `make reports`;
+- planned trees for `rst_n` and `presetn` from their synchronizers (settle
+  6.15 and 2.51 ns at ss, recovery +6.33 and +22.74 ns, removal +0.96 and
+  +0.28 ns), reported in `make reports`;
+- SRAM read registers held over their own pins, now within 69.6 um of them
+  (463 um in release 1.0), and held there by the floorplan check;
+- the routed clock tree balanced on extracted wires, and the keep-out's
+  corner left to the clock trunks; hold buffers 374 (914 in release 1.0);
+- shift-mode timing views at ss and ff, and `make views-check` over all five
+  views.
 
 Open:
-- the clk skew (0.64 ns at ss) is over the plan's budget of 0.3 ns, because
-  branches behind clock gates are balanced only coarsely; timing and the
-  port-register bound are met (*Clock tree to its budget*);
-- the core reset's distribution tree is still built by repair, not by plan;
-- no check of our own holds the SRAM read registers beside their macros after
-  placement (they are held there during global placement);
+- the clk skew (0.72 ns at ss in sign-off) is over the plan's budget of
+  0.3 ns. The routed balance reached 0.365 ns on the layout of release 1.0,
+  but on the final layout its only round made the skew worse and was undone;
+  the tree builder balances on estimates while the routed east half carries
+  up to 1.6 times the estimated trunk load (runs/clock_skew.rst). Timing, the
+  port-register bound (0.31 ns) and the latency budget are met;
+- the supply droop inside the lanes' region is not analysed: the decap that
+  fits there covers only part of the region's own charge, and no dynamic
+  analysis of the grid is made (plan, *Decoupling capacitance*);
 - one surviving control mutant (`u_apb.irq` never reset), equivalent under
-  the stated reset behaviour (`doc/verification.rst`);
-- the tt timing view is written but not checked by `make views-check`, and
-  scan shift has no timing view (the block is timed in shift on its own).
+  the stated reset behaviour (`doc/verification.rst`).
 
 ## Documents
 
