@@ -115,7 +115,7 @@ stitching (failing on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), proves the stitched
 netlist equal to the RTL, runs the early sign-off on the stitched placement
 and holds the placed design to the floorplan and scan targets. It ends with
-one line, `N passed, N failed`, and took about 6 minutes on a clean checkout.
+one line, `N passed, N failed`, and took about 9 minutes on a clean checkout.
 
 `make signoff` rebuilds the layout to GDS from the committed files, ECO
 included, and runs the whole sign-off, then the project's own checks of what
