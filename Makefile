@@ -38,6 +38,7 @@ signoff-mutants:
 -include scripts/dft.mk
 -include flow/reports.mk
 -include flow/views.mk
+-include eco/eco.mk
 
 # Equivalence of the stitched placement's netlist with the RTL
 equiv: build/flow/stages/5_stitch.odb flow/write_netlist.tcl

@@ -303,7 +303,7 @@ addresses of 32-bit registers. Reserved bits read 0 and ignore writes.
    * - 0x000
      - ID
      - RO
-     - 0x4F46_4531
+     - 0x4F46_4531 (revision 1), 0x4F46_4532 (revision 2)
      - block identifier
    * - 0x004
      - CTRL
@@ -319,12 +319,12 @@ addresses of 32-bit registers. Reserved bits read 0 and ignore writes.
      - IRQ_STATUS
      - W1C
      - 0
-     - 0 FRAME_DONE, 1 CORE_RESET
+     - 0 FRAME_DONE, 1 CORE_RESET, 2 OVERRUN (revision 2)
    * - 0x010
      - IRQ_ENABLE
      - RW
      - 0
-     - 0 FRAME_DONE, 1 CORE_RESET
+     - 0 FRAME_DONE, 1 CORE_RESET, 2 OVERRUN (revision 2)
    * - 0x014
      - PENALTY
      - RW
@@ -355,6 +355,60 @@ Both are cleared by writing 1. If a set and a clear meet in one cycle, the set
 wins. ``irq`` is 1 while any bit of IRQ_STATUS is 1 together with its bit of
 IRQ_ENABLE, and is registered, so it follows a change one ``pclk`` cycle
 later.
+
+Revision 2 adds IRQ_STATUS.OVERRUN and IRQ_ENABLE.OVERRUN (bit 2 of each)
+and reads ID as 0x4F46_4532. In revision 1 bit 2 of both registers reads 0
+and ignores writes, and ID reads 0x4F46_4531. Nothing else differs between
+the revisions: ports, the other registers, flow words and frame timing are
+the same.
+
+IRQ_STATUS.OVERRUN tells software that a frame ended while FRAME_DONE of an
+earlier frame was still set, so that a frame end was missed. It is set at the
+``pclk`` edge at which FRAME_DONE is set by a frame end, if FRAME_DONE is
+already 1 before that edge and the same edge does not take a write of 1 to
+IRQ_STATUS.FRAME_DONE. Writing 1 to IRQ_STATUS.OVERRUN clears it. As for the
+other bits, a set and a clear at the same edge leave it set. IRQ_ENABLE.OVERRUN
+is a plain read-write bit, and ``irq`` is also 1 while both OVERRUN bits are 1,
+one cycle later like the other sources. Both bits are 0 after ``presetn``.
+
+.. list-table:: Revision 2: a frame end (FE) at a ``pclk`` edge, with FRAME_DONE before the edge and a write to IRQ_STATUS at the same edge
+   :header-rows: 1
+
+   * - FRAME_DONE before
+     - Write at the edge
+     - FRAME_DONE after
+     - OVERRUN after
+   * - 0
+     - none
+     - 1
+     - unchanged
+   * - 1
+     - none
+     - 1
+     - 1
+   * - 1
+     - 1 to FRAME_DONE
+     - 1
+     - unchanged
+   * - 1
+     - 1 to OVERRUN only
+     - 1
+     - 1
+   * - 1
+     - 1 to FRAME_DONE and OVERRUN
+     - 1
+     - 0
+
+In the third row the write and the frame end meet, so the frame end that the
+write clears is taken as seen and no overrun is flagged. In the last row the
+write clears OVERRUN and is not taken as an overrun either, so OVERRUN is 0
+after the edge if it was 1 before it. A read of IRQ_STATUS loads ``prdata``
+at the edge of its first access cycle, from the register as it was before
+that edge, so a read whose access cycle meets the edge that sets OVERRUN
+returns OVERRUN 0 and the next read returns 1. ``presetn`` alone during a
+frame clears both OVERRUN bits with the rest of the APB registers. The frame
+end that the APB side then counts after its reset finds FRAME_DONE at 0 and
+sets no OVERRUN.
 
 FRAME_COUNT counts frames that ended, in the ``pclk`` domain. A write to it,
 to ID or to STATUS is ignored without error. Any other offset reads 0, ignores
