@@ -36,3 +36,34 @@ eco-function: $(ECO_SRC)/applied.sha
 # The rebuilt base must be release 1.1's layout, byte for byte
 base-check: $(BASE_DEF)
 	sha256sum --check eco/base.sha256
+
+# Nets of release 1.1 that the change reads, checked by their function
+ECO_NET_CHECK = python3 scripts/eco_nets.py --netlist $(BASE_NETLIST) \
+  --liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  --constant scan_en=0 --constant test_mode=0 --bias 'paddr\[([5-9]|1[01])\]=0.08' \
+  --bias psel=0.9 --bias penable=0.9 --bias pwrite=0.7
+BASE_NETLIST := build/flow/final/ofe.v
+ECO_LAYOUT := $(ECO_BUILD)/layout
+ECO_FINAL := $(ECO_BUILD)/final
+
+$(ECO_LAYOUT)/nets.rpt: eco/rev2_nets.txt scripts/eco_nets.py $(BASE_NETLIST)
+	@mkdir -p $(dir $@)
+	$(ECO_NET_CHECK) --expect eco/rev2_nets.txt --out $@.new || (grep FAIL $@.new; exit 1)
+	mv $@.new $@
+
+# Connectivity edit on spares, and the touched nets routed alone
+$(ECO_LAYOUT)/ofe.def: $(ECO_LAYOUT)/nets.rpt eco/metal_eco.tcl scripts/def_splice.py $(BASE_DEF) $(STAGE_COMMON)
+	ECO_OUT=$(ECO_LAYOUT) ECO_BASE_DEF=$(BASE_DEF) ECO_NETS=eco/rev2_nets.txt \
+	  $(LAYOUT_RUN) eco/metal_eco.tcl > $(ECO_LAYOUT)/eco.log 2>&1 || (tail -20 $(ECO_LAYOUT)/eco.log; exit 1)
+	python3 scripts/def_splice.py --into $(ECO_LAYOUT)/edited.def --wiring $(ECO_LAYOUT)/routed_nets.def \
+	  --nets $(ECO_LAYOUT)/nets_touched.txt --out $@
+
+# Checks, database, DEF, netlist and GDS of revision 2
+$(ECO_FINAL)/ofe.def: $(ECO_LAYOUT)/ofe.def eco/eco_final.tcl
+	ECO_FINAL=$(ECO_FINAL) ECO_SPLICED_DEF=$< $(LAYOUT_RUN) eco/eco_final.tcl > $(ECO_BUILD)/final.log 2>&1 \
+	  || (tail -20 $(ECO_BUILD)/final.log; exit 1)
+$(ECO_FINAL)/ofe.gds: $(ECO_FINAL)/ofe.def flow/gds.py $(SRAM_ABSTRACT)
+	$(GDS_RUN) flow/gds.py $< $@ > $(ECO_BUILD)/gds.log 2>&1 || (tail -20 $(ECO_BUILD)/gds.log; exit 1)
+
+.PHONY: eco-layout
+eco-layout: $(ECO_FINAL)/ofe.def $(ECO_FINAL)/ofe.gds
