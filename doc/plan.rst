@@ -1038,6 +1038,146 @@ modes. The crossings and reset ports are bounded as described under timing
 budgets. Every other exception in the files has its reason written beside
 it.
 
+Revision 2: a metal-only change
+-------------------------------
+
+Revision 2 adds IRQ_STATUS.OVERRUN and IRQ_ENABLE.OVERRUN and reads ID as
+0x4F46_4532 (*Occupancy-flow engine: interface*, *Registers*). The base
+layers of release 1.1 are fixed, so the change is made on the spare cells that
+1.1 placed, in metal and via layers alone. No cell is added, removed, moved or
+resized. The RTL change is a patch in ``eco/`` that make applies to a copy,
+and the layout change is a script on the release 1.1 database, which make
+rebuilds byte for byte from the frozen scripts.
+
+Next states that change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Six registers of the APB block get a new next state. The others, the ports and
+the clocks are untouched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Revision 2 next state
+     - Change in metal
+   * - ``irq_status[2]`` (new)
+     - set = frame end and FRAME_DONE and not cleared, hold = OVERRUN and not
+       written 1
+     - spare flop, four NAND2 and an O21AI
+   * - ``irq_enable[2]`` (new)
+     - ``pwdata[2]`` on a write of IRQ_ENABLE, else hold
+     - spare flop and a MUX2
+   * - ``irq``
+     - adds OVERRUN and its enable
+     - NAND2 and A21OI in place of the old NOR2
+   * - ``prdata[2]``
+     - adds OVERRUN at IRQ_STATUS and its enable at IRQ_ENABLE
+     - NAND2, NOR2, buffer, MUX2, A21OI and an inverter after the old cone
+   * - ``prdata[1]``
+     - ID bit 1 is now 1
+     - a MUX2 on the frame-count term of the existing AND-OR
+   * - ``prdata[0]``
+     - ID bit 0 is now 0
+     - the ID term of the existing AOI tied low
+
+The new logic reads only nets that the 1.1 netlist already has, and each of
+them is checked by its function before the change (``eco/rev2_nets.txt``,
+checked by ``scripts/eco_nets.py`` on random vectors biased so that the
+address decodes are reached). The ones that matter most are the write decodes
+of IRQ_STATUS and IRQ_ENABLE (``_01791_``, ``_01811_``), the clear of
+FRAME_DONE (``_01792_``), the read decodes (``_01695_`` is word 3 inverted,
+``_01689_`` words 4 or 6), ``presetn_early`` and its inverse, and the old next
+states of ``irq`` and ``prdata[2]``. The equivalence check of sign-off then
+proves the whole changed netlist against the patched RTL, synthesized again.
+
+The overrun flop's next state is written as one O21AI so that it needs no
+inverter::
+
+   next = set | (overrun & ~clear2)
+        = ~((frame_end_n | done_kept_n) & ~(overrun & clear2_n))
+   frame_end_n = ~(snapshot_taken & frame_done_taken)
+   done_kept_n = ~(irq_status[0] & clear0_n)
+
+ID bit 1 uses the existing A22O of ``prdata[1]``. Its A-term was the frame
+count bit under word 6 and ``presetn_early``. It now takes the net for words
+0 or 6 under ``presetn_early`` (``net9405``) and a MUX2 that passes the count
+bit, or 1 where ``paddr[4]`` is 0. Under that net, ``paddr[4]`` is 0 only at
+word 0, so word 6 still reads the count and word 0 reads 1.
+
+Spares used
+~~~~~~~~~~~
+
+Each new gate takes the free spare of its kind nearest the register that it
+feeds, in the order of the script's table. Three groups lie within 130 um of
+the APB registers, and the next is 640 um away, so the change fits in those
+three: group 091 (in the APB logic, 1,409 by 52 um), 004 (1,484 by 27 um) and
+057 (1,475 by 163 um). It uses six of their six NAND2 and three of their three
+MUX2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells used
+     - Left in the group
+   * - 091
+     - 2 flops, 2 NAND2, NOR2, A21OI, O21AI, MUX2, inverter, buf_2, tie (low
+       and high)
+     - inverter, NOR2, XOR2, buf_8
+   * - 004
+     - 2 NAND2, A21OI, MUX2, tie (low)
+     - 2 inverters, 2 NOR2, O21AI, XOR2, buf_2, buf_8, 2 flops
+   * - 057
+     - 2 NAND2, MUX2, tie (low)
+     - 2 inverters, 2 NOR2, A21OI, O21AI, XOR2, buf_2, buf_8, 2 flops
+
+That is 17 of the 1,920 spare cells, and 125 groups stay whole. The read
+path's MUX2 lands in group 057, about 120 um from the word 3 decode, whose
+own cell (nand3_1) gave 1.13 ns of slew there at ss in a trial. A spare buf_2
+beside the decode drives that wire instead.
+
+Registers, clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both flops come from group 091. Their clock pins leave the ``clk`` leaf
+``clknet_leaf_47_clk``, which keeps its six other sinks, and join the
+``pclk`` leaf ``clknet_leaf_4_pclk`` of the nearest APB register on an
+ungated leaf (``irq_enable[1]``). Their reset pins leave the group's tie and
+join that register's ``presetn`` tree net (``presetn_tree_1_net_1``), and
+their scan enables its ``scan_en`` net (``scan_en_tree_1_net_7``).
+
+Chain 7 is cut between the two chain neighbours on ungated ``pclk`` leaves
+nearest the new flops, ``irq_enable[0]`` and ``irq_enable[1]``, which lie on
+the same leaf. The chain then runs ``irq_enable[0]``, ``irq_status[2]``,
+``irq_enable[2]``, ``irq_enable[1]``, so chain 7 grows from 100 to 102 flops.
+The whole order is in the integration notes.
+
+Routing
+~~~~~~~
+
+Every net that gains or loses a pin is routed again, and no other. The script
+writes the edited layout with those nets unrouted, turns every other signal
+net into special wiring shape for shape, so that the router can neither move
+nor reroute it, routes the touched nets, and splices their wiring into the
+edited DEF. Fill and decap stay as they are. The routing and antenna checks
+then run on the whole spliced layout. In the trial, 46 nets were routed again
+with 5.0 mm of wire in all, 2.6 mm more than before, on met1 to met4, so the
+met5 and via4 masks do not change.
+
+Timing
+~~~~~~
+
+All new paths are in the ``pclk`` domain (25 ns) or in scan shift (40 ns).
+The longest new wire is about 250 um, which costs up to 0.5 ns at ss behind a
+drive-2 spare, and the ``pclk`` register paths had more than 10 ns of setup
+slack at ss in release 1.1 (to be confirmed on the layout of revision 2). The
+APB inputs arrive 11 ns into the cycle, and their new loads add under 1 ns.
+Hold at ff: the new flops sit on the same ``pclk`` leaf as both chain
+neighbours, so the shift paths see no skew beyond that leaf's, and every new
+functional path runs through at least one gate from a ``pclk`` register or
+from an APB input, whose earliest arrival the constraints set.
+
 Sign-off
 --------
 

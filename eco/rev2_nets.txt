@@ -43,3 +43,4 @@ anchor_enable       u_apb.irq_enable\[1\]$_DFFE_PP0P_
 anchor_irq          u_apb.irq$_DFF_PP0_
 anchor_prdata1      _23105_
 anchor_prdata2      u_apb.prdata\[2\]$_DFF_PP0_
+anchor_word3        _23085_
