@@ -67,3 +67,25 @@ $(ECO_FINAL)/ofe.gds: $(ECO_FINAL)/ofe.def flow/gds.py $(SRAM_ABSTRACT)
 
 .PHONY: eco-layout
 eco-layout: $(ECO_FINAL)/ofe.def $(ECO_FINAL)/ofe.gds
+
+# Own checks of revision 2, as on the base
+# The floorplan check takes the spares that the change used from the script's list and holds the rest
+# to the spare rules. Chain 7 is expected two flops longer than the base's.
+.PHONY: eco-floorplan eco-trunks eco-scan-shift eco-four-state
+ECO_SPARES_USED ?= $(ECO_LAYOUT)/spares_used.txt
+eco-floorplan: $(ECO_FINAL)/ofe.def
+	python3 scripts/check_floorplan.py --def $< --floorplan $(STAGE_DIR)/2_scan.def --settings flow/settings.tcl \
+	  --spares-used $(ECO_SPARES_USED)
+
+eco-trunks: $(ECO_FINAL)/ofe.def scripts/check_trunks.py constraints/grade1.tcl $(SRAM_ABSTRACT)
+	python3 scripts/check_trunks.py --def $< --rule constraints/grade1.tcl --report $(ECO_BUILD)/reports/trunks.rpt \
+	  --lef $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_ABSTRACT)
+
+$(ECO_FINAL)/scan_chains.rpt: $(STAGE_DIR)/scan_chains.rpt
+	awk '$$1 == "chain" && $$2 == 7 { $$4 = $$4 + 2 } { print }' $< > $@
+
+eco-scan-shift: $(ECO_FINAL)/ofe.def $(ECO_FINAL)/scan_chains.rpt
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FINAL)/ofe.v SCAN_REPORT=$(ECO_FINAL)/scan_chains.rpt
+
+eco-four-state: $(ECO_SRC)/applied.sha
+	$(MAKE) --no-print-directory four-state FOUR_STATE_FILES=$(ECO_SRC)/rtl/files.f

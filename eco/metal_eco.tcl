@@ -5,7 +5,7 @@
 # first, so the router can neither move nor reroute it. scripts/def_splice.py puts the new wiring
 # into the edited DEF.
 
-source flow/settings.tcl
+source flow/common.tcl
 set_thread_count $::env(FLOW_THREADS)
 set out_dir $::env(ECO_OUT)
 file mkdir $out_dir
@@ -52,8 +52,9 @@ proc distance {first second} {
   return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
-# Touched nets: every net that gains or loses a pin
+# Touched nets: every net that gains or loses a pin, and the spares taken
 set touched [dict create]
+set used {}
 
 proc touch {net} {
   global touched
@@ -125,9 +126,10 @@ proc spare_group {inst} {
 
 # The group's tie cell gives the constant levels
 proc group_level {group level} {
-  global block spare_prefix
-  if {$level == 0} { return [$block findNet ${spare_prefix}_${group}_low] }
+  global block spare_prefix used
   set tie [instance ${spare_prefix}_${group}_tie_0]
+  if {$tie ni $used} { lappend used $tie }
+  if {$level == 0} { return [$block findNet ${spare_prefix}_${group}_low] }
   set iterm [$tie findITerm HI]
   if {[$iterm getNet] eq "NULL"} {
     set net [new_net ${spare_prefix}_${group}_high]
@@ -136,8 +138,6 @@ proc group_level {group level} {
   return [$iterm getNet]
 }
 
-set used {}
-set wire_notes {}
 
 # Net of a gate input: a role, a tie level of the gate's group, or a new net
 proc input_net {reference group} {
@@ -301,6 +301,20 @@ foreach name [dict keys $touched] {
 }
 write_def $out_dir/edited.def
 
+# Clock trunks keep their wider spacing
+# The router spaces new wires from special wiring at the layer's minimum, so the trunks' shapes on
+# their layers are held grown by the extra spacing that the trunk rule asks for.
+set handle [open constraints/grade1.tcl]
+set rule [read $handle]
+close $handle
+regexp {set clock_trunk_layers \{([^\}]*)\}} $rule -> trunk_layers
+regexp {set clock_trunk_spacing_scale (\S+)} $rule -> trunk_spacing_scale
+set trunks {}
+dict for {name kinds} [clock_tree_nets] {
+  if {[lindex $kinds 0] eq "trunk"} { dict set trunks $name 1 }
+}
+puts "eco: [dict size $trunks] clock trunk nets held with spacing x$trunk_spacing_scale on $trunk_layers"
+
 # Every other signal net becomes special wiring, shape for shape
 set held 0
 set shapes 0
@@ -322,7 +336,13 @@ foreach net [$block getNets] {
       set box [$via getBBox]
       odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
     } else {
-      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      set layer [$shape getTechLayer]
+      set grow 0
+      if {[dict exists $trunks [$net getName]] && [$layer getName] in $trunk_layers} {
+        set grow [expr {int(($trunk_spacing_scale - 1) * [$layer getSpacing])}]
+      }
+      odb::dbSBox_create $special $layer [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
+        [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}] NONE
     }
     incr shapes
   }
@@ -339,6 +359,20 @@ global_route -verbose
 detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer $signal_layer_min \
   -top_routing_layer $signal_layer_max -verbose 1
 check_antennas -report_file $out_dir/antennas.rpt
+
+# Markers of this route
+# The grown trunk shapes also touch some of their held neighbours, which the report counts, but those
+# are not in the real layout. A marker on a routed net fails the change.
+set handle [open $out_dir/route_drc.rpt]
+set markers 0
+foreach line [split [read $handle] \n] {
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+  foreach source $sources {
+    if {[regexp {^net:(.*)$} $source -> name] && [dict exists $touched $name]} { incr markers }
+  }
+}
+close $handle
+if {$markers} { error "eco: $markers routing markers on the touched nets" }
 
 # Only the touched nets' wiring is kept: the special copies go before the DEF is written
 foreach special $held_wires { odb::dbSWire_destroy $special }

@@ -316,7 +316,7 @@ def check_layers(design, report):
     report.check(not extra, f"layers: supply wires on met1 rails, met4 and met5 (others: {' '.join(extra) or 'none'})")
 
 
-def check_chains(design, report, spare_prefix):
+def check_chains(design, report, spare_prefix, used=frozenset()):
     loads = {}
     drivers = {}
     for net, (connections, layers) in design.nets.items():
@@ -375,7 +375,7 @@ def check_chains(design, report, spare_prefix):
         if last:
             report.check("stage1" not in last, f"scan chain {chain}: ends on {last}")
     scan = [name for name, c in design.components.items() if "__sdf" in c[0]]
-    spares = sum(1 for name in scan if spare_cells.is_spare(name, spare_prefix))
+    spares = sum(1 for name in scan if spare_cells.is_spare(name, spare_prefix) and name not in used)
     flops = len(scan) - spares
     report.check(total == flops, f"scan chains: {total} of {flops} scan flops stitched ({spares} spare flops left out)")
 
@@ -397,9 +397,9 @@ def check_read_registers(design, cells, settings, report):
         report.check(passed, text)
 
 
-def check_spares(design, cells, settings, report):
+def check_spares(design, cells, settings, report, used=frozenset()):
     flops = tuple(master + "_" for master in settings.get("scan_flops", "").split())
-    for passed, text in spare_cells.spare_faults(design, cells, settings, flops):
+    for passed, text in spare_cells.spare_faults(design, cells, settings, flops, used):
         report.check(passed, text)
 
 
@@ -414,7 +414,12 @@ def main():
     parser.add_argument("--settings", required=True, nargs="+",
                         help="the flow's settings.tcl, then any files that override some of its values")
     parser.add_argument("--only", help="comma-separated rules to run: " + ", ".join(RULES))
+    parser.add_argument("--spares-used", help="spares that a metal-only change took, one name first on each line")
     arguments = parser.parse_args()
+    used = frozenset()
+    if arguments.spares_used:
+        used = frozenset(line.split()[0] for line in open(arguments.spares_used)
+                         if line.strip() and not line.startswith("#"))
     rules = arguments.only.split(",") if arguments.only else RULES
     unknown = [rule for rule in rules if rule not in RULES]
     if unknown:
@@ -449,7 +454,7 @@ def main():
     if "layers" in rules:
         check_layers(design, report)
     if "chains" in rules:
-        check_chains(design, report, settings.get("spare_prefix", "spare"))
+        check_chains(design, report, settings.get("spare_prefix", "spare"), used)
     if "hot-units" in rules:
         check_hot_units(arguments.placed, lefs, settings["hot_units"].split(), report)
     if {"read-registers", "spares"} & set(rules):
@@ -457,7 +462,7 @@ def main():
         if "read-registers" in rules:
             check_read_registers(design, cells, settings, report)
         if "spares" in rules:
-            check_spares(design, cells, settings, report)
+            check_spares(design, cells, settings, report, used)
 
     print(f"{report.failed} failed")
     return 1 if report.failed else 0

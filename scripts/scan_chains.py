@@ -133,6 +133,7 @@ def main():
     parser.add_argument("--swap-file", help="exchange the scan inputs of two flops, given as CHAIN:POSITION "
                         "one a line (position 1 is next to scan_in)")
     parser.add_argument("--write", help="netlist copy with the swap")
+    parser.add_argument("--order", help="write each chain's flops here, from scan_in to scan_out")
     args = parser.parse_args()
 
     text, drivers, aliases, instances = read_netlist(args.netlist)
@@ -149,6 +150,12 @@ def main():
         state = f"{len(flops)} flops" if not stop else f"stops after {len(flops)} flops: {stop}"
         note = f", {inversions} inversions" if inversions else ""
         print(f"netlist chain {chain}: {state}{note}")
+
+    if args.order:
+        with open(args.order, "w") as out:
+            for chain in range(CHAINS):
+                for index, flop in enumerate(chains[chain], 1):
+                    out.write(f"{chain} {index} {flop}\n")
 
     # Swapped copy for the fault case
     if args.swap_file:

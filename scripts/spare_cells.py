@@ -64,8 +64,11 @@ def clock_nets(net_of, loads, components, cells):
     return found
 
 
-def spare_faults(design, cells, settings, flop_masters):
-    """Verdicts (passed, text) on the groups, their mix, ties, outputs and the distance rule."""
+def spare_faults(design, cells, settings, flop_masters, used=frozenset()):
+    """Verdicts (passed, text) on the groups, their mix, ties, outputs and the distance rule.
+
+    Spares that a metal-only change has taken (used) keep their place in the mix and the count, but
+    their pins are no longer held to the rules. A used tie may drive pins outside its group."""
     try:
         mix, tie_kind, group_count, limit = spare_settings(settings)
     except SettingsError as error:
@@ -127,6 +130,8 @@ def spare_faults(design, cells, settings, flop_masters):
             input_faults.append(f"{low} not driven by the group's own {TIE_LOW}")
         allowed = {(tie, TIE_LOW)}
         for name in members.values():
+            if name in used:
+                continue
             cell = cells[design.components[name][0]]
             for pin in cell.inputs():
                 net = net_of.get((name, pin))
@@ -144,11 +149,17 @@ def spare_faults(design, cells, settings, flop_masters):
                 others = [c for c in loads.get(net, []) if c != (name, pin)]
                 if others:
                     output_faults.append(f"{name} {pin} drives {' '.join(' '.join(c) for c in others[:3])}")
-        strangers = [c for c in loads.get(low, []) if c not in allowed]
+        strangers = [c for c in loads.get(low, []) if c not in allowed
+                     and not (c[0] in used and is_spare(c[0], prefix))]
+        if tie in used:
+            strangers = [c for c in strangers if is_spare(c[0], prefix)]
         input_faults += [f"{low} reaches {' '.join(c)}" for c in strangers]
     verdicts.append(verdict(input_faults, f"spare cells: inputs on their group's low net, flop clocks on "
                                           f"the {CLOCK_PORT} tree"))
     verdicts.append(verdict(output_faults, "spare cells: no output connected"))
+    if used:
+        unknown = sorted(name for name in used if name not in design.components)
+        verdicts.append(verdict(unknown, f"spare cells: {len(used)} taken by a change, all in the design"))
 
     # Distance rule
     centres = []
