@@ -8,7 +8,7 @@ ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
 ECO_SOURCES := $(shell cat rtl/files.f) $(wildcard tb/*.sv tb/models/*.v model/*.sv)
-BASE_DEF := build/flow/final/ofe.def
+BASE_DEF := $(STAGE_DIR)/10_eco.def
 
 .PHONY: eco-source eco-synth eco-function base-check
 
@@ -34,19 +34,25 @@ eco-function: $(ECO_SRC)/applied.sha
 	signoff run signoff/ofe_eco.toml --only lock,design,bench --out build/signoff/eco_function
 
 # The rebuilt base must be release 1.1's layout, byte for byte
-base-check: $(BASE_DEF)
+# The ECO reads the ECO stage's DEF, which make eco copies to the final folder.
+base-check: $(BASE_DEF) $(FINAL_DIR)/ofe.def
 	sha256sum --check eco/base.sha256
+
+$(ECO_BUILD)/base.ok: $(BASE_DEF) eco/base.sha256
+	@mkdir -p $(dir $@)
+	grep ' $(BASE_DEF)$$' eco/base.sha256 | sha256sum --check
+	touch $@
 
 # Nets of release 1.1 that the change reads, checked by their function
 ECO_NET_CHECK = python3 scripts/eco_nets.py --netlist $(BASE_NETLIST) \
   --liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   --constant scan_en=0 --constant test_mode=0 --bias 'paddr\[([5-9]|1[01])\]=0.08' \
   --bias psel=0.9 --bias penable=0.9 --bias pwrite=0.7
-BASE_NETLIST := build/flow/final/ofe.v
+BASE_NETLIST := $(STAGE_DIR)/10_eco.v
 ECO_LAYOUT := $(ECO_BUILD)/layout
 ECO_FINAL := $(ECO_BUILD)/final
 
-$(ECO_LAYOUT)/nets.rpt: eco/rev2_nets.txt scripts/eco_nets.py $(BASE_NETLIST)
+$(ECO_LAYOUT)/nets.rpt: $(ECO_BUILD)/base.ok eco/rev2_nets.txt scripts/eco_nets.py $(BASE_NETLIST)
 	@mkdir -p $(dir $@)
 	$(ECO_NET_CHECK) --expect eco/rev2_nets.txt --out $@.new || (grep FAIL $@.new; exit 1)
 	mv $@.new $@
@@ -85,7 +91,46 @@ $(ECO_FINAL)/scan_chains.rpt: $(STAGE_DIR)/scan_chains.rpt
 	awk '$$1 == "chain" && $$2 == 7 { $$4 = $$4 + 2 } { print }' $< > $@
 
 eco-scan-shift: $(ECO_FINAL)/ofe.def $(ECO_FINAL)/scan_chains.rpt
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FINAL)/ofe.v SCAN_REPORT=$(ECO_FINAL)/scan_chains.rpt
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FINAL)/ofe.v SCAN_REPORT=$(ECO_FINAL)/scan_chains.rpt \
+	  DFT_DIR=$(ECO_BUILD)/dft
 
 eco-four-state: $(ECO_SRC)/applied.sha
-	$(MAKE) --no-print-directory four-state FOUR_STATE_FILES=$(ECO_SRC)/rtl/files.f
+	$(MAKE) --no-print-directory four-state FOUR_STATE_FILES=$(ECO_SRC)/rtl/files.f DFT_DIR=$(ECO_BUILD)/dft
+
+# Hand-off views of revision 2, made and checked as the base's
+# Its abstract must equal release 1.1's, which make views writes to build/views.
+ECO_VIEWS_ARGS = VIEWS_DIR=$(ECO_BUILD)/views VIEWS_SOURCE=$(ECO_FINAL)/ofe.odb VIEWS_DEF=$(ECO_FINAL)/ofe.def \
+  VIEWS_GDS=$(ECO_FINAL)/ofe.gds
+.PHONY: eco-views eco-views-check
+eco-views: $(ECO_FINAL)/ofe.def $(ECO_FINAL)/ofe.gds
+	$(MAKE) --no-print-directory views $(ECO_VIEWS_ARGS)
+	$(MAKE) --no-print-directory build/views/ofe.lef
+	cmp build/views/ofe.lef $(ECO_BUILD)/views/ofe.lef && echo "views: the abstract of revision 2 equals release 1.1's"
+
+eco-views-check: eco-views
+	$(MAKE) --no-print-directory views-check $(ECO_VIEWS_ARGS)
+$(STAGE_DIR)/10_eco.v: $(STAGE_DIR)/10_eco.odb ;
+
+# Reports of revision 2, as make reports gives them for the base
+# The report rules read a flow folder's final DEF and the database of the stage it came from, so
+# the changed layout is laid out that way under build/eco.
+ECO_REPORT_ARGS = REPORT_SOURCE=$(ECO_BUILD) REPORT_DIR=$(ECO_BUILD)/reports REPORT_SIGNOFF=build/signoff/ofe_eco \
+  REPORT_VIEWS=$(FLOW_DIR)/views
+$(ECO_BUILD)/stages/10_eco.odb: $(ECO_FINAL)/ofe.def
+	@mkdir -p $(dir $@)
+	cp $(ECO_FINAL)/ofe.odb $@
+	cp $(ECO_FINAL)/ofe.def $(ECO_BUILD)/stages/10_eco.def
+.PHONY: eco-reports eco-timing
+eco-timing: $(ECO_BUILD)/stages/10_eco.odb
+	$(MAKE) --no-print-directory $(ECO_REPORT_ARGS) $(foreach corner,ss tt ff,$(ECO_BUILD)/reports/timing_$(corner).rpt)
+eco-reports: $(ECO_BUILD)/stages/10_eco.odb $(ECO_BUILD)/reports/eco.rpt $(ECO_BUILD)/reports/gds_layers.rpt
+	$(MAKE) --no-print-directory $(ECO_REPORT_ARGS) reports
+
+# Spares used, nets rerouted and wire added, and the layers that differ from release 1.1's GDS
+$(ECO_BUILD)/reports/eco.rpt: $(ECO_FINAL)/ofe.def $(BASE_DEF) scripts/eco_report.py
+	@mkdir -p $(dir $@)
+	python3 scripts/eco_report.py --before $(BASE_DEF) --after $(ECO_FINAL)/ofe.def \
+	  --spares-used $(ECO_LAYOUT)/spares_used.txt --spare-groups 128 --spares-per-group 15 --out $@
+$(ECO_BUILD)/reports/gds_layers.rpt: $(ECO_FINAL)/ofe.gds $(FINAL_DIR)/ofe.gds scripts/gds_layers.py
+	@mkdir -p $(dir $@)
+	python3 scripts/gds_layers.py --before $(FINAL_DIR)/ofe.gds --after $(ECO_FINAL)/ofe.gds --report $@

@@ -18,7 +18,8 @@ gds = "$eco/final/ofe.gds"
 [frozen]
 start = "$flow/final/ofe.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
-reason = "revision 2 is made in the metal layers of release 1.1"
+layers = ["met5", "via4"]
+reason = "revision 2 is made in the metal layers of release 1.1, on met1 to met4, so the met5 and via4 masks stay"
 
 [[goal]]
 figure = "cells_added"
