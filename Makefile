@@ -13,7 +13,8 @@ help:
 	@echo "make ci          the checks that run on every landing"
 	@echo "make synth|floorplan|place|cts|route|gds|final|eco    the flow, stage by stage"
 	@echo "make scan-shift|four-state    own simulations of scan chains and reset"
-	@echo "make signoff     rebuild everything to GDS and run the whole sign-off"
+	@echo "make signoff     rebuild everything to GDS and run the whole sign-off, revision 2 included"
+	@echo "make eco-layout  revision 2: the metal-only change on the release 1.1 layout"
 
 # RTL and testbench
 lint:
@@ -49,21 +50,29 @@ equiv: build/flow/stages/5_stitch.odb flow/write_netlist.tcl
 # Whole sign-off from the committed files: layout to GDS, the sign-off
 # command, and the project's own checks of what it does not measure
 SIGNOFF_CORES ?= 12
+# Revision 2 follows on the release 1.1 database that the first steps rebuild.
 signoff:
-	scripts/ci.sh final:final eco:eco signoff-run:signoff-run scan-shift:scan-shift-final \
+	scripts/ci.sh final:final eco:eco base:base-check signoff-run:signoff-run scan-shift:scan-shift-final \
 	  four-state:four-state floorplan:flow-check floorplan-final:flow-check-final views:views-check \
-	  reports:reports
+	  reports:reports eco-layout:eco-layout eco-signoff-run:eco-signoff-run eco-scan-shift:eco-scan-shift \
+	  eco-four-state:eco-four-state eco-floorplan:eco-floorplan eco-trunks:eco-trunks eco-views:eco-views-check \
+	  eco-reports:eco-reports
 
 # SIGNOFF_FLAGS can add --release, or --record after a change that moves the recorded figures
 SIGNOFF_FLAGS ?=
 signoff-run:
 	signoff run signoff/ofe.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
+eco-signoff-run: eco-source eco-synth eco-layout
+	signoff run signoff/ofe_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
 scan-shift-final: build/flow/final/ofe.v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/flow/final/ofe.v
 
 # Checks on every landing
 ci:
-	scripts/ci.sh lint:lint function:signoff-function coverage-mutants:signoff-mutants flow:flow-ci equiv:equiv early:flow-early
+	scripts/ci.sh lint:lint function:signoff-function coverage-mutants:signoff-mutants flow:flow-ci equiv:equiv early:flow-early \
+	  eco-function:eco-function
 
-.PHONY: help lint bench signoff-lock signoff-function signoff-mutants equiv ci signoff signoff-run scan-shift-final
+.PHONY: help lint bench signoff-lock signoff-function signoff-mutants equiv ci signoff signoff-run eco-signoff-run \
+  scan-shift-final

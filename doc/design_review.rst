@@ -16,7 +16,10 @@ requirements and the changed plan, with the placed and routed trial of the
 new floorplan to read from (F-1 to F-13). For release 1.1 the plan added
 spare cells, decap and planned reset trees and set a method for the clock
 skew budget. Those changes were reviewed the same way, with the placement of
-the first spare trial to read from (R11-1 to R11-11).
+the first spare trial to read from (R11-1 to R11-11). Revision 2, a
+metal-only change on the release 1.1 layout, was reviewed against the
+requirements, the change request, the interface and the plan, with a trial
+of the change script's layout to read from (R12-1 to R12-6).
 
 Severity is serious where the case breaks the function, a port contract or a
 sign-off limit, and minor where it breaks a status, a figure or the plan's
@@ -480,3 +483,64 @@ own consistency. Tests are runs of the top-level testbench (``+test=NAME``).
      - minor
      - Soft blockages are kept clear like the SRAMs.
      - spare plan report, floorplan check
+   * - **Revision 2: OVERRUN and the ID in metal**
+     -
+     -
+     -
+     -
+   * - R12-1
+     - The trial layout of the change was made on the routing stage's DEF,
+       not on release 1.1's: a default make of the final DEF had copied the
+       routing stage over the ECO stage's, so 18 cells were resized and 11
+       moved against 1.1, and the frozen check compared the change with
+       that same wrong start.
+     - serious
+     - The change reads the ECO stage's DEF and netlist and checks their
+       checksum against release 1.1's first; the frozen start of revision
+       2 is that checked file (``build/flow/final/ofe.def`` after make eco,
+       equal to it). A wrong start fails the checksum step.
+     - ``make base-check`` and the change's own checksum step in make
+       signoff, frozen check of revision 2
+   * - R12-2
+     - The testbench of revision 2 was the base's: its ID read expects
+       0x4F46_4531 and IRQ_ENABLE reads back 0x3, so it fails on the
+       patched RTL, and nothing tests OVERRUN's edge cases.
+     - serious
+     - The bench patch adds the new ID, bit 2 in both registers and the
+       model, and directed tests of every row of the interface's table, the
+       read in the set cycle, ``irq`` from OVERRUN alone and ``presetn``
+       alone mid-frame.
+     - sign-off bench of revision 2 (see *Verification*)
+   * - R12-3
+     - make signoff built and signed off release 1.1 only: the change
+       layout, its sign-off and its scan shift (chain 7 at 102) ran in no
+       target, and the hand-off views came from 1.1.
+     - moderate
+     - make signoff runs the change, its sign-off configuration, scan
+       shift, four-state, floorplan, trunk and view checks and reports.
+     - make signoff
+   * - R12-4
+     - The integration notes still gave chain 7 as 100 flops with no order,
+       so a 100-cycle pattern would misalign every compare on chain 7.
+     - moderate
+     - The notes give revision 2's chain 7 length, the new flops'
+       positions and instance names, and the whole order, generated from
+       the netlist.
+     - integration notes, *Revision 2*; scan shift of the revision 2
+       netlist
+   * - R12-5
+     - The ``clk`` leaf that loses the two spare flops keeps five sinks, not
+       six, and is routed again, so three functional ``clk`` registers get a
+       new clock arrival that the plan's timing paragraph left out.
+     - minor
+     - Plan corrected; those registers are timed with the rest.
+     - sign-off of revision 2 (hold at ff, clock port skew)
+   * - R12-6
+     - Figures of the plan were off: the next group lies 768 um away, not
+       640; the read mux is 178 um from the decode, not 120; group centres
+       differed from the listing; and the read path crossed between two
+       groups four times.
+     - minor
+     - Figures corrected; the read path's NOR2 is now taken next to its
+       NAND2.
+     - plan, *Revision 2*; ``build/eco/reports/eco.rpt``

@@ -365,7 +365,8 @@ Scan
 In scan shift ``test_mode`` and ``scan_en`` are 1 and both resets are held
 inactive. Eight chains run from ``scan_in[n]`` to ``scan_out[n]``: chains 0
 to 5 on ``clk`` with 1,638 flops each, chain 6 on ``clk`` with 1,636, and
-chain 7 on ``pclk`` with 100, at up to 25 MHz on both clocks. No chain
+chain 7 on ``pclk`` with 100 (102 in revision 2), at up to 25 MHz on both
+clocks. No chain
 crosses clocks, so there are no lockup latches. Within a chain, the flops of
 one clock leaf follow each other. In functional use ``scan_en`` and
 ``test_mode`` must be 0, and ``scan_out`` carries no meaning.
@@ -655,6 +656,79 @@ The group centres on the final layout are listed below. ``make reports``
 writes the same table and a listing of every group's cells.
 
 .. include:: spare_groups.rst
+
+Revision 2
+----------
+
+Revision 2 is release 1.1 with a change in the metal and via layers alone. It
+adds IRQ_STATUS.OVERRUN and IRQ_ENABLE.OVERRUN (bit 2 of each) and reads ID
+as 0x4F46_4532, so that software can tell the revisions apart. The interface
+document, section *Registers*, defines the new bits. Ports, pins, the other
+registers, the flow words and the frame timing are those of revision 1, and
+so are the LEF abstract, the power grid and every cell's place.
+
+.. list-table:: Register changes
+   :header-rows: 1
+
+   * - Register
+     - Revision 1
+     - Revision 2
+   * - ID (0x000)
+     - 0x4F46_4531
+     - 0x4F46_4532
+   * - IRQ_STATUS (0x00C) bit 2
+     - reads 0, ignores writes
+     - OVERRUN, W1C, 0 after ``presetn``
+   * - IRQ_ENABLE (0x010) bit 2
+     - reads 0, ignores writes
+     - OVERRUN, RW, 0 after ``presetn``
+   * - ``irq``
+     - FRAME_DONE or CORE_RESET with its enable
+     - also OVERRUN with its enable
+
+Two spare flops hold the new bits. They moved from the ``clk`` leaf
+``clknet_leaf_47_clk`` to the ``pclk`` leaf ``clknet_leaf_4_pclk``, with their
+reset on the ``presetn`` tree, and were cut into chain 7 between
+``irq_enable[0]`` and ``irq_enable[1]``. Chain 7 therefore holds 102 flops:
+IRQ_STATUS.OVERRUN (``spare_091_flop_1``) is at position 18 from
+``scan_in[7]`` and IRQ_ENABLE.OVERRUN (``spare_091_flop_0``) at 19. The other
+chains are unchanged. Chain 7's full order follows, written by make from the
+netlist of revision 2.
+
+.. include:: scan_chain7_rev2.rst
+
+The change takes 18 spare cells from the three groups next to the APB
+registers: all six nand2_2 and all three mux2_2 of groups 004, 057 and 091,
+both flops and the tie's HI output of group 091, and single gates. The other
+1,902 spares, and every cell of the other 125 groups, keep their ties and
+open outputs, and the floorplan check still holds them to the rules of
+*Spare cells and metal-only changes*. ``make eco-reports`` lists the cells
+taken by group and kind (``build/eco/reports/eco.rpt``).
+
+.. list-table:: Spares taken by revision 2
+   :header-rows: 1
+
+   * - Group
+     - Taken
+     - Left
+   * - 091
+     - 2 sdfrtp_2, 2 nand2_2, nor2_2, a21oi_2, o21ai_2, mux2_2, inv_2, buf_2,
+       conb_1 (both outputs)
+     - inv_2, nor2_2, xor2_2, buf_8
+   * - 004
+     - 2 nand2_2, a21oi_2, mux2_2
+     - 2 inv_2, 2 nor2_2, o21ai_2, xor2_2, buf_2, buf_8, 2 sdfrtp_2
+   * - 057
+     - 2 nand2_2, mux2_2
+     - 2 inv_2, 2 nor2_2, a21oi_2, o21ai_2, xor2_2, buf_2, buf_8, 2 sdfrtp_2
+
+Revision 2 changes the masks li1, mcon, met1, via, met2, via2, met3, via3 and
+met4. met5, via4 and every base layer are those of release 1.1, which a
+comparison of the two GDS files layer by layer shows
+(``build/eco/reports/gds_layers.rpt``) and the sign-off configuration of
+revision 2 holds. A further metal-only change should start from revision 2's
+layout and take its spares from groups other than 091, 004 and 057 where it
+can, because those three have no NAND2 or MUX2 left.
 
 What rests on estimates
 -----------------------

@@ -1109,11 +1109,12 @@ Spares used
 ~~~~~~~~~~~
 
 Each new gate takes the free spare of its kind nearest the register that it
-feeds, in the order of the script's table. Three groups lie within 130 um of
-the APB registers, and the next is 640 um away, so the change fits in those
-three: group 091 (in the APB logic, 1,409 by 52 um), 004 (1,484 by 27 um) and
-057 (1,475 by 163 um). It uses six of their six NAND2 and three of their three
-MUX2.
+feeds, or nearest the spare of the gate that drives it, in the order of the
+script's table. Three groups lie within 130 um of the APB registers, and the
+next (079) is 768 um away (manhattan), so the change fits in those three:
+group 091 (in the APB logic, centre at 1,405 by 53 um), 004 (1,477 by 30 um)
+and 057 (1,468 by 167 um). It uses six of their six NAND2 and three of their
+three MUX2.
 
 .. list-table::
    :header-rows: 1
@@ -1122,20 +1123,22 @@ MUX2.
      - Cells used
      - Left in the group
    * - 091
-     - 2 flops, 2 NAND2, NOR2, A21OI, O21AI, MUX2, inverter, buf_2, tie (low
-       and high)
-     - inverter, NOR2, XOR2, buf_8
+     - 2 flops, 2 NAND2, A21OI, O21AI, MUX2, inverter, buf_2, tie (low and
+       high)
+     - inverter, 2 NOR2, XOR2, buf_8
    * - 004
-     - 2 NAND2, A21OI, MUX2, tie (low)
+     - 2 NAND2, A21OI, MUX2
      - 2 inverters, 2 NOR2, O21AI, XOR2, buf_2, buf_8, 2 flops
    * - 057
-     - 2 NAND2, MUX2, tie (low)
-     - 2 inverters, 2 NOR2, A21OI, O21AI, XOR2, buf_2, buf_8, 2 flops
+     - 2 NAND2, NOR2, MUX2
+     - 2 inverters, NOR2, A21OI, O21AI, XOR2, buf_2, buf_8, 2 flops
 
-That is 17 of the 1,920 spare cells, and 125 groups stay whole. The read
-path's MUX2 lands in group 057, about 120 um from the word 3 decode, whose
-own cell (nand3_1) gave 1.13 ns of slew there at ss in a trial. A spare buf_2
-beside the decode drives that wire instead.
+That is 17 gates and flops and one tie of the 1,920 spare cells, and 125
+groups stay whole. The read path's MUX2 lands in group 057, 178 um (centre to
+centre) from the word 3 decode, whose own cell (nand3_1) gave 1.13 ns of slew
+there at ss in a trial. A spare buf_2 beside the decode drives that wire
+instead. The read path's NOR2 is taken next to its NAND2 in group 057, so
+that the path crosses between the groups twice and not four times.
 
 Registers, clock, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1143,7 +1146,11 @@ Registers, clock, reset and scan
 Both flops come from group 091. Their clock pins leave the ``clk`` leaf
 ``clknet_leaf_47_clk``, which keeps its six other sinks, and join the
 ``pclk`` leaf ``clknet_leaf_4_pclk`` of the nearest APB register on an
-ungated leaf (``irq_enable[1]``). Their reset pins leave the group's tie and
+ungated leaf (``irq_enable[1]``). The ``clk`` leaf keeps five sinks: the two
+flops of group 004, ``u_cdc.u_answer_sync.stage1`` and ``q``, and
+``u_frame_ctrl.taken_lambda[2]``. It is routed again, so those three
+registers see a new clock arrival, which the sign-off of revision 2 times
+with the rest (hold at ff, and the port-register skew of ``clk``). Their reset pins leave the group's tie and
 join that register's ``presetn`` tree net (``presetn_tree_1_net_1``), and
 their scan enables its ``scan_en`` net (``scan_en_tree_1_net_7``).
 
@@ -1168,7 +1175,8 @@ met5 and via4 masks do not change.
 Timing
 ~~~~~~
 
-All new paths are in the ``pclk`` domain (25 ns) or in scan shift (40 ns).
+All new paths are in the ``pclk`` domain (25 ns) or in scan shift (40 ns),
+besides the three ``clk`` registers on the rerouted leaf.
 The longest new wire is about 250 um, which costs up to 0.5 ns at ss behind a
 drive-2 spare, and the ``pclk`` register paths had more than 10 ns of setup
 slack at ss in release 1.1 (to be confirmed on the layout of revision 2). The

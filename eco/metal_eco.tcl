@@ -238,7 +238,8 @@ rewire $enable_flop SCD $overrun_q
 rewire $chain_after SCD $enable_q
 puts "eco: chain 7 cut between [$chain_before getName] and [$chain_after getName]"
 
-# New gates, each on the free spare of its kind nearest its anchor
+# New gates, each on the free spare of its kind nearest its anchor: a register of release 1.1, or
+# (@name) the spare that an earlier gate of the table took
 # The read path's mux lands in the group north of the APB logic, so a spare buffer beside the
 # word 3 decode drives that long wire. The decode's own cell (nand3_1) gave 1.13 ns of slew there at ss.
 set gates {
@@ -252,15 +253,22 @@ set gates {
   irq_overrun_n    nand2 anchor_irq     {A u_apb.irq_status\[2\] B u_apb.irq_enable\[2\]} eco_irq_overrun_n
   irq_next         aoi21 anchor_irq     {A1 irq_none A2 eco_irq_overrun_n B1 early_n} eco_irq_next
   read_enable2_n   nand2 anchor_prdata2 {A word4_or_6 B u_apb.irq_enable\[2\]} eco_read_enable2_n
-  read_enable2     nor2  anchor_prdata2 {A eco_read_enable2_n B paddr3} eco_read_enable2
+  read_enable2     nor2  @read_enable2_n {A eco_read_enable2_n B paddr3} eco_read_enable2
   word3_buffered   buf   anchor_word3   {A word3_n} eco_word3_n_buffered
   read_bit2        mux2  anchor_prdata2 {A0 u_apb.irq_status\[2\] A1 eco_read_enable2 S eco_word3_n_buffered} eco_read_bit2
   prdata2_next_n   aoi21 anchor_prdata2 {A1 early A2 eco_read_bit2 B1 prdata2_next_old} eco_prdata2_next_n
   prdata2_next     inv   anchor_prdata2 {A eco_prdata2_next_n} eco_prdata2_next
 }
 set outputs {mux2 X nand2 Y nor2 Y oai21 Y aoi21 Y inv Y buf X}
+set chosen {}
 foreach {name kind anchor_role pins output} $gates {
-  set inst [nearest_spare $kind [centre [instance [dict get $roles $anchor_role]]]]
+  if {[string index $anchor_role 0] eq "@"} {
+    set anchor [centre [dict get $chosen [string range $anchor_role 1 end]]]
+  } else {
+    set anchor [centre [instance [dict get $roles $anchor_role]]]
+  }
+  set inst [nearest_spare $kind $anchor]
+  dict set chosen $name $inst
   set group [spare_group $inst]
   foreach {pin reference} $pins {
     rewire $inst $pin [input_net $reference $group]
