@@ -699,7 +699,9 @@ netlist of revision 2.
 
 The change takes 18 spare cells from the three groups next to the APB
 registers: all six nand2_2 and all three mux2_2 of groups 004, 057 and 091,
-both flops and the tie's HI output of group 091, and single gates. The other
+both flops of group 091, and single gates. Group 091's tie now also drives
+outside its group: its HI output feeds the ID mux, and its LO output ties off
+the ID term of ``prdata[0]``'s read cone (pin A1 of ``_23096_``). The other
 1,902 spares, and every cell of the other 125 groups, keep their ties and
 open outputs, and the floorplan check still holds them to the rules of
 *Spare cells and metal-only changes*. ``make eco-reports`` lists the cells
@@ -712,15 +714,15 @@ taken by group and kind (``build/eco/reports/eco.rpt``).
      - Taken
      - Left
    * - 091
-     - 2 sdfrtp_2, 2 nand2_2, nor2_2, a21oi_2, o21ai_2, mux2_2, inv_2, buf_2,
-       conb_1 (both outputs)
-     - inv_2, nor2_2, xor2_2, buf_8
+     - 2 sdfrtp_2, 2 nand2_2, a21oi_2, o21ai_2, mux2_2, inv_2, buf_2, conb_1
+       (both outputs)
+     - inv_2, 2 nor2_2, xor2_2, buf_8
    * - 004
      - 2 nand2_2, a21oi_2, mux2_2
      - 2 inv_2, 2 nor2_2, o21ai_2, xor2_2, buf_2, buf_8, 2 sdfrtp_2
    * - 057
-     - 2 nand2_2, mux2_2
-     - 2 inv_2, 2 nor2_2, a21oi_2, o21ai_2, xor2_2, buf_2, buf_8, 2 sdfrtp_2
+     - 2 nand2_2, nor2_2, mux2_2
+     - 2 inv_2, nor2_2, a21oi_2, o21ai_2, xor2_2, buf_2, buf_8, 2 sdfrtp_2
 
 Revision 2 changes the masks li1, mcon, met1, via, met2, via2, met3, via3 and
 met4. met5, via4 and every base layer are those of release 1.1, which a

@@ -241,3 +241,42 @@ Each was seen to fail once on a bad input.
      - ``scripts/decap_report.py``
      - the final DEF of release 1.0, which has no decap: ``0.0 pF of decap,
        under the target of 10500 pF``, exit status 1
+   * - nets of release 1.1 that revision 2 reads, by their function on
+       biased random vectors, and the pins that it rewires
+     - ``scripts/eco_nets.py --expect eco/rev2_nets.txt`` (part of make
+       eco-layout)
+     - ``tests/cases/eco_nets_wrong.txt`` names ``presetn_early``'s inverse
+       for it and a wrong net on a pin; both fail
+   * - the base that revision 2 starts from is release 1.1's, byte for byte
+     - ``make base-check``, and the change's own step
+     - the routing stage's DEF in place of the ECO stage's fails the
+       checksum (seen once by accident, and then made the change's first
+       step)
+   * - spares of revision 2: those the change took come from its list, the
+       rest keep the spare rules (part of the floorplan check)
+     - ``make eco-floorplan``
+     - ``make eco-floorplan ECO_SPARES_USED=tests/cases/spares_used_short.txt``
+       leaves ``spare_057_mux2_0`` off the list; the input and output rules
+       fail on it
+   * - splice of the rerouted nets into the edited DEF
+     - ``scripts/def_splice.py``
+     - a net that is missing from one DEF, or that has other pins in the
+       two, or is already routed, fails
+   * - spares used, nets rerouted and wire added, from the DEF before and
+       after
+     - ``scripts/eco_report.py`` (``make eco-reports``)
+     - the edited DEF before the route, as the after side: 46 nets with pins
+       and no wire fail
+   * - layers that differ between two GDS files, and the cell placements
+     - ``scripts/gds_layers.py`` (``make eco-reports``)
+     - the GDS of revision 2 made on the wrong base (above): cell
+       placements differ, exit status 1
+   * - the abstract of revision 2 holds release 1.1's pins and obstructions
+     - ``scripts/lef_compare.py`` (``make eco-views``)
+     - ``tests/cases/lef_rect_moved.sed`` moves one VDD strap by 0.1 um; pin
+       VDD differs
+   * - scan shift through all eight chains of revision 2's netlist, chain 7
+       expected at 102
+     - ``make eco-scan-shift``
+     - the chain report of release 1.1 (chain 7 at 100) against the
+       netlist of revision 2: ``mismatch chain 7``

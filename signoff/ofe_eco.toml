@@ -37,6 +37,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The nets that gain or lose a pin, and no other (plan, Revision 2)
+[[goal]]
+figure = "nets_rerouted"
+max = 46
+
 # Modes
 [[mode]]
 name = "func"
