@@ -61,7 +61,7 @@
       "+test=stalls +seed=1 +frames=2",
       "+test=stalls +seed=2 +frames=2",
       "+test=apb,ctrl_late",
-      "+test=edges",
+      "+test=edges,overrun",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_min +verilator+rand+reset+2",
