@@ -104,14 +104,163 @@ In the runs so far offsets 0 to 3 reached the snapshot and 4 to 6 missed it,
 so the write at offset 4 (78.7 ns after the last word) falls in the copy
 cycle itself.
 
+Revision 2
+~~~~~~~~~~
+
+Revision 2 adds IRQ_STATUS.OVERRUN and IRQ_ENABLE.OVERRUN and reads ID as
+0x4F46_4532. Its testbench is the release 1.1 testbench with
+``eco/bench.patch`` applied, which ``make eco-source`` does together with the
+RTL change on a copy under ``build/eco/src``. ``eco/design.json`` lists the
+same twelve runs, except that ``+test=edges`` becomes ``+test=edges,overrun``.
+
+The release 1.1 tests expect the new ID and read IRQ_ENABLE back as 0x7 after
+all ones are written. They also read OVERRUN wherever a run leaves it known.
+The workload and edges runs end with FRAME_DONE and OVERRUN set, because no
+frame after the first clears FRAME_DONE. The register test and the CTRL sweep
+clear FRAME_DONE before each frame ends and read OVERRUN as 0.
+
+The overrun test needs frame ends at a known ``pclk`` edge. Every frame holds
+its last flow word and releases it at a ``pclk`` edge. Because ``clk`` is
+exactly twice ``pclk``, FRAME_DONE is then set the same number of edges after
+the release every time. The first frame finds that number from ``irq``, which
+rises one edge after the set with FRAME_DONE enabled. Later frames start their
+read or write of IRQ_STATUS two edges early, so that its access edge is the
+set edge. The log gives both edges for every aimed access, and the run fails
+if they differ. In our runs FRAME_DONE was set 5 edges after the release, and
+every aimed access hit edge 5. Before the first frame the test reads ID, reads
+IRQ_ENABLE.OVERRUN back, and writes 1 to IRQ_STATUS.OVERRUN while it is 0,
+which leaves it 0 and ``irq`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - FRAME_DONE, OVERRUN before
+     - Access at the set edge
+     - What the bench checks
+   * - 1
+     - 0, 0
+     - none
+     - the set edge is found from ``irq``; IRQ_STATUS reads FRAME_DONE alone
+   * - 2
+     - 1, 0
+     - none
+     - OVERRUN is set, and ``irq`` with OVERRUN alone enabled rises one edge
+       after the set edge of frame 1; ``irq`` falls one edge after a write of
+       0 to IRQ_ENABLE and after a write of 1 to IRQ_STATUS.OVERRUN
+   * - 3
+     - 1, 0
+     - write of 1 to OVERRUN
+     - OVERRUN is set and stays set, and ``irq`` rises one edge after the
+       write's access edge
+   * - 4
+     - 1, 1
+     - write of 1 to FRAME_DONE and OVERRUN
+     - IRQ_STATUS reads FRAME_DONE alone, and ``irq`` (both enabled) never
+       drops
+   * - 5
+     - 1, 0
+     - read of IRQ_STATUS
+     - the read returns FRAME_DONE alone and the next read both bits, and
+       ``irq`` rises one edge after the read's access edge
+   * - 6
+     - 1, 1
+     - none; ``presetn`` alone for 8 ``pclk`` cycles after 200 flow words
+     - after the reset IRQ_STATUS, IRQ_ENABLE, FRAME_COUNT and ``irq`` are 0;
+       the frame end then sets FRAME_DONE alone and FRAME_COUNT reads 1
+   * - 7
+     - 1, 0
+     - write of 1 to FRAME_DONE
+     - IRQ_STATUS reads FRAME_DONE alone, and ``irq`` (both enabled) never
+       drops
+
+An access that missed by one edge would leave some of these results as they
+are, so the aimed frames also watch ``irq``. For example, a write of
+FRAME_DONE one edge early clears it before the frame end sets it again, and
+``irq`` drops for one cycle. One edge late, it clears FRAME_DONE after the set
+and leaves OVERRUN at 1. We moved the aim one edge early and one edge late in
+a scratch copy of the testbench, and both failed on the revision 2 RTL. Early,
+frames 4 and 7 also showed the drop of ``irq``. Late, frames 3, 4, 5 and 7 also
+read a wrong IRQ_STATUS.
+
+The figures below are from ``signoff run signoff/ofe_eco.toml`` with
+``--only lock,design,bench`` and then ``--only coverage,mutants``, both with
+``-j 4``. Run times are the simulator's own, summed over the runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Revision 2
+   * - simulated time, all twelve runs
+     - 67 ms
+     - 79 ms
+   * - run time, all twelve runs
+     - 31.0 s
+     - 35.3 s (42.0 s on a loaded machine)
+   * - ``+test=edges`` alone, then ``+test=edges,overrun``
+     - 5 ms, 2.6 s
+     - 17 ms, 7.0 s
+   * - lines
+     - 99.9% (906 of 907)
+     - 99.9% (906 of 907)
+   * - branches
+     - 98.5% (390 of 396)
+     - 98.5% (390 of 396)
+   * - mutants over all modules
+     - 30 of 30
+     - 30 of 30 (2 proved equivalent, 1 set aside)
+   * - control mutants
+     - 19 of 20
+     - 19 of 20
+
+The survivor is again ``u_apb.irq`` without its asynchronous reset (mutant
+99), for the reason given under `Coverage and mutants`_. No mutant of the draw
+falls in the lines that revision 2 changes, so we also ran all twelve runs on
+scratch copies of the revision 2 RTL, each with one fault in the register
+block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Runs that failed
+     - First failure in the overrun test
+   * - OVERRUN never set (set term dropped)
+     - ``edges,overrun``, ``workload``
+     - frame 2: ``irq`` does not rise, IRQ_STATUS reads 0x1 for 0x5
+   * - ID left at 0x4F46_4531
+     - ``apb,ctrl_late``, ``edges,overrun``, ``reset_apb``, ``reset_min``
+     - ID reads 0x4F464531
+   * - a write of 1 to FRAME_DONE no longer stops OVERRUN
+     - ``edges,overrun``
+     - frame 4: IRQ_STATUS reads 0x5 for 0x1
+   * - clear wins over set in IRQ_STATUS
+     - ``edges,overrun``
+     - frame 3: ``irq`` does not rise, IRQ_STATUS reads 0x1 for 0x5
+   * - ``irq`` without the OVERRUN term
+     - ``edges,overrun``
+     - frame 2: ``irq`` does not rise
+   * - ``presetn`` keeps both OVERRUN bits
+     - ``edges,overrun``, ``reset_min``
+     - frame 6: ``irq`` is 1 after the reset, IRQ_STATUS and IRQ_ENABLE read
+       0x4
+
+The gate-level runs of revision 2 (sign-off gatesim) have not been run yet.
+
 What the bench does not check
 -----------------------------
 
 * PENALTY cannot be written twice within 50 ns, because a transfer with one
   wait state takes 75 ns. The two writes are 75 ns apart.
-* A set and a clear of IRQ_STATUS in the same cycle, and a write in the
-  copy cycle of a snapshot taken while idle, are reached only by chance. The
-  CTRL sweep reaches the copy cycle at a frame end.
+* A set and a clear of IRQ_STATUS.CORE_RESET in the same cycle, and a write
+  in the copy cycle of a snapshot taken while idle, are reached only by
+  chance. The CTRL sweep reaches the copy cycle at a frame end. In release 1.1
+  the same holds for FRAME_DONE, which the overrun test of revision 2 aims at.
+* The overrun test aims at the set edge only while ``clk`` is exactly twice
+  ``pclk``, so it runs at the nominal periods alone. A write of 1 to OVERRUN
+  alone is aimed at the set edge with OVERRUN at 0 before it, not at 1.
 * The offset at which the late writes start to miss the frame-end snapshot
   is printed but not checked, because the interface gives no bound on how
   long after the last flow word the copy is made.
