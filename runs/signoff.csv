@@ -15,3 +15,19 @@ ofe,setup_slack_ns,1.67571
 ofe,synth_cells,32973
 ofe,timed_endpoints,47854
 ofe,wire_length_um,3.24932e+06
+ofe_eco,bench_frame_cycles,132236
+ofe_eco,bench_workload_from_ns,702
+ofe_eco,bench_workload_to_ns,3.30645e+06
+ofe_eco,cell_area_um2,532102
+ofe_eco,core_area_um2,7.79157e+06
+ofe_eco,die_area_um2,7.84985e+06
+ofe_eco,excepted_endpoints,64
+ofe_eco,exceptions,16
+ofe_eco,hold_slack_ns,0.075976
+ofe_eco,max_delays_ns,12.5
+ofe_eco,period_ns,12.5
+ofe_eco,power_mw,196.18
+ofe_eco,setup_slack_ns,1.67571
+ofe_eco,synth_cells,32956
+ofe_eco,timed_endpoints,47864
+ofe_eco,wire_length_um,3.25169e+06
