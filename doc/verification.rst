@@ -47,9 +47,13 @@ Testbench runs
        read and a write started in each of the first four cycles after
        ``presetn`` rises
    * - ``+test=reset_min``
-     - both resets at their minimum length from a random start, each alone and
-       together in mid-traffic, and PENALTY and CTRL written while ``rst_n`` is
-       held, with the following frame checked at lambda 5
+     - both resets short from a random start, each alone and together in
+       mid-traffic, and PENALTY and CTRL written while ``rst_n`` is held, with
+       the following frame checked at lambda 5. ``presetn`` is held for 4
+       ``pclk`` cycles, half the minimum of 8 that the interface gives since
+       the minimum was raised; the testbench is frozen with release 1.1, so
+       the run was left as it is. The overrun test of revision 2 holds
+       ``presetn`` alone for the full 8 cycles.
    * - ``+test=reset_sweep`` (two settings)
      - ``rst_n`` and ``presetn`` swept over the cycles around a START, the
        second time with ``pclk`` slightly off 25 ns so that the phase drifts

@@ -152,3 +152,9 @@ doc/scan_chain7_rev2.rst: $(ECO_BUILD)/reports/chain_order.txt
 	  echo ".. list-table:: Chain 7 of revision 2, from scan_in[7] (position 1) to scan_out[7]"; \
 	  echo "   :header-rows: 1"; echo; echo "   * - Position"; echo "     - Flop"; \
 	  awk '$$1 == 7 { sub(/^\\/, "", $$3); printf "   * - %d\n     - ``%s``\n", $$2, $$3 }' $<; } > $@
+
+# Picture of the APB corner of revision 2, the rerouted nets in red and the spares taken in yellow
+doc/images/eco_rev2.png: $(ECO_FINAL)/ofe.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $< --lef $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef \
+	  $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_ABSTRACT) --nets $(ECO_LAYOUT)/nets_touched.txt \
+	  --spares $(ECO_LAYOUT)/spares_used.txt --area 1340 0 1560 220 --png $@

@@ -392,6 +392,38 @@ layout.
      - 47.2%
      - 4.09 ns (sign-off)
      - 374
+   * - `Release 1.2`_, revision 2 trial on the routing stage's DEF (wrong
+       base)
+     - change routed, slew fails on 6 pins
+     - +1.68
+     - 0
+     - +0.08
+     - 0
+     - 0 (router)
+     - n/a
+     - 4.09 ns (sign-off)
+     - n/a
+   * - `Release 1.2`_, revision 2 trial on the wrong base, trunk rule missed
+     - change routed, trunk check fails on 7 nets
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (router)
+     - n/a
+     - n/a
+     - n/a
+   * - `Release 1.2`_, revision 2, sign-off with the record, scripts of
+       2e4ccc0
+     - sign-off, PASS
+     - +1.68
+     - 0
+     - +0.08
+     - 0
+     - 0 (deck)
+     - 47.2%
+     - 4.09 ns (sign-off)
+     - 374
 
 From run 2 on, the flow's routed report extracts as sign-off does (max rules
 and cut resistances at ss), so its WNS is comparable with sign-off's.
@@ -420,3 +452,4 @@ test controls, which sign-off holds constant.
 .. _Planned reset trees: reset_trees.rst
 .. _Spares, decap and read registers: spares_decap.rst
 .. _Release 1.1: release_1_1.rst
+.. _Release 1.2: release_1_2.rst
