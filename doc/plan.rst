@@ -1179,8 +1179,11 @@ All new paths are in the ``pclk`` domain (25 ns) or in scan shift (40 ns),
 besides the three ``clk`` registers on the rerouted leaf.
 The longest new wire is about 250 um, which costs up to 0.5 ns at ss behind a
 drive-2 spare, and the ``pclk`` register paths had more than 10 ns of setup
-slack at ss in release 1.1 (to be confirmed on the layout of revision 2). The
-APB inputs arrive 11 ns into the cycle, and their new loads add under 1 ns.
+slack at ss in release 1.1 (12.71 ns; 12.67 ns on revision 2). The APB
+inputs arrive 11 ns into the cycle, and their new loads add under 1 ns: the
+worst changed path, from ``paddr`` to ``prdata[1]``, went from 7.23 to 6.87
+ns of setup slack at ss. On revision 2 every changed path holds at least
+0.16 ns of hold slack at ff (*Release 1.2* run record).
 Hold at ff: the new flops sit on the same ``pclk`` leaf as both chain
 neighbours, so the shift paths see no skew beyond that leaf's, and every new
 functional path runs through at least one gate from a ``pclk`` register or

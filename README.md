@@ -25,7 +25,8 @@ IRQ_ENABLE.OVERRUN and reads ID as 0x4F46_4532 (`doc/interface.rst`,
 (`eco/metal_eco.tcl`), the RTL and testbench patches (`eco/*.patch`), the
 sign-off configuration of revision 2 (`signoff/ofe_eco.toml`) and the
 recorded figures of both configurations in `runs/signoff.csv`. The commits
-after it add only documents and run records.
+after it add only documents, run records and the make rule of the picture of
+the change.
 
 Release 1.1 stays the base that 1.2 builds on. Its RTL, testbench and layout
 scripts are frozen, make rebuilds its layout byte for byte (its final DEF is
