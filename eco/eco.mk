@@ -84,6 +84,7 @@ eco-floorplan: $(ECO_FINAL)/ofe.def
 	  --spares-used $(ECO_SPARES_USED)
 
 eco-trunks: $(ECO_FINAL)/ofe.def scripts/check_trunks.py constraints/grade1.tcl $(SRAM_ABSTRACT)
+	@mkdir -p $(ECO_BUILD)/reports
 	python3 scripts/check_trunks.py --def $< --rule constraints/grade1.tcl --report $(ECO_BUILD)/reports/trunks.rpt \
 	  --lef $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_ABSTRACT)
 
