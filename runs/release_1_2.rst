@@ -158,5 +158,25 @@ Release run
 -----------
 
 ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of 2e4ccc0
-rebuilds release 1.1, checks its checksum, runs the sign-off and own checks of
-both configurations, and writes the reports.
+(8 threads for the flow, 12 cores for the sign-off command) rebuilt release
+1.1, found its final DEF equal to release 1.1's checksum, and then made
+revision 2 byte for byte as recorded (final DEF sha256 c114d982...). It took
+74 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS ofe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ofe_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+   PASS final, eco, base, signoff-run, scan-shift, four-state, floorplan,
+        floorplan-final, views, reports, eco-layout, eco-signoff-run,
+        eco-scan-shift, eco-four-state, eco-floorplan, eco-views, eco-reports
+   FAIL eco-trunks: FileNotFoundError: [Errno 2] No such file or directory:
+        'build/eco/reports/trunks.rpt'
+   17 passed, 1 failed
+
+The trunk check of revision 2 could not write its report, because in a clean
+build nothing had yet made ``build/eco/reports``. The step now makes it
+(b4af420), and run again in the same checkout it passed (110 of 110 trunks).
+The release run was then repeated from a clean checkout of b4af420, which is
+the release commit.

@@ -21,7 +21,7 @@ north-east keep-out that the SoC's thermal sensor goes into.
 Release 1.2 is revision 2 of the block: release 1.1 with a change in the
 metal and via layers alone that adds IRQ_STATUS.OVERRUN and
 IRQ_ENABLE.OVERRUN and reads ID as 0x4F46_4532 (`doc/interface.rst`,
-*Registers*). Its release commit is 2e4ccc0, which holds the change script
+*Registers*). Its release commit is b4af420, which holds the change script
 (`eco/metal_eco.tcl`), the RTL and testbench patches (`eco/*.patch`), the
 sign-off configuration of revision 2 (`signoff/ofe_eco.toml`) and the
 recorded figures of both configurations in `runs/signoff.csv`. The commits
@@ -42,9 +42,11 @@ via4 and every base layer unchanged. Its own checks pass: scan shift through
 all eight chains of its netlist (chain 7 at 102 flops), the four-state run,
 the floorplan check with the spares taken from the change's list, the trunk
 check and the check of all five timing views, whose abstract equals release
-1.1's pin for pin. The release run of both configurations is in
-runs/release_1_2.rst. The figures below come from the revision 2 sign-off
-unless the row says otherwise.
+1.1's pin for pin. The release run, `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout, gave SIGNOFF PASS for both configurations (release
+1.1: 30 passed; revision 2: 31 passed, record within 2%) and made revision 2
+byte for byte as recorded (runs/release_1_2.rst). The figures below come from
+the revision 2 sign-off unless the row says otherwise.
 
 | Target | Specification | Measured (revision 2) | Run |
 |---|---|---|---|
@@ -129,7 +131,8 @@ nothing, an illegal macro or an unconnected supply), proves the stitched
 netlist equal to the RTL, runs the early sign-off on the stitched placement
 and holds the placed design to the floorplan and scan targets, and runs the
 lock, design and bench checks of revision 2 on its patched copy. It ends with
-one line, `N passed, N failed`.
+one line, `N passed, N failed`, and took 12 minutes on a clean checkout
+(7 passed) while a whole sign-off ran beside it.
 
 `make signoff` rebuilds the layout of release 1.1 to GDS from the committed
 files, ECO included, checks it against release 1.1's checksum, and runs the
