@@ -424,6 +424,17 @@ layout.
      - 47.2%
      - 4.09 ns (sign-off)
      - 374
+   * - `Release 1.2`_, release run of both configurations from a clean
+       checkout of b4af420
+     - sign-off, release, PASS (both)
+     - +1.68
+     - 0
+     - +0.08
+     - 0
+     - 0 (deck)
+     - 47.2%
+     - 4.09 ns (sign-off)
+     - 374
 
 From run 2 on, the flow's routed report extracts as sign-off does (max rules
 and cut resistances at ss), so its WNS is comparable with sign-off's.

@@ -180,3 +180,21 @@ build nothing had yet made ``build/eco/reports``. The step now makes it
 (b4af420), and run again in the same checkout it passed (110 of 110 trunks).
 The release run was then repeated from a clean checkout of b4af420, which is
 the release commit.
+
+The repeated run from a clean checkout of b4af420 took 82 minutes (CI ran
+beside it for the first 12) and passed every step:
+
+.. code-block:: text
+
+   SIGNOFF PASS ofe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ofe_eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  record       18 of 18 items passed (each configuration)
+
+   PASS final, eco, base, signoff-run, scan-shift, four-state, floorplan,
+        floorplan-final, views, reports, eco-layout, eco-signoff-run,
+        eco-scan-shift, eco-four-state, eco-floorplan, eco-trunks, eco-views,
+        eco-reports
+   18 passed, 0 failed
+
+Release 1.1's final DEF came out as its checksum (a183d3e9...) and revision
+2's as recorded (c114d982...).
