@@ -29,6 +29,8 @@ ALWAYS_BUSY = {"clock_tree", "spares"}
 # Units held at one transition a cycle in the bound case
 BOUND_UNITS = {"lanes", "window"}
 NETS = ("VDD", "VSS")
+CUT_METALS = {"mcon": ("li1", "met1"), "via": ("met1", "met2"), "via2": ("met2", "met3"),
+              "via3": ("met3", "met4"), "via4": ("met4", "met5")}
 
 
 def fail(message):
@@ -131,11 +133,27 @@ class Grid:
     def read_via(self, text, cut_ohms):
         name = text.split()[1]
         layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", text)
-        if not layers:
-            fail(f"via {name} has no LAYERS")
-        bottom, cut, top = layers.groups()
-        rowcol = re.search(r"\+ ROWCOL (\d+) (\d+)", text)
-        cuts = int(rowcol.group(1)) * int(rowcol.group(2)) if rowcol else 1
+        if layers:
+            bottom, cut, top = layers.groups()
+            rowcol = re.search(r"\+ ROWCOL (\d+) (\d+)", text)
+            cuts = int(rowcol.group(1)) * int(rowcol.group(2)) if rowcol else 1
+        else:
+            # A via drawn as rectangles (the second cuts at the clock drivers): its cut layer is the
+            # one with a cut resistance, the metals are the layers below and above it in the stack
+            rects = re.findall(r"\+ RECT (\S+)", text)
+            cut_layers = sorted(set(layer for layer in rects if layer in CUT_METALS))
+            if len(cut_layers) != 1:
+                fail(f"via {name} has no LAYERS and not one cut layer among its RECTs")
+            cut = cut_layers[0]
+            bottom, top = CUT_METALS[cut]
+            if bottom not in rects or top not in rects:
+                fail(f"via {name}: RECTs do not cover {bottom} and {top}")
+            cuts = rects.count(cut)
+            if cut not in cut_ohms:
+                # Only a signal net's via (mcon has no cut resistance in the technology LEF): the
+                # supply wiring that uses it is refused where it is read
+                self.vias[name] = (bottom, top, None)
+                return
         if cut not in cut_ohms:
             fail(f"via {name}: no resistance for cut layer {cut}")
         self.vias[name] = (bottom, top, cut_ohms[cut] / cuts)
@@ -167,6 +185,8 @@ class Grid:
             if via not in self.vias:
                 fail(f"line {number}: via {via} is not defined in the DEF")
             bottom, top, ohms = self.vias[via]
+            if ohms is None:
+                fail(f"line {number}: via {via} of {net} has no cut resistance")
             self.stacks[(net, x0, y0)][(bottom, top)] = ohms
             return
         if x1 is None:
