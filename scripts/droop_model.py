@@ -595,6 +595,7 @@ def solve(network, capacitors, pair_nodes, pulse, steady, volts, log):
 def write_spice(path, network, capacitors, pair_nodes, pulse, steady, volts, corner):
     """The same network and sources as a SPICE deck, for the comparison with the simulator."""
     bins = pulse.shape[1]
+    period = bins * STEP_NS
     vdd, vss = pair_nodes
     pulse = pulse.tocsr()
     with open(path, "w") as deck:
@@ -618,10 +619,10 @@ def write_spice(path, network, capacitors, pair_nodes, pulse, steady, volts, cor
                     if row[k] != before:
                         start = (cycle * bins + k) * STEP_NS
                         points.append(f"{start:.4f}n {before:.6g} {start + 0.0001:.4f}n {row[k]:.6g}")
-            points.append(f"{CYCLES * PERIOD_NS:.4f}n {row[-1]:.6g}")
+            points.append(f"{CYCLES * period:.4f}n {row[-1]:.6g}")
             deck.write(f"I{pair} n{vdd[pair]} n{vss[pair]} pwl(" + " ".join(points) + ")\n")
         deck.write(".options klu\n.control\n")
-        deck.write(f"tran {STEP_NS}n {CYCLES * PERIOD_NS}n {(CYCLES - 1) * PERIOD_NS}n\n")
+        deck.write(f"tran {STEP_NS}n {CYCLES * period}n {(CYCLES - 1) * period}n\n")
         names = " ".join(f"v(n{a})-v(n{b})" for a, b in zip(vdd, vss))
         deck.write(f"wrdata {os.path.splitext(path)[0]}.data {names}\n.endc\n.end\n")
 
@@ -639,9 +640,11 @@ def main():
     parser.add_argument("--pins", required=True, help="output pin table of the corner")
     parser.add_argument("--sram-clocks", required=True, help="SRAM clock pin arrivals of the corner")
     parser.add_argument("--spef", required=True, help="parasitics of the corner, for the coupling capacitance")
-    parser.add_argument("--case", choices=["bound", "workload"], required=True,
-                        help="bound: the lanes and window at one transition a cycle; workload: its own activity")
-    busy = parser.add_mutually_exclusive_group(required=True)
+    parser.add_argument("--case", choices=["bound", "workload", "shift"], required=True,
+                        help="bound: the lanes and window at one transition a cycle; workload: its own activity; "
+                        "shift: scan shift, with the activity of the tables' bound columns and no busy factors")
+    parser.add_argument("--period-ns", type=float, default=PERIOD_NS, help="clock period of the case")
+    busy = parser.add_mutually_exclusive_group()
     busy.add_argument("--busy", help="busiest-cycle factor of each unit")
     busy.add_argument("--provisional", action="store_true", help="factor 1.0 for every unit")
     parser.add_argument("--spice", help="write the model as a SPICE deck here, run the simulator on it and "
@@ -650,6 +653,10 @@ def main():
     parser.add_argument("--keepout-ends", action="store_true",
                         help="feed the straps that stop at the keep-out at their east end too")
     arguments = parser.parse_args()
+    if arguments.case == "shift" and (arguments.busy or arguments.provisional):
+        parser.error("the shift case takes no busy factors")
+    if arguments.case != "shift" and not (arguments.busy or arguments.provisional):
+        parser.error("one of --busy and --provisional is required")
     os.makedirs(arguments.out, exist_ok=True)
     run = f"{arguments.case}_{arguments.corner}"
     log_file = open(os.path.join(arguments.out, f"model_{run}.log"), "w")
@@ -660,7 +667,7 @@ def main():
         log_file.flush()
 
     started = time.time()
-    frequency = 1e9 / PERIOD_NS
+    frequency = 1e9 / arguments.period_ns
     volts = arguments.volts
     for path in [arguments.layout, arguments.tech_lef, arguments.settings, arguments.power, arguments.sram_power,
                  arguments.pins, arguments.sram_clocks, arguments.spef] + arguments.lef + ([arguments.busy] if arguments.busy else []):
@@ -728,8 +735,9 @@ def main():
 
     # Charge of each cell in a cycle, its time and its leakage
     # The busy factor scales the data power, all but the clock pins' internal energy. In the bound
-    # case the lanes and window already switch on every cycle, so their factor is 1.
-    bound = arguments.case == "bound"
+    # case the lanes and window already switch on every cycle, so their factor is 1. The shift case reads
+    # the same columns, which hold its own activity, and has no busy factors.
+    bound = arguments.case in ("bound", "shift")
     scaled = {name: 1.0 if bound and name in BOUND_UNITS else value for name, value in factor.items()}
     events = []
     steady_list = []
@@ -826,9 +834,9 @@ def main():
 
     pair_count = len(locations.pairs)
     pair_nodes = numpy.array(list(locations.pairs)).T
-    bins = round(PERIOD_NS / STEP_NS)
+    bins = round(arguments.period_ns / STEP_NS)
     event_pair, event_time, event_base, event_charge = (numpy.array(c) for c in zip(*events))
-    which, bin_index, charge = triangle_bins(numpy.mod(event_time, PERIOD_NS), event_base, event_charge, bins)
+    which, bin_index, charge = triangle_bins(numpy.mod(event_time, arguments.period_ns), event_base, event_charge, bins)
     pulse = scipy.sparse.coo_matrix((charge, (event_pair[which].astype(int), bin_index)),
                                     shape=(pair_count, bins)).tocsr()
     steady = numpy.zeros(pair_count)
@@ -841,8 +849,13 @@ def main():
     capacitors = (pair_nodes[0][used], pair_nodes[1][used], capacitance_of_pair[used])
     decap_total = sum(decap[m] for n, m, p in placed if m in decap)
 
-    log(f"corner {arguments.corner}, {volts:.2f} V, {arguments.case} case, "
-        f"{'PROVISIONAL: busy factor 1.0 for every unit' if arguments.provisional else 'busy factors from ' + arguments.busy}")
+    if arguments.provisional:
+        activity = "PROVISIONAL: busy factor 1.0 for every unit"
+    elif arguments.busy:
+        activity = f"busy factors from {arguments.busy}"
+    else:
+        activity = "no busy factors"
+    log(f"corner {arguments.corner}, {volts:.2f} V, {arguments.case} case, period {arguments.period_ns:g} ns, {activity}")
     log(f"{len(placed)} cells on {pair_count} supply locations, {len(events)} current pulses in "
         f"{bins} bins of {STEP_NS * 1000:.0f} ps; {no_arrival} switching cells without an arrival placed at 0 ns")
     log(f"decap {decap_total * 1e12:.1f} pF, quiet-net credit {sum(quiet_by_unit.values()) * 1e12:.1f} pF, "
