@@ -1,6 +1,9 @@
-# Arrival, transition and power of every cell at one corner: the workload, the bound on the lanes and window, and the clock pins alone
+# Arrival, transition and power of every cell at one corner: the workload and the bound on the lanes and window,
+# or scan shift, and the clock pins alone
 
 set corner $::env(DROOP_CORNER)
+set mode [expr {[info exists ::env(DROOP_MODE)] ? $::env(DROOP_MODE) : "func"}]
+if {$mode ni {func shift}} { error "DROOP_MODE $mode is neither func nor shift" }
 set out_dir $::env(DROOP_OUT)
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -18,14 +21,53 @@ read_def $::env(DROOP_DEF)
 read_spef $::env(DROOP_SPEF)
 set ::env(SIGNOFF_CORNER) $corner
 set ::clock_tree_built 1
-read_sdc constraints/ofe_func.sdc
+read_sdc constraints/ofe_$mode.sdc
 set_propagated_clock [all_clocks]
 set_cmd_units -time ns -capacitance pF
+
+# Period of the case
+# Both shift clocks run at the period that the tables are written for, and in the functional mode clk does.
+set period $::env(DROOP_PERIOD_NS)
+foreach clock [expr {$mode eq "shift" ? {clk pclk} : {clk}}] {
+  set defined [get_property [get_clocks $clock] period]
+  if {abs($defined - $period) > 1e-6} {
+    puts "FAIL: period $period ns given, but constraints/ofe_$mode.sdc runs $clock at [format %g $defined] ns"
+    exit 2
+  }
+}
+
+# Edge of pclk in shift
+# The constraints start both shift clocks at 0, but the tester's edges may lie apart. DROOP_PCLK_EDGE=ports
+# keeps them together at the ports, and registers delays pclk at its port by the difference of the trees'
+# mean insertion delays, so that its registers switch with clk's. Neither is the worse everywhere, so
+# each shift case is solved with both.
+if {$mode eq "shift"} {
+  switch -- $::env(DROOP_PCLK_EDGE) {
+    registers { set pclk_delay [expr {[mean_clock_arrival clk] - [mean_clock_arrival pclk]}] }
+    ports { set pclk_delay 0.0 }
+    default { error "DROOP_PCLK_EDGE $::env(DROOP_PCLK_EDGE) is neither registers nor ports" }
+  }
+  set_clock_latency -source $pclk_delay [get_clocks pclk]
+  puts "shift: pclk edge [format %.3f $pclk_delay] ns after clk's at the ports"
+}
 
 # Workload activity
 # The activity file calls the timer's internal setters, which this session lacks. The same figures go
 # in through set_power_activity, whose density is in transitions per ns here.
-if {[info commands ::sta::set_power_pin_activity] eq ""} {
+# In shift the file is only read for its names, in an interpreter of its own whose pin and port queries
+# find nothing, so that none of its functional figures is set.
+if {$mode eq "shift"} {
+  set reader [interp create]
+  $reader eval {
+    namespace eval ::so {}
+    proc get_pins {args} { return {} }
+    proc get_ports {args} { return {} }
+  }
+  $reader eval [list source $::env(DROOP_ACTIVITY)]
+  namespace eval ::so {}
+  array set ::so::activity [$reader eval {array get ::so::activity}]
+  interp delete $reader
+} elseif {[info commands ::sta::set_power_pin_activity] eq ""} {
   proc ::sta::set_power_pin_activity {pin density duty} {
     set_power_activity -pins $pin -density [expr {$density * 1e-9}] -duty $duty
   }
@@ -33,8 +75,10 @@ if {[info commands ::sta::set_power_pin_activity] eq ""} {
     set_power_activity -input_ports $port -density [expr {$density * 1e-9}] -duty $duty
   }
 }
-namespace eval ::so {}
-source $::env(DROOP_ACTIVITY)
+if {$mode eq "func"} {
+  namespace eval ::so {}
+  source $::env(DROOP_ACTIVITY)
+}
 
 # Activity of another netlist
 # With DROOP_ACTIVITY_MATCH set to a file, the activity may come from a sign-off run of a later netlist
@@ -88,6 +132,41 @@ if {[info exists ::env(DROOP_ACTIVITY_MATCH)] && $::env(DROOP_ACTIVITY_MATCH) ne
   }
 }
 
+# Shift activity
+# Scan data through every chain toggles each flop on every shift edge, and the logic behind the flops
+# follows, so every pin makes one transition a cycle. Pins that the case analysis holds (the test and
+# reset trees, logic behind them, tie cells) stay at their level. Clock pins keep the clocks' own rate.
+# The timer gives that rate only up to the clock gates, but scan_en holds every gate open in shift, so
+# the gated trees are set to it too.
+if {$mode eq "shift"} {
+  set levels {0 {} 1 {}}
+  set toggling {}
+  set gated {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[sta::is_clock $pin]} {
+      if {[lindex [get_property $pin activity] 2] ne "clock"} { lappend gated $pin }
+      continue
+    }
+    if {[get_property $pin is_clock]} continue
+    set value [sta::pin_sim_logic_value $pin]
+    if {$value in {0 1}} {
+      dict lappend levels $value $pin
+    } else {
+      lappend toggling $pin
+    }
+  }
+  foreach value {0 1} {
+    if {[llength [dict get $levels $value]]} {
+      set_power_activity -pins [dict get $levels $value] -density 0 -duty $value
+    }
+  }
+  set_power_activity -pins $toggling -density [expr {1.0 / $period}] -duty 0.5
+  set_power_activity -pins $gated -density [expr {2.0 / $period}] -duty 0.5
+  puts "shift: [llength $toggling] pins at one transition in $period ns,\
+    [llength [dict get $levels 0]] held at 0 and [llength [dict get $levels 1]] at 1,\
+    [llength $gated] pins of the gated clock trees at two"
+}
+
 # Output pins: arrival of each edge, transition, and the net that each drives
 set scene [sta::cmd_scene]
 set outputs {}
@@ -105,6 +184,7 @@ foreach {pin net} $outputs {
   }
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
   lassign [get_property $pin activity] density duty origin
+  if {$mode eq "shift" && [sta::is_clock $pin]} { set origin clock }
   lappend rows [list [string map {\\ {}} [get_full_name [$pin instance]]] [get_property $pin lib_pin_name] \
     {*}$arrivals $slew [string map {\\ {}} [get_full_name $net]] [$net capacitance $scene max] $density $duty $origin]
 }
@@ -127,45 +207,52 @@ puts "workload power of [dict size $workload] cells"
 # file sets every load pin too, so the new figure goes on the whole net, not only on its driver.
 # The trees of scan_en and test_mode take the unit of the scan flops that they drive, but the functional
 # constraints hold them constant, so they keep their workload activity (none).
-set units [open $::env(DROOP_UNITS)]
-set bound_units {}
-set test_trees 0
-while {[gets $units line] >= 0} {
-  lassign $line name unit
-  if {$unit ni {lanes window}} continue
-  if {[regexp {^(scan_en|test_mode)_(tree_|buffer)} $name]} {
-    incr test_trees
-    continue
+# Shift has no bound of its own beyond its activity, so its bound columns repeat it.
+if {$mode eq "shift"} {
+  set bound $workload
+  set bound_density [lmap {pin net} $outputs { lindex [get_property $pin activity] 0 }]
+} else {
+  set units [open $::env(DROOP_UNITS)]
+  set bound_units {}
+  set test_trees 0
+  while {[gets $units line] >= 0} {
+    lassign $line name unit
+    if {$unit ni {lanes window}} continue
+    if {[regexp {^(scan_en|test_mode)_(tree_|buffer)} $name]} {
+      incr test_trees
+      continue
+    }
+    dict set bound_units $name 1
   }
-  dict set bound_units $name 1
-}
-close $units
-if {![dict size $bound_units]} { error "$::env(DROOP_UNITS): no cell of the lanes or window" }
-set floor [expr {1e9 / $::env(DROOP_PERIOD_NS)}]
+  close $units
+  if {![dict size $bound_units]} { error "$::env(DROOP_UNITS): no cell of the lanes or window" }
+  set floor [expr {1e9 / $::env(DROOP_PERIOD_NS)}]
 
-# Every read of an activity after a change propagates the activities again, so the nets are found
-# first and changed after.
-set slow_nets {}
-foreach {pin net} $outputs {
-  if {![dict exists $bound_units [string map {\\ {}} [get_full_name [$pin instance]]]]} continue
-  if {[get_property $pin is_clock]} continue
-  if {[lindex [get_property $pin activity] 0] < $floor} { lappend slow_nets $net }
-}
-foreach net $slow_nets {
-  set_power_activity -pins [get_pins -of_objects $net] -density [expr {$floor * 1e-9}] -duty 0.5
-}
-puts "bound: [llength $slow_nets] nets of [dict size $bound_units] lanes and window cells raised to one transition a cycle, $test_trees cells of the test trees left at their workload activity"
-set bound [leaf_power]
-set bound_density {}
-foreach {pin net} $outputs {
-  lappend bound_density [lindex [get_property $pin activity] 0]
+  # Every read of an activity after a change propagates the activities again, so the nets are found
+  # first and changed after.
+  set slow_nets {}
+  foreach {pin net} $outputs {
+    if {![dict exists $bound_units [string map {\\ {}} [get_full_name [$pin instance]]]]} continue
+    if {[get_property $pin is_clock]} continue
+    if {[lindex [get_property $pin activity] 0] < $floor} { lappend slow_nets $net }
+  }
+  foreach net $slow_nets {
+    set_power_activity -pins [get_pins -of_objects $net] -density [expr {$floor * 1e-9}] -duty 0.5
+  }
+  puts "bound: [llength $slow_nets] nets of [dict size $bound_units] lanes and window cells raised to one transition a cycle, $test_trees cells of the test trees left at their workload activity"
+  set bound [leaf_power]
+  set bound_density {}
+  foreach {pin net} $outputs {
+    lappend bound_density [lindex [get_property $pin activity] 0]
+  }
 }
 
 # Clock energy
 # With every pin off the clock network held still, what is left of a cell's internal power comes
-# from its clock pins alone.
+# from its clock pins alone. In shift the gated trees belong to the network.
 set still {}
 foreach pin [get_pins -hierarchical *] {
+  if {$mode eq "shift" && [sta::is_clock $pin]} continue
   if {![get_property $pin is_clock]} { lappend still $pin }
 }
 set_power_activity -pins $still -density 0 -duty 0

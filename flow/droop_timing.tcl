@@ -1,6 +1,8 @@
 # Timing of the final layout at one corner, as it is and with the late derate of each cell's supply drop
 
 set library_corner $::env(DROOP_CORNER)
+set mode [expr {[info exists ::env(DROOP_MODE)] ? $::env(DROOP_MODE) : "func"}]
+if {$mode ni {func shift}} { error "DROOP_MODE $mode is neither func nor shift" }
 switch -glob -- $library_corner {
   ss_* { set delay max; set check setup; set factor_column k_ss; set drop_column drop_ss_mv }
   ff_* { set delay min; set check hold; set factor_column k_ff; set drop_column drop_ff_mv }
@@ -23,10 +25,10 @@ read_verilog $::env(DROOP_NETLIST)
 link_design ofe
 read_spef $::env(DROOP_SPEF)
 
-# Functional constraints with this corner's Grade 1 derates, behind the clock tree
+# Constraints of the mode with this corner's Grade 1 derates, behind the clock tree
 set ::env(SIGNOFF_CORNER) $library_corner
 set ::clock_tree_built 1
-read_sdc constraints/ofe_func.sdc
+read_sdc constraints/ofe_$mode.sdc
 if {![info exists ::cell_late]} { puts "FAIL: the constraints set no late cell derate"; exit 2 }
 
 # Every instance by its full name
@@ -91,6 +93,16 @@ proc path_cells {text} {
 }
 
 set scopes [list design {} "lanes and window" $region]
+
+# Shift paths
+# In shift every scan flop takes its scan input, and the path from the flop before it in the chain is
+# the short one that hold depends on.
+if {$mode eq "shift"} {
+  set scan_inputs [get_pins -hierarchical */SCD]
+  if {![llength $scan_inputs]} { puts "FAIL: no scan input pin in the netlist"; exit 2 }
+  lappend scopes "scan inputs" $scan_inputs
+}
+
 set before {}
 foreach {scope through} $scopes {
   dict set before $scope [worst_path $through]
@@ -116,7 +128,7 @@ foreach {scope through} $scopes {
 
 # Report
 set report [open $::env(DROOP_REPORT) w]
-puts $report "Droop timing at $library_corner, $check check, functional mode"
+puts $report "Droop timing at $library_corner, $check check, [dict get {func functional shift "scan shift"} $mode] mode"
 puts $report "netlist $::env(DROOP_NETLIST), parasitics $::env(DROOP_SPEF), factors $::env(DROOP_FACTORS)"
 puts $report "late cell derate $::cell_late times k on [dict size $factors] instances with a supply drop\
   ([llength $region] of them in the lanes and window), SRAMs at their own derate"

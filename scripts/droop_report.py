@@ -14,7 +14,8 @@ REGION = ("lanes", "window")
 # A pixel a little wider than the 13.57 um between rail nodes, so that no column is empty
 PIXEL_UM = 15.0
 CASES = {"bound": "lanes and window at one transition a cycle",
-         "workload": "the workload's busiest cycle"}
+         "workload": "the workload's busiest cycle",
+         "shift": "scan shift, every net at one transition a cycle"}
 
 
 def fail(message):
@@ -43,6 +44,22 @@ def load(folder, case, corner):
             if len(fields) != 3:
                 fail(f"{table}:{number}: unparsed line")
             owners[fields[0]].append((fields[1], int(fields[2])))
+    return result, owners
+
+
+def load_worse(folders, case, corner):
+    """The worse of several solutions of one layout, case and corner at every supply location."""
+    result, owners = load(folders[0], case, corner)
+    for folder in folders[1:]:
+        other, other_owners = load(folder, case, corner)
+        if other_owners != owners or not (numpy.array_equal(other["x"], result["x"])
+                                          and numpy.array_equal(other["y"], result["y"])):
+            fail(f"{folder} and {folders[0]} do not hold the same supply locations for {case} at {corner}")
+        deeper = other["droop_mv"] > result["droop_mv"]
+        result["droop_mv"] = numpy.where(deeper, other["droop_mv"], result["droop_mv"])
+        result["time_ns"] = numpy.where(deeper, other["time_ns"], result["time_ns"])
+        for key in ("static_mv", "by_cycle_mv", "vdd_drop_mv", "vss_rise_mv"):
+            result[key] = numpy.maximum(result[key], other[key])
     return result, owners
 
 
@@ -95,7 +112,8 @@ def picture(result, corner, case, label, path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--results", required=True, help="folder of the model's results")
+    parser.add_argument("--results", nargs="+", required=True,
+                        help="folder of the model's results, or several whose worse is taken at every location")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--cases", nargs="+", choices=sorted(CASES), required=True,
                         help="cases of activity, the first judged against the allowance, the others reported")
@@ -105,12 +123,14 @@ def main():
     parser.add_argument("--pictures", action="store_true", help="write droop_CASE_CORNER.png beside the report")
     arguments = parser.parse_args()
 
-    loaded = {(case, corner): load(arguments.results, case, corner)
+    loaded = {(case, corner): load_worse(arguments.results, case, corner)
               for case in arguments.cases for corner in arguments.corners}
     provisional = any(bool(result["provisional"]) for result, owners in loaded.values())
     lines = [f"Supply droop, {arguments.label}"]
     if provisional:
         lines.append("PROVISIONAL: busiest-cycle factors were not given, every unit at factor 1.0")
+    if len(arguments.results) > 1:
+        lines.append(f"worse at every location of the solutions in {', '.join(arguments.results)}")
     failures = []
     by_corner = {}
     for (case, corner), (result, owners) in loaded.items():
