@@ -48,6 +48,7 @@ signoff-mutants:
 -include flow/em_grid.mk
 -include flow/droop_timing.mk
 -include flow/droop.mk
+-include flow/droop_shift.mk
 -include flow/droop_placed.mk
 -include flow/analysis.mk
 

@@ -12,7 +12,7 @@ ANALYSIS_ECO := EM_DEF=build/eco/final/ofe.def EM_NETLIST=build/eco/final/ofe.v 
 ANALYSIS_REV3 := EM_DEF=build/rev3/final/ofe.def EM_NETLIST=build/rev3/final/ofe.v EM_SIGNOFF=build/signoff/ofe_rev3 \
   EM_DIR=build/analysis/rev3 DROOP_DEF=build/rev3/final/ofe.def DROOP_NETLIST=build/rev3/final/ofe.v \
   DROOP_SIGNOFF=build/signoff/ofe_rev3 DROOP_DIR=build/analysis/rev3 BUSY_SIGNOFF=build/signoff/ofe
-ANALYSES := em-grid em-signal droop droop-timing
+ANALYSES := em-grid em-signal droop droop-timing droop-shift droop-timing-shift
 
 .PHONY: $(foreach analysis,$(ANALYSES),$(analysis)-base $(analysis)-eco $(analysis)-rev3) analysis-cases \
   analysis-layout-cases
@@ -43,6 +43,7 @@ analysis-cases:
 analysis-layout-cases:
 	$(MAKE) --no-print-directory busy-cycle-cases BUSY_SIGNOFF=build/signoff/ofe
 	$(MAKE) --no-print-directory droop-timing-cases
+	$(MAKE) --no-print-directory droop-shift-cases
 	$(MAKE) --no-print-directory droop-placed-cases
 
 # Picture of the judged droop on revision 3 for the README, from make droop-rev3, which writes it
