@@ -229,6 +229,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   place_decap_and_fill $report_dir/decap.rpt
 }
 
+# Second cuts at the clock drivers' outputs, in a revision whose settings name their cut layers
+if {[info exists clock_cut_layers]} {
+  source flow/clock_cuts.tcl
+  add_clock_cuts $report_dir/clock_cuts.rpt
+}
+
 check_placement -verbose -report_file_name $stage_dir/eco_placement_faults.rpt
 check_antennas -report_file $report_dir/eco_antennas.rpt
 

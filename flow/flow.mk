@@ -95,7 +95,7 @@ $(eval $(call layout_stage,9_route,route,$(STAGE_DIR)/8_cts.odb flow/trunk_repai
   flow/clock_balance.tcl))
 
 # ECO on the routed design: slow drivers upsized, presetn buffered
-$(eval $(call layout_stage,10_eco,eco,$(STAGE_DIR)/9_route.odb flow/trunk_repair.tcl flow/decap.tcl))
+$(eval $(call layout_stage,10_eco,eco,$(STAGE_DIR)/9_route.odb flow/trunk_repair.tcl flow/decap.tcl flow/clock_cuts.tcl))
 
 # Reports of a stage: name, stage
 define stage_report
