@@ -15,7 +15,7 @@ PLACED_BUSY ?= build/analysis/busy_cycle.tsv
 # Share of the placed netlist's pins that may lack an activity entry
 PLACED_ACTIVITY_MISSING ?= 0.05
 PLACED_CORNERS := ss_100C_1v60 ff_n40C_1v95
-PLACED_SCRIPTS := flow/droop_placed.tcl flow/decap.tcl flow/common.tcl flow/settings.tcl tools/layout_hooks.tcl \
+PLACED_SCRIPTS := flow/droop_placed.tcl flow/decap.tcl flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS) tools/layout_hooks.tcl \
   constraints/ofe_func.sdc constraints/ofe_shift.sdc constraints/grade1.tcl constraints/ports.tcl
 
 .PHONY: droop-placed droop-placed-cases droop-placed-force

@@ -19,3 +19,21 @@ rev4-place rev4-cts rev4-route: rev4-%: eco-source
 rev4-layout: eco-source
 	$(REV4_MAKE) final
 	$(REV4_MAKE) eco
+
+# Candidates of the plan, each built to its clock-tree stage and judged there by the droop trial at
+# placement, with the activity of revision 4's sign-off run (the synthesized netlist is the same). The
+# chosen one, rev4/settings.tcl, is candidate E.
+REV4_SIGNOFF ?= build/signoff/ofe_rev4
+REV4_CANDIDATES := a b c d
+.PHONY: rev4-candidates $(addprefix rev4-candidate-,$(REV4_CANDIDATES) e)
+
+rev4-candidates: $(addprefix rev4-candidate-,$(REV4_CANDIDATES) e)
+
+candidate_settings = $(if $(filter e,$(1)),$(REV4_SETTINGS),rev4/candidates/$(1).tcl)
+candidate_flow = $(if $(filter e,$(1)),$(REV4_FLOW_DIR),build/rev4_$(1)/flow)
+$(addprefix rev4-candidate-,$(REV4_CANDIDATES) e): rev4-candidate-%: eco-source
+	$(MAKE) --no-print-directory FLOW_DIR=$(call candidate_flow,$*) RTL_FILE_LIST=$(ECO_SRC)/rtl/files.f \
+	  FLOW_SETTINGS=$(call candidate_settings,$*) IMAGE_DIR=$(dir $(call candidate_flow,$*))images cts
+	$(MAKE) --no-print-directory droop-placed FLOW_SETTINGS=$(call candidate_settings,$*) \
+	  PLACED_STAGE=$(call candidate_flow,$*)/stages/8_cts.odb PLACED_DIR=build/analysis/rev4_placed_$* \
+	  PLACED_SIGNOFF=$(REV4_SIGNOFF)
