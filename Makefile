@@ -74,7 +74,7 @@ signoff:
 	  rev3-vias:rev3-vias-check rev3-layout:rev3-layout rev3-signoff-run:rev3-signoff-run rev3-netlist:rev3-netlist \
 	  rev3-floorplan:rev3-floorplan rev3-trunks:rev3-trunks rev3-views:rev3-views-check \
 	  rev3-views-fault:rev3-views-landing-fault rev3-em-grid:em-grid-rev3 rev3-em-signal:em-signal-rev3 \
-	  rev3-droop:droop-rev3 rev3-droop-timing:droop-timing-rev3 \
+	  rev3-droop:droop-rev3 rev3-droop-timing:droop-timing-rev3 cell-capacitance:cell-capacitance-check \
 	  analysis-cases:analysis-cases analysis-layout-cases:analysis-layout-cases
 
 # SIGNOFF_FLAGS can add --release, or --record after a change that moves the recorded figures

@@ -37,6 +37,7 @@ analysis-cases:
 	$(MAKE) --no-print-directory em-signal-cases
 	$(MAKE) --no-print-directory clock-cuts-cases
 	$(MAKE) --no-print-directory droop-cases
+	$(MAKE) --no-print-directory cell-capacitance-cases
 	$(MAKE) --no-print-directory rev3-cases
 
 # Bad inputs that need the layout and its sign-off run

@@ -18,6 +18,7 @@ DROOP_CORNERS := ss_100C_1v60 ff_n40C_1v95
 DROOP_SRAM := build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8
 DROOP_TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 DROOP_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+DROOP_CELL_CAPACITANCE := flow/cell_capacitance.tsv
 DROOP_MODEL := $(DROOP_PYTHON) scripts/droop_model.py --tech-lef $(DROOP_TECH_LEF) --settings flow/settings.tcl
 DROOP_SCRIPTS := scripts/droop_model.py scripts/unit_map.py flow/settings.tcl
 DROOP_BUSY_OPTION = $(if $(DROOP_BUSY),--busy $(DROOP_BUSY),--provisional)
@@ -27,7 +28,7 @@ DROOP_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design
 # cycle is reported beside it.
 DROOP_RUNS := bound workload
 
-.PHONY: droop droop-cases
+.PHONY: droop droop-cases cell-capacitance cell-capacitance-check cell-capacitance-cases
 # Static pattern rules, so that a missing input such as the busy-cycle table stops the run instead of
 # leaving an older result in place
 DROOP_PINS := $(foreach corner,$(DROOP_CORNERS),$(DROOP_DIR)/currents/pins_$(corner).tsv)
@@ -105,3 +106,31 @@ droop-cases: tests/cases/droop_small.py tests/cases/droop_overload.tsv tests/cas
 	  || (echo "FAIL the unfed strap failed for another reason"; cat $(DROOP_CASE_DIR)/unfed_strap.log; exit 1)
 	@echo "droop cases: the solver matches the simulator, the small block passes, the overload fails on the lanes," \
 	  "the unfed strap is refused"
+
+# Supply capacitance of every cell of the library in its held states at both droop corners, made again
+# into build/ and held to the committed table (733 s on three CPUs, so outside CI)
+CELL_CAPACITANCE_DIR := build/cell_capacitance
+CELL_CAPACITANCE_CPUS ?= $(SIM_CPUS)
+CELL_CAPACITANCE_RUN = $(DROOP_PYTHON) scripts/cell_capacitance.py --cpus $(CELL_CAPACITANCE_CPUS)
+cell-capacitance: scripts/cell_capacitance.py
+	@rm -rf $(CELL_CAPACITANCE_DIR)/decks && mkdir -p $(CELL_CAPACITANCE_DIR)
+	$(CELL_CAPACITANCE_RUN) --out $(CELL_CAPACITANCE_DIR)/cell_capacitance.tsv --work $(CELL_CAPACITANCE_DIR)/decks
+
+cell-capacitance-check: cell-capacitance
+	@diff $(DROOP_CELL_CAPACITANCE) $(CELL_CAPACITANCE_DIR)/cell_capacitance.tsv \
+	  && echo "PASS $(DROOP_CELL_CAPACITANCE) is the generator's table" \
+	  || (echo "FAIL $(DROOP_CELL_CAPACITANCE) differs from the table made again"; exit 1)
+
+# The generator's own case: a flop whose Liberty gives Q from the other stored value, which the check
+# of the held states must refuse
+cell-capacitance-cases: scripts/cell_capacitance.py tests/cases/cell_capacitance_swapped.sed
+	@rm -rf $(CELL_CAPACITANCE_DIR)/cases && mkdir -p $(CELL_CAPACITANCE_DIR)/cases
+	@sed -f tests/cases/cell_capacitance_swapped.sed \
+	  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  > $(CELL_CAPACITANCE_DIR)/cases/swapped.lib
+	@if $(CELL_CAPACITANCE_RUN) --cells '__dfxtp_1$$' --liberty $(CELL_CAPACITANCE_DIR)/cases/swapped.lib \
+	  --out $(CELL_CAPACITANCE_DIR)/cases/swapped.tsv --work $(CELL_CAPACITANCE_DIR)/cases/decks \
+	  > $(CELL_CAPACITANCE_DIR)/cases/swapped.log 2>&1; then echo "FAIL the swapped flop was accepted"; exit 1; fi
+	@grep -q "^error: sky130_fd_sc_hd__dfxtp_1 .*: output Q at .* expected" $(CELL_CAPACITANCE_DIR)/cases/swapped.log \
+	  && echo "PASS cell capacitance case: $$(grep -m1 '^error' $(CELL_CAPACITANCE_DIR)/cases/swapped.log)" \
+	  || (echo "FAIL the swapped flop failed for another reason"; cat $(CELL_CAPACITANCE_DIR)/cases/swapped.log; exit 1)
