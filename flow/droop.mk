@@ -19,8 +19,9 @@ DROOP_SRAM := build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8
 DROOP_TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 DROOP_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 DROOP_CELL_CAPACITANCE := flow/cell_capacitance.tsv
-DROOP_MODEL := $(DROOP_PYTHON) scripts/droop_model.py --tech-lef $(DROOP_TECH_LEF) --settings flow/settings.tcl
-DROOP_SCRIPTS := scripts/droop_model.py scripts/unit_map.py flow/settings.tcl
+DROOP_MODEL := $(DROOP_PYTHON) scripts/droop_model.py --tech-lef $(DROOP_TECH_LEF) --settings flow/settings.tcl \
+  --cell-capacitance $(DROOP_CELL_CAPACITANCE)
+DROOP_SCRIPTS := scripts/droop_model.py scripts/unit_map.py flow/settings.tcl $(DROOP_CELL_CAPACITANCE)
 DROOP_BUSY_OPTION = $(if $(DROOP_BUSY),--busy $(DROOP_BUSY),--provisional)
 
 DROOP_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
@@ -76,15 +77,19 @@ $(DROOP_DIR)/droop.rpt: $(DROOP_BOUND) $(DROOP_WORKLOAD) scripts/droop_report.py
 	  --instances $(DROOP_DIR)/droop_instances.tsv --pictures; status=$$?; \
 	  if [ $$status -eq 0 ]; then mv $@.new $@; else mv $@.new $(DROOP_DIR)/droop_failed.rpt; exit 1; fi
 
-# Own cases: the solver against the simulator on a small block, which must pass, the same block with the
-# lanes six times busier, which must fail the allowance, and the block with a strap that has no pin
+# Own cases: the solver against the simulator on a small block, which must pass; the block with the
+# lanes six times busier, which must fail the allowance; and bad inputs, each refused with its own
+# message (expect line of the case): a strap without a pin, a capacitance table without a placed master
+# and one whose decap figures are not the settings'.
 DROOP_CASE_DIR := build/droop_cases
 DROOP_SMALL = $(DROOP_MODEL) --lef $(DROOP_CELL_LEF) --corner ss_100C_1v60 --volts 1.60 \
   --power $(DROOP_CASE_DIR)/droop_small_power.tsv --sram-power $(DROOP_CASE_DIR)/droop_small_power.tsv \
   --pins $(DROOP_CASE_DIR)/droop_small_pins.tsv --sram-clocks $(DROOP_CASE_DIR)/droop_small_sram_clocks.tsv \
   --spef $(DROOP_CASE_DIR)/droop_small.spef
-droop-cases: tests/cases/droop_small.py tests/cases/droop_overload.tsv tests/cases/droop_unfed_strap.awk \
-  $(DROOP_SCRIPTS) scripts/droop_report.py
+DROOP_REFUSED := droop_unfed_strap:droop_small.def:def droop_capacitance_missing:droop_small.def:table \
+  droop_capacitance_decap:droop_small.def:table
+droop-cases: tests/cases/droop_small.py tests/cases/droop_overload.tsv $(foreach case,$(DROOP_REFUSED), \
+  tests/cases/$(firstword $(subst :, ,$(case))).awk) $(DROOP_SCRIPTS) scripts/droop_report.py
 	@rm -rf $(DROOP_CASE_DIR) && mkdir -p $(DROOP_CASE_DIR)
 	$(DROOP_PYTHON) tests/cases/droop_small.py --out $(DROOP_CASE_DIR)
 	$(DROOP_SMALL) --def $(DROOP_CASE_DIR)/droop_small.def --case bound --busy $(DROOP_CASE_DIR)/droop_small_busy.tsv \
@@ -98,14 +103,21 @@ droop-cases: tests/cases/droop_small.py tests/cases/droop_overload.tsv tests/cas
 	  > $(DROOP_CASE_DIR)/overload.log; then echo "FAIL the overload case passed the droop check"; exit 1; fi
 	@grep -q "^FAIL ss_100C_1v60 lanes " $(DROOP_CASE_DIR)/overload/droop.rpt \
 	  || (echo "FAIL the overload case failed for another reason"; cat $(DROOP_CASE_DIR)/overload.log; exit 1)
-	@awk -f tests/cases/droop_unfed_strap.awk $(DROOP_CASE_DIR)/droop_small.def > $(DROOP_CASE_DIR)/unfed_strap.def
-	@if $(DROOP_SMALL) --def $(DROOP_CASE_DIR)/unfed_strap.def --case bound --busy $(DROOP_CASE_DIR)/droop_small_busy.tsv \
-	  --out $(DROOP_CASE_DIR)/unfed_strap > $(DROOP_CASE_DIR)/unfed_strap.log 2>&1; then \
-	  echo "FAIL the block with an unfed strap was solved"; exit 1; fi
-	@grep -q "has no source at its west end" $(DROOP_CASE_DIR)/unfed_strap.log \
-	  || (echo "FAIL the unfed strap failed for another reason"; cat $(DROOP_CASE_DIR)/unfed_strap.log; exit 1)
+	@failed=0; for case in $(DROOP_REFUSED); do \
+	  name=$${case%%:*}; layout=$$(echo $$case | cut -d: -f2); edits=$${case##*:}; \
+	  expect=$$(sed -n '1s/^# expect: //p' tests/cases/$$name.awk); \
+	  def=$(DROOP_CASE_DIR)/$$layout; table=$(DROOP_CELL_CAPACITANCE); \
+	  if [ $$edits = def ]; then def=$(DROOP_CASE_DIR)/$$name.def; awk -f tests/cases/$$name.awk $(DROOP_CASE_DIR)/$$layout > $$def; \
+	  else table=$(DROOP_CASE_DIR)/$$name.tsv; awk -f tests/cases/$$name.awk $(DROOP_CELL_CAPACITANCE) > $$table; fi; \
+	  if $(DROOP_SMALL) --def $$def --cell-capacitance $$table --case bound --busy $(DROOP_CASE_DIR)/droop_small_busy.tsv \
+	    --out $(DROOP_CASE_DIR)/$$name > $(DROOP_CASE_DIR)/$$name.log 2>&1; then \
+	    echo "FAIL $$name: solved"; failed=$$((failed + 1)); \
+	  elif [ -z "$$expect" ] || ! grep -qF "$$expect" $(DROOP_CASE_DIR)/$$name.log; then \
+	    echo "FAIL $$name: refused, but not for '$$expect'"; cat $(DROOP_CASE_DIR)/$$name.log; failed=$$((failed + 1)); \
+	  else echo "PASS $$name: $$(grep -m1 '^error' $(DROOP_CASE_DIR)/$$name.log)"; fi; \
+	done; [ $$failed -eq 0 ]
 	@echo "droop cases: the solver matches the simulator, the small block passes, the overload fails on the lanes," \
-	  "the unfed strap is refused"
+	  "the bad inputs are refused"
 
 # Supply capacitance of every cell of the library in its held states at both droop corners, made again
 # into build/ and held to the committed table (733 s on three CPUs, so outside CI)

@@ -24,6 +24,8 @@ PIN_OHMS = 0.1
 SRAM_SPEC_W = 0.010
 SRAM_POWER_VOLTS = 1.60
 SRAM_PULSE_NS = 2.0
+# The settings give decap figures to 0.1 fF and the cell capacitance table to 0.01 fF
+DECAP_AGREEMENT_F = 0.055e-15
 # Units whose cells switch on every clock edge whatever the workload, so no busy factor applies
 ALWAYS_BUSY = {"clock_tree", "spares"}
 # Units held at one transition a cycle in the bound case
@@ -417,6 +419,37 @@ def read_decap_table(settings):
     return {words[i]: float(words[i + 1]) * 1e-15 for i in range(0, len(words), 2)}
 
 
+def read_cell_capacitance(path, corner):
+    """Supply capacitance of each cell master at the corner, the minimum over its held states, in F, and
+    the figures at ss for the check against the decap table. None where the table gives none."""
+    rows = {}
+    with open(path) as table:
+        lines = [line for line in table if not line.startswith("#") and line.strip()]
+    if not lines:
+        fail(f"{path} is empty")
+    header = lines[0].rstrip("\n").split("\t")
+    columns = {}
+    for name in (corner, "ss_100C_1v60"):
+        column = f"{name}_min_fF"
+        if column not in header:
+            fail(f"{path} has no column {column}")
+        columns[name] = header.index(column)
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != len(header):
+            fail(f"{path}: row {number} has {len(fields)} fields, the header {len(header)}")
+        figures = {}
+        for name, column in columns.items():
+            text = fields[column]
+            try:
+                figures[name] = None if text == "none" else float(text) * 1e-15
+            except ValueError:
+                fail(f"{path}: row {number}: unread figure {text!r} of {fields[0]}")
+        rows[fields[0]] = figures
+    return {master: figures[corner] for master, figures in rows.items()}, \
+        {master: figures["ss_100C_1v60"] for master, figures in rows.items()}
+
+
 def read_busy(path, units):
     factors = {}
     if path is None:
@@ -633,6 +666,8 @@ def main():
     parser.add_argument("--tech-lef", required=True, help="the kit's technology LEF, for sheet and cut resistance")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and SRAM LEF")
     parser.add_argument("--settings", required=True, help="flow settings with the decap_cells table")
+    parser.add_argument("--cell-capacitance", required=True,
+                        help="supply capacitance of each cell master by corner (flow/cell_capacitance.tsv)")
     parser.add_argument("--corner", required=True)
     parser.add_argument("--volts", type=float, required=True)
     parser.add_argument("--power", required=True, help="instance power table of the corner")
@@ -669,8 +704,9 @@ def main():
     started = time.time()
     frequency = 1e9 / arguments.period_ns
     volts = arguments.volts
-    for path in [arguments.layout, arguments.tech_lef, arguments.settings, arguments.power, arguments.sram_power,
-                 arguments.pins, arguments.sram_clocks, arguments.spef] + arguments.lef + ([arguments.busy] if arguments.busy else []):
+    for path in [arguments.layout, arguments.tech_lef, arguments.settings, arguments.cell_capacitance, arguments.power,
+                 arguments.sram_power, arguments.pins, arguments.sram_clocks, arguments.spef] + arguments.lef \
+            + ([arguments.busy] if arguments.busy else []):
         if not os.path.isfile(path):
             fail(f"missing input {path}")
 
@@ -698,7 +734,6 @@ def main():
             for name, value in unit_map.assign_units(design, outputs).items()}
     units = sorted(set(unit.values()))
     factor = read_busy(arguments.busy, units)
-    decap = read_decap_table(arguments.settings)
     power = read_table(arguments.power)
     sram_power = read_table(arguments.sram_power)
     pins = read_table(arguments.pins)
@@ -719,6 +754,23 @@ def main():
         name, master, place = cells[stray[0]]
         fail(f"{len(stray)} cells sit on no VDD and VSS rail pair, e.g. {name} at ({place[0]:.2f}, {place[1]:.2f}) um")
     placed = [(name.replace("\\", ""), master, int(pair)) for (name, master, place), pair in zip(cells, pair_of_cell)]
+
+    # Cells' own supply capacitance, each master's least over its held states at the corner
+    # Decap cells take the table's figure at the corner as well, once its figures at ss are shown to be
+    # those of the flow's decap_cells table.
+    own, own_ss = read_cell_capacitance(arguments.cell_capacitance, arguments.corner)
+    decap = read_decap_table(arguments.settings)
+    for master, farads in sorted(decap.items()):
+        ours = own_ss.get(master)
+        if ours is None or abs(ours - farads) > DECAP_AGREEMENT_F:
+            shown = "no figure" if ours is None else f"{ours * 1e15:.2f} fF"
+            fail(f"{master}: {shown} at ss in {arguments.cell_capacitance} disagrees with {farads * 1e15:.1f} fF "
+                 f"in the decap_cells table of {arguments.settings}")
+    masters = collections.Counter(master for name, master, pair in placed)
+    missing = sorted(master for master in masters if master not in own)
+    if missing:
+        fail(f"{len(missing)} cell masters of the layout have no row in {arguments.cell_capacitance}: "
+             + ", ".join(f"{master} ({masters[master]} cells)" for master in missing[:6]))
 
     # SRAM landings as pairs: each VDD landing with the nearest VSS landing of the same SRAM
     sram_pairs = {}
@@ -748,10 +800,12 @@ def main():
     no_power = []
     no_arrival = 0
     instance_pair = {}
+    own_by_unit = collections.Counter()
     for name, master, pair in placed:
         instance_pair[name] = pair
-        if master in decap:
-            capacitor_list.append((pair, decap[master]))
+        if own[master]:
+            capacitor_list.append((pair, own[master]))
+            own_by_unit["decap" if master in decap else unit.get(name, "other physical")] += own[master]
         rows = power.get(name)
         if rows is None:
             if name in unit:
@@ -847,7 +901,8 @@ def main():
         capacitance_of_pair[pair] += value
     used = numpy.flatnonzero(capacitance_of_pair > 0)
     capacitors = (pair_nodes[0][used], pair_nodes[1][used], capacitance_of_pair[used])
-    decap_total = sum(decap[m] for n, m, p in placed if m in decap)
+    decap_total = own_by_unit.pop("decap", 0.0)
+    without = sorted(master for master in masters if own[master] is None)
 
     if arguments.provisional:
         activity = "PROVISIONAL: busy factor 1.0 for every unit"
@@ -859,7 +914,14 @@ def main():
     log(f"{len(placed)} cells on {pair_count} supply locations, {len(events)} current pulses in "
         f"{bins} bins of {STEP_NS * 1000:.0f} ps; {no_arrival} switching cells without an arrival placed at 0 ns")
     log(f"decap {decap_total * 1e12:.1f} pF, quiet-net credit {sum(quiet_by_unit.values()) * 1e12:.1f} pF, "
-        f"steady current {steady.sum() * 1e3:.2f} mA")
+        f"cells' own {sum(own_by_unit.values()) * 1e12:.1f} pF, steady current {steady.sum() * 1e3:.2f} mA")
+    log(f"cells' own capacitance by unit (pF), each master's least over its held states at {arguments.corner} "
+        f"from {arguments.cell_capacitance}:")
+    for name, value in sorted(own_by_unit.items(), key=lambda item: -item[1]):
+        log(f"  {name:14s} {value * 1e12:9.2f}")
+    if without:
+        log("  none for the masters without transistors: "
+            + ", ".join(f"{master} ({masters[master]} cells)" for master in without))
     log(f"signal net capacitance {(ground_total + coupling_total) * 1e12:.1f} pF, of which "
         f"{coupling_total * 1e12:.1f} pF ({coupling_total / max(ground_total + coupling_total, 1e-30):.1%}) is coupling "
         f"between nets and left out of the credit")
