@@ -77,17 +77,19 @@ $(DROOP_DIR)/droop.rpt: $(DROOP_BOUND) $(DROOP_WORKLOAD) scripts/droop_report.py
 	  --instances $(DROOP_DIR)/droop_instances.tsv --pictures; status=$$?; \
 	  if [ $$status -eq 0 ]; then mv $@.new $@; else mv $@.new $(DROOP_DIR)/droop_failed.rpt; exit 1; fi
 
-# Own cases: the solver against the simulator on a small block, which must pass; the block with the
-# lanes six times busier, which must fail the allowance; and bad inputs, each refused with its own
-# message (expect line of the case): a strap without a pin, a capacitance table without a placed master
-# and one whose decap figures are not the settings'.
+# Own cases: the solver against the simulator on a small block, which must pass, and on the same block
+# with its met4 straps as pins, whose static drop must be lower; the block with the lanes six times
+# busier, which must fail the allowance; and bad inputs, each refused with its own message (expect line
+# of the case): a strap without a pin, a met4 pin short of both edges, a capacitance table without a
+# placed master and one whose decap figures are not the settings'.
 DROOP_CASE_DIR := build/droop_cases
 DROOP_SMALL = $(DROOP_MODEL) --lef $(DROOP_CELL_LEF) --corner ss_100C_1v60 --volts 1.60 \
   --power $(DROOP_CASE_DIR)/droop_small_power.tsv --sram-power $(DROOP_CASE_DIR)/droop_small_power.tsv \
   --pins $(DROOP_CASE_DIR)/droop_small_pins.tsv --sram-clocks $(DROOP_CASE_DIR)/droop_small_sram_clocks.tsv \
   --spef $(DROOP_CASE_DIR)/droop_small.spef
-DROOP_REFUSED := droop_unfed_strap:droop_small.def:def droop_capacitance_missing:droop_small.def:table \
-  droop_capacitance_decap:droop_small.def:table
+DROOP_REFUSED := droop_unfed_strap:droop_small.def:def droop_met4_pin_short:droop_small_met4_pins.def:def \
+  droop_capacitance_missing:droop_small.def:table droop_capacitance_decap:droop_small.def:table
+DROOP_STATIC = $$(sed -n 's/^static drop, worst location: \([0-9.]*\) mV.*/\1/p' $(1))
 droop-cases: tests/cases/droop_small.py tests/cases/droop_overload.tsv $(foreach case,$(DROOP_REFUSED), \
   tests/cases/$(firstword $(subst :, ,$(case))).awk) $(DROOP_SCRIPTS) scripts/droop_report.py
 	@rm -rf $(DROOP_CASE_DIR) && mkdir -p $(DROOP_CASE_DIR)
@@ -96,6 +98,16 @@ droop-cases: tests/cases/droop_small.py tests/cases/droop_overload.tsv $(foreach
 	  --spice $(DROOP_CASE_DIR)/droop_small.sp --out $(DROOP_CASE_DIR)/small
 	$(DROOP_PYTHON) scripts/droop_report.py --results $(DROOP_CASE_DIR)/small --corners ss_100C_1v60 --cases bound \
 	  --label "droop_small case" --report $(DROOP_CASE_DIR)/small/droop.rpt
+	$(DROOP_SMALL) --def $(DROOP_CASE_DIR)/droop_small_met4_pins.def --case bound \
+	  --busy $(DROOP_CASE_DIR)/droop_small_busy.tsv --spice $(DROOP_CASE_DIR)/droop_small_met4_pins.sp \
+	  --out $(DROOP_CASE_DIR)/met4_pins
+	@grep -q "strap ends through .* 6 north, 6 south" $(DROOP_CASE_DIR)/met4_pins/model_bound_ss_100C_1v60.log \
+	  || (echo "FAIL the met4 pins were not fed at both ends"; exit 1)
+	@plain=$(call DROOP_STATIC,$(DROOP_CASE_DIR)/small/model_bound_ss_100C_1v60.log); \
+	  pinned=$(call DROOP_STATIC,$(DROOP_CASE_DIR)/met4_pins/model_bound_ss_100C_1v60.log); \
+	  echo "static drop of the small block: $$plain mV, with its met4 straps as pins $$pinned mV"; \
+	  awk -v plain="$$plain" -v pinned="$$pinned" 'BEGIN { exit !(plain != "" && pinned != "" && pinned < plain) }' \
+	  || (echo "FAIL the met4 pins did not lower the static drop"; exit 1)
 	$(DROOP_SMALL) --def $(DROOP_CASE_DIR)/droop_small.def --case workload --busy tests/cases/droop_overload.tsv \
 	  --out $(DROOP_CASE_DIR)/overload
 	@if $(DROOP_PYTHON) scripts/droop_report.py --results $(DROOP_CASE_DIR)/overload --corners ss_100C_1v60 \
@@ -116,8 +128,8 @@ droop-cases: tests/cases/droop_small.py tests/cases/droop_overload.tsv $(foreach
 	    echo "FAIL $$name: refused, but not for '$$expect'"; cat $(DROOP_CASE_DIR)/$$name.log; failed=$$((failed + 1)); \
 	  else echo "PASS $$name: $$(grep -m1 '^error' $(DROOP_CASE_DIR)/$$name.log)"; fi; \
 	done; [ $$failed -eq 0 ]
-	@echo "droop cases: the solver matches the simulator, the small block passes, the overload fails on the lanes," \
-	  "the bad inputs are refused"
+	@echo "droop cases: the solver matches the simulator with and without met4 pins, which lower the static drop," \
+	  "the small block passes, the overload fails on the lanes, the bad inputs are refused"
 
 # Supply capacitance of every cell of the library in its held states at both droop corners, made again
 # into build/ and held to the committed table (733 s on three CPUs, so outside CI)

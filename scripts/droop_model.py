@@ -297,6 +297,33 @@ def build_network(grid, sheet, sram_boxes, keepout_ends=False):
             lower = network.node((net, "sram", x, y))
             landings[(inside[0], net)].append(lower)
         network.resistor(lower, network.node((net, "met5", x, top_y)), ohms)
+
+    # Pin ends on met4
+    # A met4 pin is a vertical strap, and the SoC reaches it only at its end on the north or south die
+    # edge. The pin may be drawn as several boxes on one strap (the strap and a stub at the edge), so
+    # each strap end is fed once, through PIN_OHMS at the strap's node on the edge.
+    network.strap_ends = collections.Counter()
+    fed_ends = set()
+    for net, layer, x0, y0, x1, y1 in grid.pins:
+        if layer != "met4":
+            continue
+        where = (f"{net} met4 pin from ({x0 * scale:.2f}, {y0 * scale:.2f}) to ({x1 * scale:.2f}, "
+                 f"{y1 * scale:.2f}) um")
+        carrier = [x for strap_net, x, low, high, width in grid.straps
+                   if strap_net == net and x0 <= x <= x1 and low <= y0 and y1 <= high]
+        if not carrier:
+            fail(f"{where} lies on no met4 strap of its net")
+        edges = [(edge, y) for edge, y in (("south", grid.die[1]), ("north", grid.die[3])) if y in (y0, y1)]
+        if not edges:
+            fail(f"{where} reaches neither the north nor the south edge")
+        for edge, y in edges:
+            if (net, carrier[0], y) in fed_ends:
+                continue
+            fed_ends.add((net, carrier[0], y))
+            met4[(net, carrier[0])].add(y)
+            network.pin_conductance[network.node((net, "met4", carrier[0], y))] += 1.0 / PIN_OHMS
+            network.strap_ends[edge] += 1
+
     covered = set()
     for net, x, y0, y1, width in grid.straps:
         places = sorted(y for y in met4[(net, x)] if y0 <= y <= y1)
@@ -316,10 +343,12 @@ def build_network(grid, sheet, sram_boxes, keepout_ends=False):
     # strap, tied to the supply through PIN_OHMS.
     ends = []
     for net in NETS:
-        boxes = [pin for pin in grid.pins if pin[0] == net]
-        for box in boxes:
-            if box[1] != "met5":
-                fail(f"{net} pin on {box[1]}: only met5 pins are modelled")
+        for box in grid.pins:
+            if box[0] == net and box[1] not in ("met4", "met5"):
+                fail(f"{net} pin on {box[1]}: only met4 and met5 pins are modelled")
+        boxes = [pin for pin in grid.pins if pin[0] == net and pin[1] == "met5"]
+        if not boxes:
+            fail(f"{net} has no met5 pin")
         west = min(box[2] for box in boxes)
         margin = west - grid.die[0]
         for pin_net, layer, x0, y0, x1, y1 in boxes:
@@ -340,7 +369,7 @@ def build_network(grid, sheet, sram_boxes, keepout_ends=False):
         if "west" not in fed[(net, y, x0, x1)]:
             fail(f"{net} met5 strap at y {y * scale:.2f} um from x {x0 * scale:.2f} to {x1 * scale:.2f} um "
                  f"has no source at its west end")
-    network.strap_ends = collections.Counter(side for sides in fed.values() for side in sides)
+    network.strap_ends.update(side for sides in fed.values() for side in sides)
 
     # Straps on met5
     met5 = collections.defaultdict(list)
@@ -725,7 +754,8 @@ def main():
     network, lines, landings = build_network(grid, sheet, sram_boxes, arguments.keepout_ends)
     log(f"grid of {os.path.basename(arguments.layout)}: {len(network.position)} nodes, {len(network.resistors)} "
         f"resistors, {len(grid.rails)} rails, {len(grid.straps)} met4 and {len(grid.top_straps)} met5 straps, "
-        f"{network.strap_ends['west']} west and {network.strap_ends['east']} east strap ends through {PIN_OHMS} ohm")
+        f"strap ends through {PIN_OHMS} ohm: " + ", ".join(f"{network.strap_ends[edge]} {edge}"
+                                                         for edge in ("west", "east", "north", "south")))
     if not network.position:
         fail("the grid model has no nodes")
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """A 99 x 70 um block with the release grid's rails, straps, vias and pins, a few lane and window
-cells, decap, and their power, pin, parasitic and SRAM clock tables, for the droop model's own tests."""
+cells, decap, and their power, pin, parasitic and SRAM clock tables, for the droop model's own tests.
+A second layout of the same block has its met4 straps run to the north and south edges as pins."""
 
 import argparse
 import os
@@ -41,7 +42,7 @@ def rail_net(line):
     return "VSS" if line % 2 == 0 else "VDD"
 
 
-def write_def(path, cells):
+def write_def(path, cells, met4_pins=False):
     lines = ["# Written by tests/cases/droop_small.py", "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;',
              "DESIGN ofe ;", "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( {DIE[0]} {DIE[1]} ) ( {DIE[2]} {DIE[3]} ) ;"]
     sites = (ROW_X[1] - ROW_X[0]) // 460
@@ -65,6 +66,12 @@ def write_def(path, cells):
         for y in top_y[net]:
             lines.append(f"        + LAYER met5 ( {ROW_X[0] - 50000} {y - place_y - 800} ) ( {ROW_X[1] - 50000} "
                          f"{y - place_y + 800} )")
+        # The met4 straps run to the north and south edges, each drawn as a pin from edge to edge with
+        # a stub at either end, as the grid script draws them
+        for x in (range(STRAP_X[net], ROW_X[1], STRAP_PITCH) if met4_pins else []):
+            for y0, y1 in ((DIE[1], DIE[1] + 300), (DIE[1], DIE[3]), (DIE[3] - 300, DIE[3])):
+                lines.append(f"        + LAYER met4 ( {x - 800 - 50000} {y0 - place_y} ) ( {x + 800 - 50000} "
+                             f"{y1 - place_y} )")
         lines.append(f"        + FIXED ( 50000 {place_y} ) N ;")
     lines.append("END PINS")
 
@@ -77,7 +84,8 @@ def write_def(path, cells):
         for y in top_y[net]:
             wires.append(f"met5 1600 + SHAPE STRIPE ( {ROW_X[0]} {y} ) ( {ROW_X[1]} {y} )")
         for x in strap_x:
-            wires.append(f"met4 1600 + SHAPE STRIPE ( {x} {FIRST_ROW} ) ( {x} {FIRST_ROW + ROWS * ROW_HEIGHT} )")
+            bottom, top = (DIE[1], DIE[3]) if met4_pins else (FIRST_ROW, FIRST_ROW + ROWS * ROW_HEIGHT)
+            wires.append(f"met4 1600 + SHAPE STRIPE ( {x} {bottom} ) ( {x} {top} )")
             for y in top_y[net]:
                 wires.append(f"met4 0 + SHAPE STRIPE ( {x} {y} ) via5_6_1600_1600_1_1_1600_1600")
         for line in range(ROWS + 1):
@@ -105,6 +113,7 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
     cells = LANE_CELLS + WINDOW_CELLS + DECAP_CELLS
     write_def(os.path.join(arguments.out, "droop_small.def"), cells)
+    write_def(os.path.join(arguments.out, "droop_small_met4_pins.def"), cells, met4_pins=True)
 
     with open(os.path.join(arguments.out, "droop_small_power.tsv"), "w") as power, \
             open(os.path.join(arguments.out, "droop_small_pins.tsv"), "w") as pins:
