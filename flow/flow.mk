@@ -32,10 +32,13 @@ export NETLIST := $(SYNTH_DIR)/ofe.v
 export FLOW_THREADS
 
 # Checksums of a stage's inputs. The file is rewritten only when they change, so that make
-# sees a new date only then.
+# sees a new date only then. It is computed on every run, because an input that is taken away, such
+# as FLOW_SETTINGS set for one run and then not, leaves no newer date behind.
+.PHONY: stamp-force
+stamp-force: ;
 define content_stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $^ > $@.new
+	@sha256sum $(filter-out stamp-force,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -69,7 +72,7 @@ $(SRAM_ABSTRACT): $(SRAM_KIT_ABSTRACT)
 	sed -e 's/^\( *\)DIRECTION INPUT *;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
 # Synthesis
-$(STAMP_DIR)/synth.sha: $(RTL_FILE_LIST) $(FLOW_RTL_FILES) tools/synth.tcl $(CONSTRAINTS) $(SRAM_VIEW)
+$(STAMP_DIR)/synth.sha: $(RTL_FILE_LIST) $(FLOW_RTL_FILES) tools/synth.tcl $(CONSTRAINTS) $(SRAM_VIEW) stamp-force
 	$(content_stamp)
 $(NETLIST): $(STAMP_DIR)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
@@ -77,7 +80,7 @@ $(NETLIST): $(STAMP_DIR)/synth.sha
 
 # Layout stages: name, script, input
 define layout_stage
-$(STAMP_DIR)/$(1).sha: flow/$(2).tcl $(3) $(STAGE_COMMON)
+$(STAMP_DIR)/$(1).sha: flow/$(2).tcl $(3) $(STAGE_COMMON) stamp-force
 	$$(content_stamp)
 $(STAGE_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha
 	@mkdir -p $(STAGE_DIR)
