@@ -9,13 +9,16 @@ endif
 
 PLACED_STAGE ?=
 PLACED_DIR ?= build/analysis/placed
+# A revision's settings over the flow's own for the decap of the copy. They are given to that step
+# alone, because the busy table that the droop reads follows release 1.1's flow, which must not see them.
+PLACED_SETTINGS ?=
 # Sign-off run whose activity and SRAM power stand in for the placed netlist's own
 PLACED_SIGNOFF ?= build/signoff/ofe_rev3
 PLACED_BUSY ?= build/analysis/busy_cycle.tsv
 # Share of the placed netlist's pins that may lack an activity entry
 PLACED_ACTIVITY_MISSING ?= 0.05
 PLACED_CORNERS := ss_100C_1v60 ff_n40C_1v95
-PLACED_SCRIPTS := flow/droop_placed.tcl flow/decap.tcl flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS) tools/layout_hooks.tcl \
+PLACED_SCRIPTS := flow/droop_placed.tcl flow/decap.tcl flow/common.tcl flow/settings.tcl $(PLACED_SETTINGS) tools/layout_hooks.tcl \
   constraints/ofe_func.sdc constraints/ofe_shift.sdc constraints/grade1.tcl constraints/ports.tcl
 
 .PHONY: droop-placed droop-placed-cases droop-placed-force
@@ -34,7 +37,7 @@ $(PLACED_DIR)/stage.sha: droop-placed-force
 # Copy with decap and fill: DEF, netlist and the estimated parasitics of each corner
 $(PLACED_DIR)/ofe.def: $(PLACED_DIR)/stage.sha $(SRAM_VIEW) $(SRAM_ABSTRACT)
 	@rm -f $@
-	PLACED_STAGE=$(PLACED_STAGE) PLACED_DIR=$(PLACED_DIR) $(LAYOUT_RUN) flow/droop_placed.tcl \
+	FLOW_SETTINGS=$(PLACED_SETTINGS) PLACED_STAGE=$(PLACED_STAGE) PLACED_DIR=$(PLACED_DIR) $(LAYOUT_RUN) flow/droop_placed.tcl \
 	  > $(PLACED_DIR)/placed.log 2>&1 || { grep "^FAIL" $(PLACED_DIR)/placed.log || tail -20 $(PLACED_DIR)/placed.log; \
 	  rm -f $@; exit 1; }
 	@cat $(PLACED_DIR)/decap.rpt
