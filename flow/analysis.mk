@@ -12,9 +12,14 @@ ANALYSIS_ECO := EM_DEF=build/eco/final/ofe.def EM_NETLIST=build/eco/final/ofe.v 
 ANALYSIS_REV3 := EM_DEF=build/rev3/final/ofe.def EM_NETLIST=build/rev3/final/ofe.v EM_SIGNOFF=build/signoff/ofe_rev3 \
   EM_DIR=build/analysis/rev3 DROOP_DEF=build/rev3/final/ofe.def DROOP_NETLIST=build/rev3/final/ofe.v \
   DROOP_SIGNOFF=build/signoff/ofe_rev3 DROOP_DIR=build/analysis/rev3 BUSY_SIGNOFF=build/signoff/ofe
+ANALYSIS_REV4 := EM_DEF=build/rev4/flow/final/ofe.def EM_NETLIST=build/rev4/flow/final/ofe.v \
+  EM_SIGNOFF=build/signoff/ofe_rev4 EM_DIR=build/analysis/rev4 DROOP_DEF=build/rev4/flow/final/ofe.def \
+  DROOP_NETLIST=build/rev4/flow/final/ofe.v DROOP_SIGNOFF=build/signoff/ofe_rev4 DROOP_DIR=build/analysis/rev4 \
+  BUSY_SIGNOFF=build/signoff/ofe FLOW_SETTINGS=rev4/settings.tcl
 ANALYSES := em-grid em-signal droop droop-timing droop-shift droop-timing-shift
 
-.PHONY: $(foreach analysis,$(ANALYSES),$(analysis)-base $(analysis)-eco $(analysis)-rev3) analysis-cases \
+.PHONY: $(foreach analysis,$(ANALYSES),$(analysis)-base $(analysis)-eco $(analysis)-rev3 $(analysis)-rev4) \
+  analysis-cases \
   analysis-layout-cases
 
 $(foreach analysis,$(ANALYSES),$(analysis)-base): %-base:
@@ -25,6 +30,9 @@ $(foreach analysis,$(ANALYSES),$(analysis)-eco): %-eco:
 
 $(foreach analysis,$(ANALYSES),$(analysis)-rev3): %-rev3:
 	$(MAKE) --no-print-directory $* $(ANALYSIS_REV3)
+
+$(foreach analysis,$(ANALYSES),$(analysis)-rev4): %-rev4:
+	$(MAKE) --no-print-directory $* $(ANALYSIS_REV4)
 
 # The busiest cycle, held to release 1.1's sign-off run, the first that make signoff makes
 .PHONY: busy-cycle-base

@@ -19,8 +19,10 @@ DROOP_SRAM := build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8
 DROOP_TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 DROOP_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 DROOP_CELL_CAPACITANCE := flow/cell_capacitance.tsv
+# A revision whose SoC feeds the met5 straps at the keep-out's edge too gives --keepout-ends here
+DROOP_MODEL_OPTIONS ?=
 DROOP_MODEL := $(DROOP_PYTHON) scripts/droop_model.py --tech-lef $(DROOP_TECH_LEF) --settings flow/settings.tcl \
-  --cell-capacitance $(DROOP_CELL_CAPACITANCE)
+  --cell-capacitance $(DROOP_CELL_CAPACITANCE) $(DROOP_MODEL_OPTIONS)
 DROOP_SCRIPTS := scripts/droop_model.py scripts/unit_map.py flow/settings.tcl $(DROOP_CELL_CAPACITANCE)
 DROOP_BUSY_OPTION = $(if $(DROOP_BUSY),--busy $(DROOP_BUSY),--provisional)
 
