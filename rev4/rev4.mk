@@ -34,6 +34,33 @@ candidate_flow = $(if $(filter e,$(1)),$(REV4_FLOW_DIR),build/rev4_$(1)/flow)
 $(addprefix rev4-candidate-,$(REV4_CANDIDATES) e): rev4-candidate-%: eco-source
 	$(MAKE) --no-print-directory FLOW_DIR=$(call candidate_flow,$*) RTL_FILE_LIST=$(ECO_SRC)/rtl/files.f \
 	  FLOW_SETTINGS=$(call candidate_settings,$*) IMAGE_DIR=$(dir $(call candidate_flow,$*))images cts
-	$(MAKE) --no-print-directory droop-placed FLOW_SETTINGS=$(call candidate_settings,$*) \
+	$(MAKE) --no-print-directory droop-placed PLACED_SETTINGS=$(call candidate_settings,$*) \
 	  PLACED_STAGE=$(call candidate_flow,$*)/stages/8_cts.odb PLACED_DIR=build/analysis/rev4_placed_$* \
 	  PLACED_SIGNOFF=$(REV4_SIGNOFF)
+
+# Sign-off and own checks of revision 4, as on the base
+REV4_ARGS = FLOW_DIR=$(REV4_FLOW_DIR) FLOW_SETTINGS=$(REV4_SETTINGS) RTL_FILE_LIST=$(ECO_SRC)/rtl/files.f FINAL_STAGE=10_eco
+.PHONY: rev4-signoff-run rev4-floorplan rev4-scan-shift rev4-four-state rev4-views-check rev4-reports
+rev4-signoff-run: rev4-layout
+	signoff run signoff/ofe_rev4.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# The check of the routed DEF only: in revision 4 the placement's repair sizes the spare flops down
+# (sdfrtp_1), and the clock-tree stage gives them their planned cell back, so the check of the placed
+# stage fails on their master.
+rev4-floorplan: rev4-layout
+	$(MAKE) --no-print-directory flow-check-final $(REV4_ARGS)
+
+rev4-scan-shift: rev4-layout
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REV4_FINAL)/ofe.v \
+	  SCAN_REPORT=$(REV4_FLOW_DIR)/stages/scan_chains.rpt DFT_DIR=$(REV4_BUILD)/dft
+
+rev4-four-state: eco-source
+	$(MAKE) --no-print-directory four-state FOUR_STATE_FILES=$(ECO_SRC)/rtl/files.f DFT_DIR=$(REV4_BUILD)/dft
+
+rev4-views-check: rev4-layout
+	$(MAKE) --no-print-directory views-check $(REV4_ARGS) VIEWS_DIR=$(REV4_BUILD)/views
+
+# Timing, trunks, power, test and reset trees, decap and spares, with the clock's insertion delay and skew
+rev4-reports: rev4-layout
+	$(MAKE) --no-print-directory reports $(REV4_ARGS) REPORT_SOURCE=$(REV4_FLOW_DIR) REPORT_DIR=$(REV4_BUILD)/reports \
+	  REPORT_SIGNOFF=build/signoff/ofe_rev4

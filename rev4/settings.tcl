@@ -9,10 +9,10 @@ set supply_pin_layers {met4 met5}
 set met4_straps_to_edge 1
 set strap_width_met5 8.0
 
-# Decap in every free site, with room for it beside the lanes: the band between the history and
-# the keep-out widens from 360 to 500 um
+# Decap in every free site
+# The lanes' band stays at 360 um: at 500 um the window's mean distance from the keep-out grew to
+# 254 um, over the floorplan rule's 250 um.
 set decap_target_pf 40000
-set lane_band 500.0
 
 # Hold at ff at the drop: the routed hold repair keeps 0.1 ns instead of 0.05 ns
 set routed_hold_margin 0.1
