@@ -82,14 +82,16 @@ $(DROOP_DIR)/droop.rpt: $(DROOP_BOUND) $(DROOP_WORKLOAD) scripts/droop_report.py
 # Own cases: the solver against the simulator on a small block, which must pass, and on the same block
 # with its met4 straps as pins, whose static drop must be lower; the block with the lanes six times
 # busier, which must fail the allowance; and bad inputs, each refused with its own message (expect line
-# of the case): a strap without a pin, a met4 pin short of both edges, a capacitance table without a
-# placed master and one whose decap figures are not the settings'.
+# of the case): a strap without a pin, a met4 pin short of both edges, vias drawn as rectangles with two
+# cut layers or without their upper metal, a capacitance table without a placed master and one whose
+# decap figures are not the settings'.
 DROOP_CASE_DIR := build/droop_cases
 DROOP_SMALL = $(DROOP_MODEL) --lef $(DROOP_CELL_LEF) --corner ss_100C_1v60 --volts 1.60 \
   --power $(DROOP_CASE_DIR)/droop_small_power.tsv --sram-power $(DROOP_CASE_DIR)/droop_small_power.tsv \
   --pins $(DROOP_CASE_DIR)/droop_small_pins.tsv --sram-clocks $(DROOP_CASE_DIR)/droop_small_sram_clocks.tsv \
   --spef $(DROOP_CASE_DIR)/droop_small.spef
 DROOP_REFUSED := droop_unfed_strap:droop_small.def:def droop_met4_pin_short:droop_small_met4_pins.def:def \
+  droop_via_two_cuts:droop_small.def:def droop_via_no_top:droop_small.def:def \
   droop_capacitance_missing:droop_small.def:table droop_capacitance_decap:droop_small.def:table
 DROOP_STATIC = $$(sed -n 's/^static drop, worst location: \([0-9.]*\) mV.*/\1/p' $(1))
 droop-cases: tests/cases/droop_small.py tests/cases/droop_overload.tsv $(foreach case,$(DROOP_REFUSED), \
