@@ -60,22 +60,41 @@ equiv: build/flow/stages/5_stitch.odb flow/write_netlist.tcl
 
 # Whole sign-off from the committed files: layout to GDS, the sign-off
 # command, and the project's own checks of what it does not measure
-SIGNOFF_CORES ?= 12
 # Revision 2 follows on the release 1.1 database that the first steps rebuild, and revision 3 on
-# revision 2's, with the list of its via arrays checked against revision 2's grid solve.
+# revision 2's, with the list of its via arrays checked against revision 2's grid solve. Revision 4 is
+# built and checked beside them on CPUs of its own, in two phases, because its droop analyses read the
+# busiest-cycle table, which follows release 1.1's sign-off run.
+SIGNOFF_CORES ?= 12
+SIGNOFF_EARLIER_1 := final:final eco:eco base:base-check signoff-run:signoff-run busy-cycle:busy-cycle-base
+SIGNOFF_EARLIER_2 := scan-shift:scan-shift-final \
+  four-state:four-state floorplan:flow-check floorplan-final:flow-check-final views:views-check \
+  reports:reports em-grid:em-grid-base em-signal:em-signal-base droop:droop-base \
+  droop-timing:droop-timing-base eco-layout:eco-layout eco-signoff-run:eco-signoff-run \
+  eco-scan-shift:eco-scan-shift eco-four-state:eco-four-state eco-floorplan:eco-floorplan \
+  eco-trunks:eco-trunks eco-views:eco-views-check eco-reports:eco-reports eco-em-grid:em-grid-eco \
+  eco-em-signal:em-signal-eco eco-droop:droop-eco eco-droop-timing:droop-timing-eco \
+  rev3-vias:rev3-vias-check rev3-layout:rev3-layout rev3-signoff-run:rev3-signoff-run rev3-netlist:rev3-netlist \
+  rev3-floorplan:rev3-floorplan rev3-trunks:rev3-trunks rev3-views:rev3-views-check \
+  rev3-views-fault:rev3-views-landing-fault rev3-em-grid:em-grid-rev3 rev3-em-signal:em-signal-rev3 \
+  rev3-droop:droop-rev3 rev3-droop-timing:droop-timing-rev3 cell-capacitance:cell-capacitance-check \
+  analysis-cases:analysis-cases analysis-layout-cases:analysis-layout-cases
+SIGNOFF_REV4_1 := rev4-layout:rev4-layout rev4-signoff-run:rev4-signoff-run rev4-scan-shift:rev4-scan-shift \
+  rev4-four-state:rev4-four-state rev4-floorplan:rev4-floorplan rev4-views:rev4-views-check \
+  rev4-reports:rev4-reports rev4-em-grid:em-grid-rev4 rev4-em-signal:em-signal-rev4
+SIGNOFF_REV4_2 := rev4-droop:droop-rev4 rev4-droop-timing:droop-timing-rev4 rev4-droop-shift:droop-shift-rev4 \
+  rev4-droop-timing-shift:droop-timing-shift-rev4
+SIGNOFF_EARLIER_CPUS := FLOW_CPUS=0-6 FLOW_THREADS=7 SIM_CPUS=3-6 SIM_THREADS=4 SIGNOFF_CORES=7
+SIGNOFF_REV4_CPUS := FLOW_CPUS=7-14 FLOW_THREADS=8 SIM_CPUS=11-14 SIM_THREADS=4 SIGNOFF_CORES=8
+define signoff_side_by_side
+	$(SIGNOFF_EARLIER_CPUS) scripts/ci.sh $(1) > build/ci/signoff_earlier_$(3).log 2>&1 & earlier=$$!; \
+	  $(SIGNOFF_REV4_CPUS) scripts/ci.sh $(2) > build/ci/signoff_rev4_$(3).log 2>&1; rev4=$$?; \
+	  wait $$earlier; earlier=$$?; cat build/ci/signoff_earlier_$(3).log build/ci/signoff_rev4_$(3).log; \
+	  test $$earlier -eq 0 -a $$rev4 -eq 0
+endef
 signoff:
-	scripts/ci.sh final:final eco:eco base:base-check signoff-run:signoff-run scan-shift:scan-shift-final \
-	  four-state:four-state floorplan:flow-check floorplan-final:flow-check-final views:views-check \
-	  reports:reports busy-cycle:busy-cycle-base em-grid:em-grid-base em-signal:em-signal-base droop:droop-base \
-	  droop-timing:droop-timing-base eco-layout:eco-layout eco-signoff-run:eco-signoff-run \
-	  eco-scan-shift:eco-scan-shift eco-four-state:eco-four-state eco-floorplan:eco-floorplan \
-	  eco-trunks:eco-trunks eco-views:eco-views-check eco-reports:eco-reports eco-em-grid:em-grid-eco \
-	  eco-em-signal:em-signal-eco eco-droop:droop-eco eco-droop-timing:droop-timing-eco \
-	  rev3-vias:rev3-vias-check rev3-layout:rev3-layout rev3-signoff-run:rev3-signoff-run rev3-netlist:rev3-netlist \
-	  rev3-floorplan:rev3-floorplan rev3-trunks:rev3-trunks rev3-views:rev3-views-check \
-	  rev3-views-fault:rev3-views-landing-fault rev3-em-grid:em-grid-rev3 rev3-em-signal:em-signal-rev3 \
-	  rev3-droop:droop-rev3 rev3-droop-timing:droop-timing-rev3 cell-capacitance:cell-capacitance-check \
-	  analysis-cases:analysis-cases analysis-layout-cases:analysis-layout-cases
+	@mkdir -p build/ci
+	@$(call signoff_side_by_side,$(SIGNOFF_EARLIER_1),$(SIGNOFF_REV4_1),1) || status=1; \
+	$(call signoff_side_by_side,$(SIGNOFF_EARLIER_2),$(SIGNOFF_REV4_2),2) || status=1; exit $${status:-0}
 
 # SIGNOFF_FLAGS can add --release, or --record after a change that moves the recorded figures
 SIGNOFF_FLAGS ?=
@@ -91,7 +110,7 @@ scan-shift-final: build/flow/final/ofe.v
 # Checks on every landing
 ci:
 	scripts/ci.sh lint:lint function:signoff-function coverage-mutants:signoff-mutants flow:flow-ci equiv:equiv early:flow-early \
-	  eco-function:eco-function analysis-cases:analysis-cases supply-pins:supply-pin-cases
+	  eco-function:eco-function analysis-cases:analysis-cases supply-pins:supply-pin-cases rev4:rev4-ci
 
 .PHONY: help lint bench signoff-lock signoff-function signoff-mutants equiv ci signoff signoff-run eco-signoff-run \
   scan-shift-final

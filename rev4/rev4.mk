@@ -64,3 +64,10 @@ rev4-views-check: rev4-layout
 rev4-reports: rev4-layout
 	$(MAKE) --no-print-directory reports $(REV4_ARGS) REPORT_SOURCE=$(REV4_FLOW_DIR) REPORT_DIR=$(REV4_BUILD)/reports \
 	  REPORT_SIGNOFF=build/signoff/ofe_rev4
+
+# Checks of revision 4 on every landing, as the base's: its flow through stitching with the stage checks
+# and the floorplan check, and the early sign-off on the stitched placement
+.PHONY: rev4-ci
+rev4-ci: eco-source
+	$(REV4_MAKE) flow-ci
+	signoff run signoff/ofe_rev4.toml --early $(REV4_FLOW_DIR)/stages/5_stitch.def --out build/signoff/rev4_early
