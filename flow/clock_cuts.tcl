@@ -464,6 +464,10 @@ proc cut_clash {neighbourhood layer rect net keep} {
       set metal [expr {[[[ord::get_db_tech] findLayer $layer] getType] ne "CUT"}]
       if {$metal && ($gap < 0 || ($gap == 0 && ![cut_rect_corner $rect $other_rect]))} continue
       set spacing [cut_spacing_needed $layer $width [cut_rect_width $other_rect] "" ""]
+    } elseif {$other eq ""} {
+      # The router's check takes an obstruction as wide metal whatever its own width, so a new shape
+      # keeps the spacing of the widest metal from it (an SRAM's met4 beside its clock pin)
+      set spacing [cut_spacing_needed $layer $width 1000000000 "" ""]
     } else {
       set spacing [cut_spacing_needed $layer $width [cut_rect_width $other_rect] $net $other]
     }
