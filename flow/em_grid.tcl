@@ -136,6 +136,7 @@ foreach net [$block getNets] {
 set die [$block getDieArea]
 set end_ohms $::env(EM_STRAP_END_OHMS)
 set met4_ends {}
+set end_seen {}
 set met5_straps {}
 foreach net $::env(EM_NETS) {
   set straps {}
@@ -148,13 +149,17 @@ foreach net $::env(EM_NETS) {
         } elseif {$layer eq "met4"} {
           set x [expr {([$box xMin] + [$box xMax]) / 2}]
           set reached 0
-          if {[$box yMin] == [$die yMin]} {
-            dict lappend met4_ends $net [list south $x [$box yMin] [$box xMin] [$box xMax]]
+          # A strap's end can be drawn by more than one pin box (the strap and its stub at the edge),
+          # and is fed once
+          foreach {edge y} [list south [$box yMin] north [$box yMax]] {
+            if {$y != [expr {$edge eq "south" ? [$die yMin] : [$die yMax]}]} {
+              continue
+            }
             incr reached
-          }
-          if {[$box yMax] == [$die yMax]} {
-            dict lappend met4_ends $net [list north $x [$box yMax] [$box xMin] [$box xMax]]
-            incr reached
+            if {![dict exists $end_seen "$net $edge $x"]} {
+              dict set end_seen "$net $edge $x" 1
+              dict lappend met4_ends $net [list $edge $x $y [$box xMin] [$box xMax]]
+            }
           }
           if {!$reached} {
             error "$net: met4 pin at x [ord::dbu_to_microns $x] um, y [ord::dbu_to_microns [$box yMin]] to\

@@ -592,7 +592,9 @@ def match_ends(net, sources, met5_pins, met4_pins, die, dbu):
                          "edge": edge, "xy": (x, y), "width": strap[3] - strap[1],
                          "at": f"{side} end ({x:.2f}, {y:.2f})"})
             continue
-        strap = next((rect for rect in met4_pins if point[1] in (rect[1], rect[3]) and point[1] in (die[1], die[3])
+        # A strap's end may be drawn by a stub box as well as the strap's own, so take the longest
+        strap = next((rect for rect in sorted(met4_pins, key=lambda rect: rect[1] - rect[3])
+                      if point[1] in (rect[1], rect[3]) and point[1] in (die[1], die[3])
                       and abs(point[0] * 2 - rect[0] - rect[2]) <= 1), None)
         if strap is None:
             fail_input(f"{net}: source at ({x}, {y}) on no end of a met5 pin or of a met4 pin on the north or "
@@ -800,9 +802,13 @@ def analyse_net(net, rows, sources, layout, macros, instances, sram, limits, vol
     for layer, rect in pins:
         if "west" not in fed[rect]:
             fail_input(f"{net}: strap at y {(rect[1] + rect[3]) / 2 / dbu:.2f} um has no source at its west end")
+    fed_met4 = defaultdict(list)
+    for row in end_rows:
+        if row["layer"] == "met4":
+            fed_met4[(row["strap"][0] + row["strap"][2]) // 2].extend(fed[row["strap"]])
     for rect in met4_pins:
         for side, y in (("south", die[1]), ("north", die[3])):
-            if y in (rect[1], rect[3]) and side not in fed[rect]:
+            if y in (rect[1], rect[3]) and side not in fed_met4[(rect[0] + rect[2]) // 2]:
                 fail_input(f"{net}: met4 pin at x {(rect[0] + rect[2]) / 2 / dbu:.2f} um has no source at its "
                            f"{side} end")
     for row in end_rows:
