@@ -14,8 +14,10 @@ set strap_width_met5 8.0
 # 254 um, over the floorplan rule's 250 um.
 set decap_target_pf 40000
 
-# Hold at ff at the drop: the routed hold repair keeps 0.1 ns instead of 0.05 ns
-set routed_hold_margin 0.1
+# Hold at ff at the drop: the routed hold repair keeps 0.2 ns instead of 0.05 ns. Its working
+# parasitics read about 0.03 ns more than the final extraction, and the drop at ff takes up to 0.09 ns
+# from the paths into gated clock trees.
+set routed_hold_margin 0.2
 
 # Electromigration
 # Each single cut between a clock driver's output and its first branch gets a second cut in the ECO
