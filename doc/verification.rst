@@ -477,6 +477,51 @@ Each was seen to fail once on a bad input.
        ``tests/cases/droop_placed_no_grid.tcl`` (``has no power grid``) and
        ``tests/cases/droop_placed_foreign_activity.tcl`` (``is not of this
        design``) each fail
+   * - the supply capacitance of each cell master in its held states, by
+       AC analysis of the kit's transistor netlist at both droop corners
+     - ``make cell-capacitance-check`` (table made again and compared, about
+       12 minutes on three CPUs), cases in ``make cell-capacitance-cases``
+     - a flop whose Liberty function swaps its stored value is refused,
+       because its held state no longer matches the function
+   * - the droop model's cell capacitance, met4 pin ends and DEF vias
+     - ``make droop-cases``
+     - a table without the block's full adder, a table with decap_12 at
+       45 fF (against 50.8 fF in the settings), a met4 pin cut back to the
+       middle rows, a via drawn with cuts on via2 and via3, and a via whose
+       via3 cuts have no met4 above them are each refused with their message
+   * - supply pins only on the layers that the settings name, met4 supply
+       pins only at the north and south edges, every met4 strap that meets
+       those edges a pin
+     - ``make supply-pin-cases`` (views and floorplan checks)
+     - the met4 pin case without met4 allowed, a met4 supply pin on the west
+       edge, a signal pin on the north edge and a met4 strap at the south
+       edge left without its pin each fail
+   * - grid EM with met4 supply pins fed at their north and south ends
+     - ``make em-grid-cases``
+     - the met4 hand case solved at 0.05 ohm differs from the hand figures,
+       and a met4 pin 0.5 um short of the south edge is refused
+   * - second cuts at the clock drivers only where the kit's spacing holds
+     - ``make clock-cuts`` with its routing check, case in ``make
+       clock-cuts-cases``
+     - a driver hemmed in by another net's met1 must be listed as refused.
+       On revision 4 a via3 pair beside an SRAM's clock pin passed the check
+       at the obstruction's own width and failed sign-off's routing check
+       (0.387 um against 0.4 um), after which obstructions count as wide
+       metal
+   * - supply droop of scan shift and the timing in shift at that drop
+     - ``make droop-shift``, ``make droop-timing-shift``, cases in ``make
+       droop-shift-cases``
+     - the functional period (12.5 ns) and another design's activity are
+       refused
+   * - revision 4's own checks: floorplan and pins of the routed DEF,
+       trunks, views, reports, scan shift through every chain of its final
+       netlist and the four-state run
+     - ``make rev4-floorplan``, ``rev4-views-check``, ``rev4-reports``,
+       ``rev4-scan-shift``, ``rev4-four-state``; the flow's trunk check
+     - the checks are the base's, with their cases as listed above. The
+       floorplan check of revision 4's detailed placement fails on the
+       spare flops' master (sdfrtp_1, which the clock-tree stage turns back
+       into sdfrtp_2), so only the routed DEF is checked
    * - revision 3's via arrays: each listed array found as a single-cut
        via4 of its net, its column on existing met4 and across its met5
        strap, within the kit's via4 and met5 rules and outside the
@@ -506,8 +551,10 @@ Each was seen to fail once on a bad input.
 The EM and droop checks leave out the following. Peak currents are reported
 but not judged, because the kit gives no peak limit. The SRAMs' own ring
 metal and the inside of every cell are not checked. The droop model credits
-no capacitance of the cells themselves or of the SRAMs' arrays, and places
-each cell's charge in one pulse at its latest output arrival, so glitches
-are folded in. Their limits and currents rest on assumptions that the plan
+each cell's own supply capacitance at its least over the held states, but
+not the SRAMs' internal capacitance, whose AC analysis of the whole macro
+did not solve within 20 minutes. It places each cell's charge in one pulse
+at its latest output arrival and counts at most one transition a net in the
+bound case, so glitches are not counted. Their limits and currents rest on assumptions that the plan
 lists (*Electromigration*, *Supply droop*): the kit's lifetime, the mission,
 Ea and n, the SRAMs' 10 mW and the SoC's connection at the strap ends.

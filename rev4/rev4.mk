@@ -21,22 +21,27 @@ rev4-layout: eco-source
 	$(REV4_MAKE) eco
 
 # Candidates of the plan, each built to its clock-tree stage and judged there by the droop trial at
-# placement, with the activity of revision 4's sign-off run (the synthesized netlist is the same). The
-# chosen one, rev4/settings.tcl, is candidate E.
+# placement, with the activity of revision 4's sign-off run (the synthesized netlist is the same).
+# Candidate E is B's layout with the SoC feeding the met5 straps at the keep-out's edge too. Revision 4
+# is E with the routed hold margin and the second cuts at the clock drivers, which act after this stage.
 REV4_SIGNOFF ?= build/signoff/ofe_rev4
-REV4_CANDIDATES := a b c d
-.PHONY: rev4-candidates $(addprefix rev4-candidate-,$(REV4_CANDIDATES) e)
+REV4_CANDIDATES := a b c d e
+REV4_PLACED_MISSING := 0.1
+.PHONY: rev4-candidates $(addprefix rev4-candidate-,$(REV4_CANDIDATES))
 
-rev4-candidates: $(addprefix rev4-candidate-,$(REV4_CANDIDATES) e)
+rev4-candidates: $(addprefix rev4-candidate-,$(REV4_CANDIDATES))
 
-candidate_settings = $(if $(filter e,$(1)),$(REV4_SETTINGS),rev4/candidates/$(1).tcl)
-candidate_flow = $(if $(filter e,$(1)),$(REV4_FLOW_DIR),build/rev4_$(1)/flow)
-$(addprefix rev4-candidate-,$(REV4_CANDIDATES) e): rev4-candidate-%: eco-source
+candidate_settings = rev4/candidates/$(if $(filter e,$(1)),b,$(1)).tcl
+candidate_flow = build/rev4_$(if $(filter e,$(1)),b,$(1))/flow
+# The candidates' placements differ from revision 4's routed netlist in their repair and hold buffers,
+# whose pins take the timer's propagated activity, so up to a tenth of the pins may lack an entry.
+$(addprefix rev4-candidate-,$(REV4_CANDIDATES)): rev4-candidate-%: eco-source
 	$(MAKE) --no-print-directory FLOW_DIR=$(call candidate_flow,$*) RTL_FILE_LIST=$(ECO_SRC)/rtl/files.f \
 	  FLOW_SETTINGS=$(call candidate_settings,$*) IMAGE_DIR=$(dir $(call candidate_flow,$*))images cts
 	$(MAKE) --no-print-directory droop-placed PLACED_SETTINGS=$(call candidate_settings,$*) \
 	  PLACED_STAGE=$(call candidate_flow,$*)/stages/8_cts.odb PLACED_DIR=build/analysis/rev4_placed_$* \
-	  PLACED_SIGNOFF=$(REV4_SIGNOFF)
+	  PLACED_SIGNOFF=$(REV4_SIGNOFF) PLACED_ACTIVITY_MISSING=$(REV4_PLACED_MISSING) \
+	  $(if $(filter e,$*),DROOP_MODEL_OPTIONS=--keepout-ends)
 
 # Sign-off and own checks of revision 4, as on the base
 REV4_ARGS = FLOW_DIR=$(REV4_FLOW_DIR) FLOW_SETTINGS=$(REV4_SETTINGS) RTL_FILE_LIST=$(ECO_SRC)/rtl/files.f FINAL_STAGE=10_eco
