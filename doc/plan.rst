@@ -1366,15 +1366,43 @@ resistances. Between VDD and VSS at each place sit the decap cells that lie
 there (the capacitance of each master from *Decoupling capacitance*) and the
 charge of nets that stay high, half of the capacitance to ground of the nets
 that do not switch in the cycle, at their driver. Coupling capacitance
-between signal nets holds no charge for the rails and is not counted. The
-cells' own well and gate capacitance is left out, which overstates the
-droop.
+between signal nets holds no charge for the rails and is not counted.
+
+Each cell also holds charge between its own supply pins, in the gates,
+junctions and overlaps of its transistors. We found it for every cell of the
+library with a 1 MHz AC analysis of the kit's transistor netlist, VPWR and
+VPB driven against VGND and VNB, at ss (100 C, 1.60 V) and ff (-40 C,
+1.95 V), in every held state: each combination of the inputs at a rail, and
+for flops and latches both stored values with the clock low and high. A
+state counts only when its outputs sit where the Liberty function puts them.
+The figure depends on the state (an inv_1 holds 0.68 fF with its input high
+and 1.56 fF with it low at ss), so the model takes each cell's least figure,
+which also keeps it from counting an input gate twice with the quiet-net
+credit (``flow/cell_capacitance.tsv``, made again and compared by ``make
+cell-capacitance-check`` in about 12 minutes on three CPUs). The decap cells
+come out at the figures above (decap_12 50.75 fF at ss), so the model takes
+every cell from the table, and decap is 3% larger at ff. Fill, tap, diode
+and tie cells have no transistors in the kit's netlist and add nothing; the
+level shifters need a second supply, were not analysed, and a layout that
+places one is refused. The n-well's junction to the substrate is not in the
+kit's netlists and is left out. On revision 3 the cells add 218.5 pF at ss,
+2% of the decap, a third of it in the lanes.
+
+The SRAMs' own capacitance is left out, which overstates the droop at the
+macros. The same analysis of the whole macro (277,250 transistors, 262,144
+in the bit cells) did not reach an operating point within 20 minutes on
+three CPUs in any of five tries, with the netlist as given, with the bit
+cells' models moved to the top level and with the hierarchy expanded
+beforehand.
 
 The SoC reaches the met5 straps at their ends only (*Electromigration*). It
 must hold each strap end at the corner's supply, 1.60 V at ss, with its own
 noise included, through no more than 0.1 ohm, so the block's static drop and
 droop are the only ones below the corner. The model ties each strap end to an
-ideal source through 0.1 ohm.
+ideal source through 0.1 ohm. In revision 4 the SoC also reaches the met4
+straps at their ends on the north and south edges and the met5 straps at the
+keep-out's edge, and the model feeds those ends the same way (*Revision 4:
+supply for the lanes*).
 
 Each cell draws its charge per cycle, Q = P / (V f) from its internal and
 switching power at the corner, as a triangle centred on its output's arrival

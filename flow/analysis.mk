@@ -17,7 +17,7 @@ ANALYSIS_REV4 := EM_DEF=build/rev4/flow/final/ofe.def EM_NETLIST=build/rev4/flow
   EM_SIGNOFF=build/signoff/ofe_rev4 EM_DIR=build/analysis/rev4 DROOP_DEF=build/rev4/flow/final/ofe.def \
   DROOP_NETLIST=build/rev4/flow/final/ofe.v DROOP_SIGNOFF=build/signoff/ofe_rev4 DROOP_DIR=build/analysis/rev4 \
   BUSY_SIGNOFF=build/signoff/ofe DROOP_MODEL_OPTIONS=--keepout-ends EM_KEEPOUT_ENDS=1
-ANALYSES := em-grid em-signal droop droop-timing droop-shift droop-timing-shift
+ANALYSES := em-grid em-signal droop droop-timing droop-shift droop-timing-shift droop-allowance
 
 .PHONY: $(foreach analysis,$(ANALYSES),$(analysis)-base $(analysis)-eco $(analysis)-rev3 $(analysis)-rev4) \
   analysis-cases \

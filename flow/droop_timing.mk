@@ -116,3 +116,30 @@ droop-timing-cases:
 	    echo "FAIL $$name: refused, but not for '$$expect' (log $$log)"; failed=$$((failed + 1)); \
 	  else echo "PASS $$name: $$(grep -m1 "FAIL.*$$expect" "$$log")"; fi; \
 	done; [ $$failed -eq 0 ]
+
+# The droop allowance of a layout, by the plan's derivation (Decoupling capacitance): the drop that,
+# taken by every cell alike, leaves the worst path at ss no setup slack. The timing at the drop runs
+# with each drop in turn on every instance of the layout's droop table, and the zero is interpolated.
+ALLOWANCE_DROPS ?= 30 40 50 60 70 80
+ALLOWANCE_DIR = $(DROOP_DIR)/allowance
+.PHONY: droop-allowance
+droop-allowance: $(DROOP_DIR)/droop_instances.tsv
+	@mkdir -p $(ALLOWANCE_DIR)
+	@rm -f $(ALLOWANCE_DIR)/slack.tsv
+	@for drop in $(ALLOWANCE_DROPS); do \
+	  awk -v drop=$$drop 'BEGIN { FS = OFS = "\t" } NR == 1 { print; next } { $$3 = drop; $$4 = drop; print }' \
+	    $< > $(ALLOWANCE_DIR)/uniform_$$drop.tsv; \
+	  $(MAKE) --no-print-directory droop-timing DROOP_TABLE=$(ALLOWANCE_DIR)/uniform_$$drop.tsv \
+	    DROOP_OUT=$(ALLOWANCE_DIR)/$$drop > $(ALLOWANCE_DIR)/timing_$$drop.log 2>&1; \
+	  slack=$$(sed -n 's/^ss_100C_1v60 setup design: slack .* ns before the drop, \(-*[0-9.]*\) ns after$$/\1/p' \
+	    $(ALLOWANCE_DIR)/timing_$$drop.log); \
+	  test -n "$$slack" || { echo "FAIL: no setup slack at ss in $(ALLOWANCE_DIR)/timing_$$drop.log"; exit 1; }; \
+	  printf '%s\t%s\n' $$drop $$slack >> $(ALLOWANCE_DIR)/slack.tsv; \
+	done
+	@awk 'BEGIN { FS = "\t" } { if (NR > 1 && last_slack >= 0 && $$2 < 0 && zero == "") \
+	    zero = last_drop + last_slack * ($$1 - last_drop) / (last_slack - $$2); \
+	    printf "drop %s mV: worst setup slack at ss %s ns\n", $$1, $$2; last_drop = $$1; last_slack = $$2 } \
+	  END { if (zero == "") { print "FAIL: the slack does not cross zero within the drops tried"; exit 1 } \
+	    printf "allowance: %.1f mV of total drop leaves the worst path at ss no slack\n", zero }' \
+	  $(ALLOWANCE_DIR)/slack.tsv > $(ALLOWANCE_DIR)/allowance.rpt; status=$$?; cat $(ALLOWANCE_DIR)/allowance.rpt; \
+	  exit $$status
