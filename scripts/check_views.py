@@ -148,6 +148,24 @@ def area(box):
     return (box[2] - box[0]) * (box[3] - box[1])
 
 
+def union_area(boxes):
+    """Area that the rectangles cover together: a met4 supply pin's stub at the edge lies on its strap."""
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    total = 0
+    for x0, x1 in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= x0 and box[2] >= x1)
+        covered, top = 0, None
+        for y0, y1 in spans:
+            if top is None or y0 > top:
+                covered += y1 - y0
+                top = y1
+            elif y1 > top:
+                covered += y1 - top
+                top = y1
+        total += covered * (x1 - x0)
+    return total
+
+
 def check_abstract(label, abstract, layout, landings, supply_layers):
     size, pins, obstructions, units = abstract
     die, def_pins, keepouts = layout
@@ -201,7 +219,7 @@ def check_abstract(label, abstract, layout, landings, supply_layers):
         crossing = sum(1 for i, a in enumerate(boxes) for b in boxes[i + 1:] if overlap(a, b))
         on_pins = sum(1 for a in boxes for b in holes if overlap(a, b))
         outside = sum(1 for a in boxes if overlap(a, die) != area(a))
-        free = area(die) - sum(overlap(die, keep) for keep in keepouts) - sum(area(hole) for hole in holes)
+        free = area(die) - sum(overlap(die, keep) for keep in keepouts) - union_area(holes)
         covered = sum(area(box) for box in boxes)
         verdict(boxes and not crossing and not on_pins and not outside and covered == free,
                 f"{label}: {layer} obstructed outside the keep-out and pins, {len(boxes)} rectangles, "
