@@ -60,3 +60,9 @@ analysis-layout-cases:
 # even when the droop fails the allowance
 doc/images/droop_rev3.png: build/analysis/rev3/droop_bound_ss_100C_1v60.png
 	cp $< $@
+
+# Pictures of revision 4 for the README and the run record: the routed layout and the judged droop
+doc/images/routed_rev4.png: build/rev4/images/routed.png
+	cp $< $@
+doc/images/droop_rev4.png: build/analysis/rev4/droop_bound_ss_100C_1v60.png
+	cp $< $@
