@@ -121,6 +121,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--instances", help="table of static drop and droop together by instance, judged case")
     parser.add_argument("--pictures", action="store_true", help="write droop_CASE_CORNER.png beside the report")
+    parser.add_argument("--allowance-mv", type=float, default=ALLOWANCE_MV,
+                        help="dynamic droop allowed on top of the static drop, the plan's 70 mV unless a layout's own")
     arguments = parser.parse_args()
 
     loaded = {(case, corner): load_worse(arguments.results, case, corner)
@@ -151,7 +153,7 @@ def main():
         for name in sorted(found, key=lambda n: -droop[found[n]].max()):
             pairs = found[name]
             worst = pairs[numpy.argmax(droop[pairs])]
-            verdict = "PASS" if droop[worst] <= ALLOWANCE_MV else "FAIL"
+            verdict = "PASS" if droop[worst] <= arguments.allowance_mv else "FAIL"
             if not judged:
                 verdict = "reported"
             elif verdict == "FAIL":
@@ -165,7 +167,7 @@ def main():
             picture(result, corner, case, arguments.label + (" (provisional)" if provisional else ""), path)
             lines.append(f"picture: {path}")
 
-    lines += ["", f"allowance {ALLOWANCE_MV:.0f} mV of dynamic droop on top of the static drop, judged on the "
+    lines += ["", f"allowance {arguments.allowance_mv:g} mV of dynamic droop on top of the static drop, judged on the "
                   f"{arguments.cases[0]} case"]
     lines.append("FAIL " + "; ".join(failures) if failures else "PASS every location of every corner")
     text = "\n".join(lines) + "\n"
