@@ -26,7 +26,18 @@ any of them ran, with figures worked by hand from revision 2's layout, its
 extraction and sign-off's power and grid runs (R13-1 to R13-13). The grid
 check then failed on revision 2, and the plan of revision 3, a metal fix of
 the supply's via arrays, was reviewed the same way with the trial of the
-change to read from (R13-14 to R13-23).
+change to read from (R13-14 to R13-23). For release 2.0 the plan of revision
+4, a new layout whose supply must hold the lanes' droop, was reviewed in its
+draft, against the requirements and the job's statement, with the routed
+trials of candidates A to D and the first routed layout of the chosen grid
+to read from (R20-1 to R20-12). The review ran the floorplan check, unit
+power and counts over the DEFs and sign-off tables, but no droop, timing or
+EM solve. It found no fault in how the SRAMs' clock pulses fall in the
+lanes' cycle (the model centres them on the lanes' peak, the harsher
+choice), in the clock tree's own charge (counted every cycle without a busy
+factor), or in the grid change against the signal routing and the trunks
+(route DRC and antenna reports empty, 134 trunks passing, met4 straps at
+1.6 um).
 
 Severity is serious where the case breaks the function, a port contract or a
 sign-off limit, and minor where it breaks a status, a figure or the plan's
@@ -763,3 +774,119 @@ own consistency. Tests are runs of the top-level testbench (``+test=NAME``).
      - Not judged: the ring is the macro's metal, and its current rests on
        the abstract. Listed with the estimate.
      - open item
+   * - **Revision 4: supply for the lanes**
+     -
+     -
+     -
+     -
+   * - R20-1
+     - The chosen candidate is judged at ss alone. Candidate A's routed
+       trial drooped 157.9 mV at ff on 20.2 mV of static drop, worst in the
+       cost unit against the keep-out's west edge, and 1,232 pC a cycle at
+       ff spread over 12.75 nF is already 97 mV.
+     - serious
+     - Both corners are run on revision 4. The bound case at ff stays over
+       the allowance on every candidate (96.0 mV on 7.6 mV of static drop), and is listed open with
+       that figure. The hold check at ff with each cell's drop, which is
+       what the ff droop endangers, passes (0.141 ns before the drop, 0.045 ns with it).
+     - ``make droop-rev4``, ``make droop-timing-rev4``, open item
+   * - R20-2
+     - No droop or timing-at-drop run stood behind the choice, and at about
+       20 ps of lane slack a millivolt the 1.62 ns of the worst lane path is
+       used up at some 83 mV of total drop, which candidate B reached
+       (85.2 mV) in its routed trial.
+     - serious
+     - Revision 4 was routed with B's grid and checked: 69.7 mV of droop on
+       13.7 mV fed at the strap ends and met4 pins, and the worst path then
+       missed setup by 0.31 ns. The feed at the keep-out's edge (candidate
+       E) was added: 43.1 mV on 6.4 mV, and the worst setup slack at ss with
+       each cell's drop is 0.438 ns (0.876 ns in the lanes and window).
+     - ``make droop-rev4``, ``make droop-timing-rev4``
+   * - R20-3
+     - Scan shift is not in the plan; revision 3 drooped 204 mV at ss and
+       333 mV at ff in shift, and its hold in shift at ff fell to -0.190 ns
+       at the drop.
+     - serious
+     - Shift is run on revision 4 with the same grid model: 84.2 mV at ss
+       and 158.5 mV at ff, over the 70 mV, and hold in shift at ff falls from
+       0.141 ns to -0.047 ns at the drop. Open; a hold margin for the scan
+       paths in shift is the next fix.
+     - ``make droop-shift-rev4``, ``make droop-timing-shift-rev4``
+   * - R20-4
+     - Widening the lanes' band to 500 um puts the window's mean distance
+       from the keep-out at 254 um, over the floorplan rule's 250 um, and no
+       revision 4 step runs the floorplan check.
+     - serious
+     - The band stays at 360 um (window at 181 um), and ``make
+       rev4-floorplan`` runs the check on the routed DEF in ``make
+       signoff``.
+     - ``make rev4-floorplan``
+   * - R20-5
+     - Revision 4's grid EM was never run, and its SRAM ring arrays next to
+       the corners hold two or three cuts under the wider straps, the class
+       that revision 3 had to cure.
+     - serious
+     - Run: three VDD ring arrays of three cuts fail at 125 C, the worst at
+       ``u_cost.g_sram[2]`` (1.74 mA against 1.46 mA, -0.16), and every other
+       class passes. Revision 3's columns of cuts assume single cuts under
+       1.6 um straps and refuse every array of revision 4, so the cure is
+       being adapted to the wider grid and the item is open.
+     - ``make em-grid-rev4``, open item
+   * - R20-6
+     - The feed at the keep-out's edge, refused in revision 3 for 4.1 mA at
+       a 1.6 um strap end, is not weighed, though every trial's worst place
+       is against that edge.
+     - serious
+     - Weighed and taken (candidate E): an 8.0 um strap end takes 15.9 mA at
+       125 C, and the grid EM check of revision 4 feeds those ends.
+     - ``make em-grid-rev4`` (EM_KEEPOUT_ENDS=1), ``make droop-rev4``
+   * - R20-7
+     - The activity has no glitches, so the bound case's one transition a
+       cycle is a ceiling as well as a floor; the lanes' ripple carry chains
+       glitch at a high-contrast frame.
+     - minor
+     - Recorded and accepted: the case that is judged is the plan's, and a
+       timed simulation of a lane to set a glitch factor was not run. Listed
+       open.
+     - open item
+   * - R20-8
+     - The bound case scales the cost unit (x0.557) and the smoother (x0) by
+       the lanes' busiest cycle, and holds the window at one transition a
+       cycle though it loads once a slot; the errors go both ways.
+     - minor
+     - Recorded and accepted as the plan's case; no sensitivity run was
+       made.
+     - open item
+   * - R20-9
+     - The plan put 8.0 um straps at 24% of met5, where both nets at 13.6 um
+       cover 59% and leave 5.6 um between straps, and asked 0.1 ohm of a
+       1.6 um met4 pin end, which one via4 cut (0.38 ohm) alone exceeds.
+     - minor
+     - Plan corrected. The integration notes give the met5 left to the SoC
+       and ask the met4 pin ends to be reached on met4 at the edge, within
+       0.1 ohm, as the analyses assume.
+     - plan, integration notes
+   * - R20-10
+     - The plan said the candidates were judged at placement before any was
+       routed, while A to D were routed first, and the placement trial needs
+       revision 4's own activity.
+     - minor
+     - The plan says so, and the candidates were judged at placement
+       afterwards with revision 4's activity, a tenth of their pins allowed
+       without an entry.
+     - ``make rev4-candidates``
+   * - R20-11
+     - D was set aside without a droop run, on a trunk narrowed after repair
+       that E's own first repair round also met.
+     - minor
+     - D's placement trial is in the candidate table; its routed trunk
+       failure is recorded as seen once, not as a property of D.
+     - ``make rev4-candidate-d``
+   * - R20-12
+     - The draft's figures mixed candidate B's trial with revision 3, and the
+       early trials used a model that fed every met4 pin end twice and
+       counted no cell capacitance.
+     - minor
+     - Every figure in the plan comes from the committed model, with its run
+       named.
+     - plan

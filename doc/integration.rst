@@ -817,6 +817,119 @@ them. The pins are the same shapes as before. Take the views from
 ``build/rev3/views`` (``make rev3-views``). The list of changed arrays, with
 each one's current in the grid solve that chose it, is ``eco/rev3_vias.tsv``.
 
+Revision 4
+----------
+
+Revision 4 lays out revision 2's RTL again, from synthesis to GDS, with a
+supply that holds the lanes' droop (plan, *Revision 4: supply for the
+lanes*). Function, registers, ports, signal pins, outline and keep-out are
+revision 2's; the netlist, placement, clock tree and routing are new, so its
+views replace revision 2's and revision 3's as a whole. Take them from
+``build/rev4/views`` (``make rev4-views-check``), with the timing view and
+SPEF of each corner and the SDC of both modes as for the base (*Hand-off
+views*).
+
+Supply pins
+~~~~~~~~~~~
+
+The block's supply pins are its met5 straps, as before, now 8.0 um wide at
+the same 27.2 um pitch a net, and the met4 straps that reach the north and
+south edges. Each met4 pin is the strap itself with a 0.3 um stub at the
+edge; the abstract gives both boxes.
+
+.. list-table:: What the SoC must give at revision 4's supply pins
+   :header-rows: 1
+
+   * - Item
+     - Requirement
+   * - met5 strap ends
+     - every strap at its west end (x = 4.6 um); the 116 straps that reach
+       the east edge at their east end (x = 3,427.0 um); the 51 straps that
+       stop at the keep-out at that end too (x = 2,743.68 um, 1.6 um short
+       of the keep-out's edge), from inside the keep-out on met5, which is
+       free of the block's shapes across that gap
+   * - met4 pin ends
+     - every met4 pin at its end on the edge, 201 on the north edge and 252
+       on the south edge (VDD and VSS alternate at 13.57 um), reached on met4
+       from outside the outline
+   * - resistance
+     - at most 0.1 ohm from each end to the SoC's supply; one via4 cut
+       (0.38 ohm) alone exceeds it, so a met4 end is met by the SoC's met4
+       running on from the edge
+   * - voltage
+     - the corner's supply at every end, the SoC's noise included (at least
+       1.60 V at ss, at most 1.95 V at ff)
+   * - current of an end at 1.95 V
+     - met5 west ends up to 1.49 mA (47 mA a net in all), east ends up to
+       1.79 mA (54 mA), ends at the keep-out up to 3.45 mA (30 mA), met4
+       north ends up to 0.25 mA (10 mA) and south ends up to 0.23 mA
+       (12 mA); every end's figure is in ``pin_currents.tsv`` of ``make
+       em-grid-rev4``
+   * - met5 left to the SoC
+     - 5.6 um between neighbouring straps of the two nets, room for one
+       minimum met5 wire
+
+The block's droop and EM figures assume every one of these connections. A
+SoC that feeds only the met5 west and east ends, as for revision 3, gets
+69.7 mV of droop at ss on 13.7 mV of static drop in the bound case with the
+met4 pins fed, and a worse figure without them, and the timing at that drop
+fails (plan, *Revision 4: supply for the lanes*).
+
+Power, EM and droop
+~~~~~~~~~~~~~~~~~~~
+
+The EM check assumes the same mission as before (*Electromigration*). With
+every end fed, the grid keeps a positive margin at 125 C in every class but
+the SRAM rings (``make em-grid-rev4``, ``make em-signal-rev4``):
+
+.. list-table:: Worst margin at 125 C and the temperature at which it reaches zero, revision 4
+   :header-rows: 1
+
+   * - Class
+     - Worst item
+     - Margin
+     - Zero at
+   * - SRAM ring arrays
+     - VDD of ``u_cost.g_sram[2]``, 1.74 mA on three cuts
+     - -0.16
+     - 119.7 C
+   * - met4 strap
+     - at the keep-out's corner, 1.08 mA
+     - +0.97
+     - 147.3 C
+   * - via4 arrays of the core
+     - (1619.43, 2195.04) um, 1.38 mA
+     - +0.77
+     - 143.6 C
+   * - supply pin ends
+     - met5 end at the keep-out, 3.45 mA; met4 ends 0.25 mA
+     - +3.63; +7.63
+     - 179.1 C; 205.5 C
+   * - clock nets
+     - ``clknet_8_0_0_clk``, single via1 at its driver
+     - +0.25
+     - 134.5 C
+   * - signal nets
+     - ``net7654``, single via1 at the clkbuf_16 input buffer of a scan input
+     - -0.16
+     - 18.2 C
+
+Fifteen clock nets and 45 items of the grid reach their limit below 150 C.
+The SRAM ring arrays and ``net7654`` fail at 125 C and are open (plan,
+*Revision 4: supply for the lanes*).
+
+With every end fed, the bound case droops 43.1 mV at ss and 96.0 mV at ff
+on 6.4 mV and 7.6 mV of static drop, worst in the lanes below the keep-out,
+and the workload's busiest cycle 27.8 mV and 55.9 mV. Every path keeps
+positive slack with each cell's drop: 0.438 ns of setup at ss and 0.045 ns of
+hold at ff. The droop exceeds revision 4's own allowance of 38.8 mV at ss and
+the 70 mV at ff, and hold in scan shift at ff falls to -0.047 ns at the
+drop, so the block's timing in shift does not hold at its supply's droop;
+these are open (plan, *Revision 4: supply for the lanes*).
+
+The block holds 12.13 nF of decap in 310,284 cells, every free site, 0.86 nF
+of it nearest the lanes.
+
 What rests on estimates
 -----------------------
 
