@@ -82,7 +82,8 @@ SIGNOFF_REV4_1 := rev4-layout:rev4-layout rev4-signoff-run:rev4-signoff-run rev4
   rev4-four-state:rev4-four-state rev4-floorplan:rev4-floorplan rev4-views:rev4-views-check \
   rev4-reports:rev4-reports rev4-em-grid:em-grid-rev4 rev4-em-signal:em-signal-rev4
 SIGNOFF_REV4_2 := rev4-droop:droop-rev4 rev4-droop-timing:droop-timing-rev4 rev4-droop-shift:droop-shift-rev4 \
-  rev4-droop-timing-shift:droop-timing-shift-rev4
+  rev4-droop-timing-shift:droop-timing-shift-rev4 rev4-allowance:droop-allowance-rev4 \
+  rev4-allowance-cases:droop-allowance-cases
 SIGNOFF_EARLIER_CPUS := FLOW_CPUS=0-6 FLOW_THREADS=7 SIM_CPUS=3-6 SIM_THREADS=4 SIGNOFF_CORES=7
 SIGNOFF_REV4_CPUS := FLOW_CPUS=7-14 FLOW_THREADS=8 SIM_CPUS=11-14 SIM_THREADS=4 SIGNOFF_CORES=8
 define signoff_side_by_side

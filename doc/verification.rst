@@ -513,6 +513,12 @@ Each was seen to fail once on a bad input.
        droop-shift-cases``
      - the functional period (12.5 ns) and another design's activity are
        refused
+   * - a layout's own droop allowance, the drop on every cell at which the
+       worst setup path at ss has no slack left
+     - ``make droop-allowance`` (``droop-allowance-rev4``), case in ``make
+       droop-allowance-cases``
+     - revision 4's drop table at 10 mV alone leaves the slack at +0.540 ns
+       and is refused (``the slack does not cross zero``)
    * - revision 4's own checks: floorplan and pins of the routed DEF,
        trunks, views, reports, scan shift through every chain of its final
        netlist and the four-state run

@@ -143,3 +143,17 @@ droop-allowance: $(DROOP_DIR)/droop_instances.tsv
 	    printf "allowance: %.1f mV of total drop leaves the worst path at ss no slack\n", zero }' \
 	  $(ALLOWANCE_DIR)/slack.tsv > $(ALLOWANCE_DIR)/allowance.rpt; status=$$?; cat $(ALLOWANCE_DIR)/allowance.rpt; \
 	  exit $$status
+
+# The allowance must refuse drops that never take the worst path's slack to zero. Revision 4's drop
+# table at 10 mV leaves it positive.
+ALLOWANCE_CASE_DIR := build/analysis/cases/allowance
+.PHONY: droop-allowance-cases
+droop-allowance-cases:
+	@test -f build/analysis/rev4/droop_instances.tsv || { echo "FAIL: no drop table of revision 4"; exit 1; }
+	@rm -rf $(ALLOWANCE_CASE_DIR) && mkdir -p $(ALLOWANCE_CASE_DIR)
+	cp build/analysis/rev4/droop_instances.tsv $(ALLOWANCE_CASE_DIR)/
+	@if $(MAKE) --no-print-directory droop-allowance ALLOWANCE_DROPS=10 DROOP_DIR=$(ALLOWANCE_CASE_DIR) \
+	  DROOP_NETLIST=build/rev4/flow/final/ofe.v DROOP_SIGNOFF=build/signoff/ofe_rev4 > $(ALLOWANCE_CASE_DIR).log 2>&1; \
+	  then cat $(ALLOWANCE_CASE_DIR).log; echo "FAIL: the allowance took a drop that leaves the slack positive"; exit 1; \
+	  elif grep -q "does not cross zero" $(ALLOWANCE_CASE_DIR).log; then echo "allowance case: failed as it must"; \
+	  else cat $(ALLOWANCE_CASE_DIR).log; echo "FAIL: the allowance case failed for another reason"; exit 1; fi
