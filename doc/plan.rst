@@ -1465,7 +1465,8 @@ feed only about 25 mV of droop is left for the cycle.
 
 The cure is in the base layers: more decap near the loads (about 16 nF for
 the full-activity cycle, more than the 12.3 nF that every free site could
-hold) or a supply fed over the block's area. It is listed as open.
+hold) or a supply fed over the block's area. Revision 4 takes the second
+(*Revision 4: supply for the lanes*).
 
 Trial at placement
 ~~~~~~~~~~~~~~~~~~
@@ -1559,6 +1560,281 @@ runs under it.
 The trial on revision 2's activity and parasitics passes every class at
 125 C. The thinnest margins are +0.05 on a met4 strap at the keep-out's
 corner, which the change does not relieve, and +0.11 on an SRAM ring array.
+
+Revision 4: supply for the lanes
+--------------------------------
+
+Revision 3 cannot hold the lanes' supply. On the completed droop model
+(*Supply droop*, *Model*) its bound case droops 133.0 mV at ss and 212.8 mV
+at ff on 63.7 mV and 73.5 mV of static drop, and the workload's busiest
+cycle 88.0 mV at ss. At that drop the worst lane path misses setup by
+2.02 ns at ss and a lane path misses hold by 0.089 ns at ff. Revision 4 is a
+new layout of revision 2's RTL, from synthesis to GDS, with a grid and a
+decap plan chosen for the bound case. Function, registers, ports, pins,
+outline, keep-out and the placement of the lanes beside it are revision 2's.
+
+Causes
+~~~~~~
+
+Three things set the droop: the charge that a cycle draws, the capacitance
+that can give it before the grid does, and how fast the grid refills that
+capacitance from the pins. In revision 3's bound case at ss a cycle draws
+1,056 pC, 425 pC of it in the lanes, 345 pC in the SRAMs' clocks, 90 pC in
+the window and 88 pC in the clock tree. Revision 3 holds 10.49 nF of decap,
+0.17 nF of quiet nets and 0.22 nF of the cells' own capacitance, so the
+charge alone would take it 97 mV down even if every farad shared it. Its
+grid reaches the lanes only from the west ends of 1.6 um met5 straps,
+2.7 mm away, which gives the 64 mV of static drop at the keep-out's west
+edge. The droop is nearly even across the block, because the whole block's
+decap supplies the lanes through met4 and met5.
+
+Candidates
+~~~~~~~~~~
+
+Supply pins at more edges
+   The vertical met4 straps run on to the north and south edges and are
+   block pins there, 201 ends on the north edge and 252 on the south. The
+   north edge has no signal pins and the south edge has its signal pins on
+   met2, so no signal pin moves. The lanes are then fed from the north edge
+   about 680 um away. The met5 straps that stop at the keep-out's west edge
+   can also be fed at that end by the SoC, inside the keep-out, which puts a
+   feed right at the worst place. With 1.6 um straps that end would carry
+   4.1 mA against 3.2 mA (*Release 1.3* run record); an 8.0 um strap end
+   takes 15.9 mA at 125 C.
+
+A wider grid
+   met5 carries no signals in the block, so its straps can widen without
+   taking signal tracks. At 4.8, 8.0 and 11.2 um they cover 35%, 59% and 82%
+   of met5, and the gap left between two straps for the SoC's own met5
+   falls from 12 um (1.6 um straps) to 5.6 um at 8.0 um and 2.4 um at
+   11.2 um. A denser met4 grid would take met4 signal tracks from the lanes'
+   region, which is the most congested, and is not tried.
+
+Decap near the loads
+   The flow fills every free site with decap (target 40 nF, which no layout
+   reaches) instead of stopping at 10.5 nF, so every layout holds about
+   12.2 nF. In the routed trials, widening the lanes' band from 360 to
+   500 um put 1.26 nF of it nearest the lanes instead of 0.88 nF, and a cost
+   unit's arm of 150 um 1.58 nF, but both move the window away from the
+   keep-out, and at 500 um its mean distance is 254 um, over the floorplan
+   rule's 250 um.
+
+Less switching charge by RTL
+   Operand isolation, glitch reduction in the difference and sum trees and
+   no toggling while idle all lower the workload's charge. None lowers the
+   bound case, which holds every net of the lanes and the window at one
+   transition a cycle whatever the RTL does with them, and isolation gates
+   would take decap sites in the lanes' region and add logic to the lane
+   paths. Revision 4 takes none of them, so the RTL is revision 2's. The
+   model does not count glitches (*Supply droop*, *Model*), so this
+   choice leaves the bound case's own error where it was.
+
+Timing margin in the lane paths
+   A pipeline stage in the lane paths would add latency where the lanes'
+   sums are handed to the cost engine, far less than the frame's margin
+   (132,236 of 200,000 cycles), but it adds a register stage to each of the
+   41 lanes, whose clock pins draw charge in every cycle. It is
+   only taken where the timing at the drop still fails once the grid is
+   chosen.
+
+Hold at ff at the drop
+   The drop slows the capture clock at ff, worst on paths from a lane's
+   accumulator into ``u_cost.handoff`` behind its clock gate. The routed hold
+   repair keeps 0.2 ns instead of 0.05 ns. Its working parasitics read about
+   0.03 ns more than the final extraction, and the drop takes up to 0.09 ns.
+   The margin is paid for: the repair places 4,575 hold buffers where
+   revision 3 has 374, 1.1 ns of them on the ``flow_ready`` port path, which
+   becomes the worst setup path at ss and sets the allowance below.
+
+Each candidate was built to its clock-tree stage and judged there with the
+droop trial at placement (*Trial at placement*), with the activity of
+revision 4's sign-off run, since the candidates share its synthesized
+netlist (``make rev4-candidate-X``, settings in ``rev4/candidates/``). The
+routed trials of A to D came first, on an earlier model without the cells'
+capacitance, and set the order in which the candidates were tried. The
+placement trials were run afterwards on the completed model.
+
+.. list-table:: Candidates at their clock-tree stage, bound case, droop on static drop and slack before and with the drop (make rev4-candidate-X)
+   :header-rows: 1
+
+   * - Candidate
+     - Change
+     - Decap, nearest the lanes
+     - ss
+     - ff
+     - Setup at ss, with the drop
+     - Hold at ff, with the drop
+   * - A
+     - met4 pins at the north and south edges, met5 4.8 um, decap in every free site
+     - 12.23 nF, 0.89 nF
+     - 84.8 mV on 16.4 mV
+     - 145.6 mV on 19.8 mV
+     - 1.479 ns, -0.294 ns
+     - 0.079 ns, -0.059 ns
+   * - B
+     - A with met5 8.0 um
+     - 12.23 nF, 0.89 nF
+     - 72.3 mV on 12.8 mV
+     - 126.0 mV on 15.4 mV
+     - 0.894 ns, -0.723 ns
+     - 0.086 ns, -0.040 ns
+   * - C
+     - B with the lanes' band at 500 um and the cost unit's arm at 150 um
+     - 12.19 nF, 1.62 nF
+     - 59.4 mV on 11.6 mV
+     - 106.7 mV on 13.9 mV
+     - 0.925 ns, -0.250 ns
+     - 0.090 ns, -0.027 ns
+   * - D
+     - B with met5 11.2 um and the lanes' band at 500 um
+     - 12.22 nF, 1.30 nF
+     - 61.5 mV on 10.0 mV
+     - 105.7 mV on 12.0 mV
+     - 0.577 ns, 0.045 ns
+     - 0.101 ns, 0.026 ns
+   * - E
+     - B fed at the keep-out's edge too
+     - 12.23 nF, 0.89 nF
+     - 44.1 mV on 6.2 mV
+     - 93.3 mV on 7.6 mV
+     - 0.894 ns, 0.157 ns
+     - 0.086 ns, 0.019 ns
+
+The figures at placement rest on the placement's estimated parasitics and
+read within the margins of *Trial at placement* (3% of the droop, 0.1 ns of
+setup); the routed figures of revision 4 are in *Results*.
+
+Chosen
+~~~~~~
+
+Revision 4 is candidate E with two changes that act after the clock tree:
+the routed hold margin of 0.2 ns and the second cuts at the clock drivers
+below. At placement the met4 pins and 4.8 um straps (A) take the bound case
+at ss from revision 3's 133.0 mV to 84.8 mV, the 8.0 um straps (B) to
+72.3 mV, and the feed at the keep-out's edge (E) to 44.1 mV. Only E and D
+keep positive slack on every path with their drop at placement. Routed, revision 4
+droops 43.1 mV on 6.4 mV of static drop at ss. The two candidates that gain
+most beside those are not taken in this revision. Both widen the lanes'
+band to 500 um, which puts more decap beside the lanes and fails the
+floorplan rule on the window (mean distance 259 um in C and 255 um in D by the
+floorplan check of their routed trials). C's
+narrow cost arm (59.4 mV) also cost the cost unit's line paths 0.6 ns of
+setup in its routed trial. D's 11.2 um straps (61.5 mV with the band) leave
+2.4 um of met5 between straps, no track for the SoC, and its routed trial
+left one clock trunk narrowed after repair beside the history; they stay
+the next step if the SoC does not need met5 over the block. A pipeline stage
+is not needed: every path keeps positive setup slack at ss with its drop.
+
+The bound case at ff stays over the allowance, at 96.0 mV on 7.6 mV of
+static drop in the routed layout. At ff the leaf
+clocks, the SRAMs' clock pulses and the lanes all switch within about
+1.5 ns, so the decap gives most of the charge before the grid can, and the
+droop is about twice that at ss on every candidate. The hold check at ff
+with that drop is what it endangers, and it passes: the worst hold slack at
+ff falls from 0.141 ns to 0.045 ns with each cell's drop.
+
+Other changes
+~~~~~~~~~~~~~
+
+* Each single cut between a clock driver's output pin and the first branch
+  of its net gets a second cut in the ECO stage where the kit's spacing
+  allows (``clock_cut_layers``): 1,255 added, 302 refused, most of them
+  mcons hemmed in by the pin or the rails, and every cut held to the
+  spacing of wide metal from a macro's obstruction.
+* The met4 strap at the keep-out's corner, the thinnest EM margin of
+  revision 3, is fed from the north edge and from the keep-out's edge now
+  (EM in *Results* below).
+* The spare groups are placed by the flow as in release 1.1, so the groups
+  beside the APB registers hold their NAND2 and MUX2 again.
+
+Allowance
+~~~~~~~~~
+
+The allowance of *Decoupling capacitance* is the drop at which the cells of
+the worst path at ss, slowed by it, use up the path's slack. ``make
+droop-allowance`` finds it with the timing at the drop itself: every cell
+gets the same drop in turn, and the zero of the worst setup slack is
+interpolated. On revision 4 the worst path at ss is ``flow_ready`` into
+``u_output.buffer`` (0.694 ns), which keeps 0.234 ns at 30 mV, 0.080 ns at
+40 mV and -0.073 ns at 50 mV, so it has no slack left at 45.2 mV of total
+drop. Less the bound case's 6.4 mV of static drop, revision 4's allowance is
+38.8 mV of droop, where release 1.0's path gave 70 mV. The droop check of
+revision 4 is judged against it (``DROOP_ALLOWANCE_MV``), and its bound
+case at ss is over it by 4.3 mV in the lanes below the keep-out. The paths
+pass there all the same, because the worst path lies at the east edge, where
+the output unit droops 36.2 mV on 5.3 mV, and the lanes' own paths keep
+0.876 ns with their drop. Shift keeps 70 mV:
+its setup slack at ss is 10.5 ns, so its check is the hold at the drop.
+
+Results
+~~~~~~~
+
+Revision 3 against revision 4 on the completed model, each on its own
+sign-off run's parasitics and activity (``make droop-rev3``, ``make
+droop-rev4``, ``make droop-timing-rev3``, ``make droop-timing-rev4``); droop
+on top of the static drop, rail to rail, worst location:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision 3
+     - Revision 4
+   * - bound case at ss
+     - 133.0 mV on 63.7 mV
+     - 43.1 mV on 6.4 mV
+   * - bound case at ff
+     - 212.8 mV on 73.5 mV
+     - 96.0 mV on 7.6 mV
+   * - workload's busiest cycle at ss
+     - 88.0 mV on 48.7 mV
+     - 27.8 mV on 5.5 mV
+   * - workload's busiest cycle at ff
+     - 119.0 mV on 57.4 mV
+     - 55.9 mV on 6.6 mV
+   * - charge of the bound cycle at ss
+     - 1,056 pC
+     - 1,075 pC
+   * - decap, quiet nets, cells' own at ss
+     - 10.49, 0.17, 0.22 nF
+     - 12.13, 0.18, 0.23 nF
+   * - worst setup slack at ss, before and with the drop
+     - 1.675 ns, -2.022 ns
+     - 0.694 ns, 0.438 ns
+   * - the same in the lanes and window
+     - 1.760 ns, -2.022 ns
+     - 1.421 ns, 0.876 ns
+   * - worst hold slack at ff, before and with the drop
+     - 0.076 ns, -0.089 ns
+     - 0.141 ns, 0.045 ns
+
+Revision 4's worst setup path is ``flow_ready`` into ``u_output.buffer``,
+the port budget's path, which carries 1.1 ns of delay and hold buffers from
+the hold repair at 0.2 ns. 
+
+In scan shift at 25 MHz, with every flop toggling, a shift cycle draws
+1,659 pC at ss and the droop reaches 84.2 mV at ss and 158.5 mV at ff on
+4.5 mV and 5.4 mV of static drop (``make droop-shift-rev4``; revision 3:
+204.2 mV and 332.9 mV). Setup in shift keeps 10.4 ns, but hold in shift at
+ff falls from 0.141 ns to -0.047 ns at the drop, on the scan inputs
+(``make droop-timing-shift-rev4``).
+
+The grid passes its EM limits at 125 C in every class but one (``make
+em-grid-rev4``, with the feed at the keep-out's edge). The met4 strap at the
+keep-out's corner, revision 3's thinnest margin at +0.05, keeps +0.97, and
+the keep-out's strap ends carry up to 3.45 mA against 15.9 mA. The SRAM ring
+arrays next to the corners fail: three arrays of VDD, of three cuts where
+the ring bar ends inside the wider strap, the worst at ``u_cost.g_sram[2]``
+with 1.74 mA against 1.46 mA (-0.16, limit reached at 119.7 C), and ten
+more ring arrays reach their limit between 125 and 127 C (45 grid items in
+all below 150 C). Revision 3's columns of cuts
+assume single cuts under 1.6 um straps and cannot be applied as they are.
+Of the routed nets, 15 clock nets reach an EM limit below 150 C (the worst
+``clknet_8_0_0_clk`` at 134.5 C, a via1 whose second cut was refused),
+against 54 in revision 3, and one signal net fails at 125 C: ``net7654``,
+from a clkbuf_16 input buffer of a scan input to the scan data pin of
+``u_cost.update_address[2]``, whose single via1 at the driver carries
+0.72 mA rms against 0.60 mA (``make em-signal-rev4``).
 
 Sign-off
 --------
