@@ -468,6 +468,17 @@ layout.
      - n/a
      - n/a
      - n/a
+   * - `Release 2.0`_, revision 4 (met4 supply pins, 8 um met5, decap in
+       every free site), sign-off with the record, in progress
+     - sign-off, FAIL (electrical: two slews)
+     - +0.69
+     - 0
+     - +0.14
+     - 0
+     - 0 (deck)
+     - n/a
+     - 5.15 ns (flow's report)
+     - 4,575
 
 From run 2 on, the flow's routed report extracts as sign-off does (max rules
 and cut resistances at ss), so its WNS is comparable with sign-off's.
@@ -499,3 +510,4 @@ test controls, which sign-off holds constant.
 .. _Release 1.2: release_1_2.rst
 .. _Release 1.3: release_1_3.rst
 .. _Droop at placement: droop_placed.rst
+.. _Release 2.0: release_2_0.rst
