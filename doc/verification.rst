@@ -554,7 +554,10 @@ Each was seen to fail once on a bad input.
      - ``make rev3-netlist``
      - not run on a bad input
 
-The EM and droop checks leave out the following. Peak currents are reported
+The grid EM check judges each SRAM ring by its array with the most current,
+not the most current a cut. On revision 4 that hides six single-cut ring
+arrays, the worst at -0.56 where the report gives -0.16; the correction is
+not yet in. The EM and droop checks leave out the following. Peak currents are reported
 but not judged, because the kit gives no peak limit. The SRAMs' own ring
 metal and the inside of every cell are not checked. The droop model credits
 each cell's own supply capacitance at its least over the held states, but

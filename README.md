@@ -63,7 +63,13 @@ Open for release 2.0:
   passed the electrical check of sign-off; it is not yet revision 4's;
 - the SRAM ring via4 arrays next to the ring corners fail EM at 125 C under
   the 8 um met5 straps, and revision 3's columns of cuts do not apply as they
-  are; a cure in revision 4's own grid is being worked on;
+  are. The grid EM check judges each ring by its array with the most current,
+  not the most current a cut, so it understates this: judged a cut, six
+  single-cut arrays at the north ends of the south-row SRAMs reach -0.56
+  (`u_cost.g_sram[3]`, 1.11 mA against 0.49 mA). A cure drawn in the power
+  stage (columns of cuts at the ring corners, and the core array nearest each
+  ring bar left out) passed that corrected check in every class at 125 C on
+  a trial build (thinnest +0.07), and is not yet in revision 4;
 - the bound droop exceeds revision 4's own allowance at ss by 4.3 mV: the
   hold repair's 0.2 ns margin put 1.1 ns of delay on the `flow_ready` port
   path, the worst at ss, which sets the allowance, and 4,575 hold buffers
