@@ -761,10 +761,7 @@ def analyse_net(net, rows, sources, layout, macros, instances, sram, limits, vol
         # the arrays may carry more than the macro draws but never less.
         if total < 0.95 * drawn:
             fail_input(f"{net}: the ring arrays of {name} carry {total:.3f} mA of its {drawn:.3f} mA")
-        worst = max(arrays, key=lambda array: array[1])
-        sram_rows.append({"class": "SRAM connections", "layer": "via4", "current": worst[1],
-                          "size": worst[2], "at": name, "arrays": len(arrays), "total": total,
-                          "even_share": total / len(arrays), "even_cuts": cuts, "solver_at": worst[0]})
+        sram_rows.append(ring_connection_row(name, arrays, total, cuts))
 
     # Strap ends
     # Each source takes the single node at a strap's end, so its current is that of the met5
@@ -847,6 +844,15 @@ def analyse_net(net, rows, sources, layout, macros, instances, sram, limits, vol
              "through_spans": sum(1 for rail in rails if rail["through"] > 1e-6),
              "through_worst": max([rail["through"] for rail in rails] + [0.0])}
     return elements, end_rows, sram_rows, notes
+
+
+def ring_connection_row(name, arrays, total, cuts):
+    """An SRAM ring's row: the array with the most current a cut, since the limit of an array is its cut
+    count times a cut's. arrays holds (point, current, cuts, solver's current) of each array."""
+    worst = max(arrays, key=lambda array: array[1] / array[2])
+    return {"class": "SRAM connections", "layer": "via4", "current": worst[1],
+            "size": worst[2], "at": name, "arrays": len(arrays), "total": total,
+            "even_share": total / len(arrays), "even_cuts": cuts, "solver_at": worst[0]}
 
 
 def margin_at(element, tj, layers):
@@ -1110,8 +1116,9 @@ def main():
              "that the solver passes along the rail between two stacks, taken in the direction that adds. Via "
              "stacks take the larger of the solver's current and the rail solve's.",
              "SRAM rings: the solver spreads each SRAM's current over its pin shapes (met3 and met4 bars of the "
-             "ring), and each via4 array of the ring is judged at the solver's current, with the even share of "
-             "the ring's arrays listed beside. Every "
+             "ring), and each via4 array of the ring is judged at the solver's current against its cuts' limit; a "
+             "ring's row gives the array with the most current a cut, with the even share of the ring's arrays "
+             "listed beside. Every "
              "figure with SRAM current is an estimate: it rests on the specification's 10 mW and a typical-only "
              "view.",
              "Not checked: rms and peak currents (the solve is static), the SRAM's own ring metal. The static "
@@ -1207,15 +1214,15 @@ def main():
                          f"{element['limit']:.4f}", format_margin(element["margin"])]
                         for element in sorted(end_rows, key=lambda e: e["margin"])],
                        ["end", "strap fed at", "width", "mA", "limit mA", "margin"])
-        lines += ["", f"{net}: SRAM supply connections (via4 arrays on the ring), worst array and the even share"]
+        lines += ["", f"{net}: SRAM supply connections (via4 arrays on the ring), worst array (most current a cut) and the even share"]
         sram_table = []
         for element in sorted(sram_rows, key=lambda e: e["margin"]):
             even_margin = element["limit"] / element["even_share"] - 1
             point = element["solver_at"]
-            sram_table.append([element["at"], f"({point[0] / dbu:.2f}, {point[1] / dbu:.2f})", element["arrays"],
+            sram_table.append([element["at"], f"({point[0] / dbu:.2f}, {point[1] / dbu:.2f})", element["size"], element["arrays"],
                                f"{element['total']:.4f}", f"{element['current']:.4f}", f"{element['limit']:.4f}",
                                f"{element['margin']:+.3f}", f"{element['even_share']:.4f}", f"{even_margin:+.3f}"])
-        lines += table(sram_table, ["SRAM", "worst array", "arrays", "total mA", "worst mA", "limit mA", "margin",
+        lines += table(sram_table, ["SRAM", "worst array", "cuts", "arrays", "total mA", "worst mA", "limit mA", "margin",
                                     "even share mA", "its margin"])
         spread = notes["tap_difference"]
         tap_text = (f"median {spread[len(spread) // 2] * 100:.1f}%, 95th percentile "
