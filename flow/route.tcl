@@ -86,6 +86,26 @@ balance_clock_trees $route_options
 source flow/extraction.tcl
 keep_sram_nets_low
 set kit_cut_resistance [set_cut_resistance $extraction_cut_resistance]
+# Hold margin by unit: with routed_hold_core_margin set, the registers outside the units of
+# routed_hold_port_units get that margin by a hold uncertainty on their clock pins, read into this
+# session alone, and the rest routed_hold_margin. The pin's uncertainty stands in for the clock's.
+if {[info exists routed_hold_core_margin]} {
+  set margin_sdc $stage_dir/route_hold_margin.sdc
+  set handle [open $margin_sdc w]
+  puts $handle "# Written by flow/route.tcl: hold margin of the core's registers for the routed repair"
+  puts $handle "set core_cells {}"
+  puts $handle "foreach cell \[get_cells *\] {"
+  puts $handle "  set name \[get_full_name \$cell\]"
+  puts $handle "  if {\[lsearch -exact {$routed_hold_port_units} \[lindex \[split \$name .\] 0\]\] < 0} { lappend core_cells \$cell }"
+  puts $handle "}"
+  puts $handle "set core_pins \[get_pins -of_objects \$core_cells -filter is_register_clock\]"
+  puts $handle "puts \"routed hold margin $routed_hold_core_margin ns at \[llength \$core_pins\] register clock pins\""
+  puts $handle "set_clock_uncertainty -hold [expr {$routed_hold_clock_uncertainty + $routed_hold_core_margin - $routed_hold_margin}] \$core_pins"
+  close $handle
+  foreach mode $modes {
+    dict for {corner name} $corners { read_sdc -mode ${mode}_$corner $margin_sdc }
+  }
+}
 repair_extracted_timing 0 $routed_hold_margin [dict get $corner_extraction_rules slow] $route_options
 set_cut_resistance $kit_cut_resistance
 repair_trunks $trunks
