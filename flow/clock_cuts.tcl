@@ -565,7 +565,23 @@ proc add_clock_cuts {report} {
   # Ways out of the drivers' pins
   set sites {}
   set layers {}
-  dict for {name kinds} [clock_tree_nets] {
+  # Nets of the clock trees, and signal nets driven by a master of clock_cut_driver_masters
+  set cut_nets [dict keys [clock_tree_nets]]
+  if {[info exists ::clock_cut_driver_masters]} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ni $::clock_cut_driver_masters} continue
+      # The planned test and reset trees are dont_touch and held still in mission mode; a second cut
+      # at their drivers buys no EM margin, and on a scan_en tree net it left a met1 hole under the
+      # kit's minimum.
+      if {[$inst isDoNotTouch]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$net getName] ni $cut_nets} { lappend cut_nets [$net getName] }
+      }
+    }
+  }
+  foreach name $cut_nets {
     set net [$block findNet $name]
     set driver ""
     foreach iterm [$net getITerms] {
@@ -704,6 +720,9 @@ proc add_clock_cuts {report} {
 
   set handle [open $report w]
   puts $handle "Second cuts at the clock drivers: $done done, $refused refused, cut layers $clock_cut_layers"
+  if {[info exists ::clock_cut_driver_masters]} {
+    puts $handle "Signal nets driven by [join $::clock_cut_driver_masters {, }] are taken as well, but for the dont_touch test and reset trees."
+  }
   puts $handle "Each single cut between a driver's pin and the first branch of its net, with the kit's spacing"
   puts $handle "checked to every shape of other nets, cells, macros and block pins, and to the net's own metal."
   puts $handle "The kit's DRC deck is not run here."
