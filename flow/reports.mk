@@ -30,9 +30,9 @@ reports: $(REPORT_TIMING) $(REPORT_DIR)/trunks.rpt $(REPORT_DIR)/power.rpt $(REP
 # the content changes, so that the reports run again only then.
 $(REPORT_DIR)/layout.sha: report-layout
 	@mkdir -p $(dir $@)
-	@stage=""; for name in 10_eco 9_route; do \
+	@stage=""; for name in 11_rings 10_eco 9_route; do \
 	  if cmp -s $(REPORT_SOURCE)/stages/$$name.def $(REPORT_DEF); then stage=$$name; break; fi; done; \
-	  if [ -z "$$stage" ]; then echo "$(REPORT_DEF) is the DEF of neither 10_eco nor 9_route"; exit 1; fi; \
+	  if [ -z "$$stage" ]; then echo "$(REPORT_DEF) is the DEF of none of 11_rings, 10_eco and 9_route"; exit 1; fi; \
 	  { echo "stage $$stage"; sha256sum $(REPORT_SOURCE)/stages/$$stage.odb $(REPORT_DEF) $(REPORT_SRAM).lib \
 	    $(REPORT_SRAM).lef; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

@@ -16,9 +16,27 @@ REV4_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(REV4_FLOW_DIR) RTL_FILE_LIST
 rev4-place rev4-cts rev4-route: rev4-%: eco-source
 	$(REV4_MAKE) $*
 
+# After the ECO stage, the SRAM rings' short via4 arrays become columns of cuts (stage 11_rings), and
+# the final layout is that stage's.
+REV4_STAGES := $(REV4_FLOW_DIR)/stages
+REV4_SRAM_LEF := $(REV4_FLOW_DIR)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+REV4_TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+$(REV4_STAGES)/11_rings_edit.def: $(REV4_STAGES)/10_eco.odb scripts/ring_columns.py scripts/via4_upgrade.py
+	@mkdir -p $(REV4_FLOW_DIR)/reports
+	python3 scripts/ring_columns.py --def $(REV4_STAGES)/10_eco.def --tech-lef $(REV4_TECH_LEF) \
+	  --sram-lef $(REV4_SRAM_LEF) --out $@.new --report $(REV4_FLOW_DIR)/reports/ring_columns.rpt
+	mv $@.new $@
+$(REV4_STAGES)/11_rings.odb: $(REV4_STAGES)/11_rings_edit.def flow/rings_stage.tcl
+	RINGS_DEF=$< STAGE_DIR=$(REV4_STAGES) SRAM_LIB=$(REV4_FLOW_DIR)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
+	  SRAM_LEF=$(REV4_SRAM_LEF) FLOW_SETTINGS=$(REV4_SETTINGS) $(LAYOUT_RUN) flow/rings_stage.tcl \
+	  > $(REV4_FLOW_DIR)/11_rings.log 2>&1 || (tail -20 $(REV4_FLOW_DIR)/11_rings.log; exit 1)
+$(REV4_STAGES)/11_rings.def $(REV4_STAGES)/11_rings.v: $(REV4_STAGES)/11_rings.odb ;
+
 rev4-layout: eco-source
 	$(REV4_MAKE) final
-	$(REV4_MAKE) eco
+	$(REV4_MAKE) $(REV4_STAGES)/10_eco.odb $(REV4_FLOW_DIR)/reports/eco_trunks.rpt
+	$(MAKE) --no-print-directory $(REV4_STAGES)/11_rings.odb
+	$(REV4_MAKE) FINAL_STAGE=11_rings $(REV4_FINAL)/ofe.def $(REV4_FINAL)/ofe.gds $(REV4_FINAL)/ofe.v
 
 # Candidates of the plan, each built to its clock-tree stage and judged there by the droop trial at
 # placement, with the activity of revision 4's sign-off run (the synthesized netlist is the same).
@@ -44,7 +62,7 @@ $(addprefix rev4-candidate-,$(REV4_CANDIDATES)): rev4-candidate-%: eco-source
 	  $(if $(filter e,$*),DROOP_MODEL_OPTIONS=--keepout-ends)
 
 # Sign-off and own checks of revision 4, as on the base
-REV4_ARGS = FLOW_DIR=$(REV4_FLOW_DIR) FLOW_SETTINGS=$(REV4_SETTINGS) RTL_FILE_LIST=$(ECO_SRC)/rtl/files.f FINAL_STAGE=10_eco
+REV4_ARGS = FLOW_DIR=$(REV4_FLOW_DIR) FLOW_SETTINGS=$(REV4_SETTINGS) RTL_FILE_LIST=$(ECO_SRC)/rtl/files.f FINAL_STAGE=11_rings
 .PHONY: rev4-signoff-run rev4-floorplan rev4-scan-shift rev4-four-state rev4-views-check rev4-reports
 rev4-signoff-run: rev4-layout
 	signoff run signoff/ofe_rev4.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
@@ -63,7 +81,7 @@ rev4-four-state: eco-source
 	$(MAKE) --no-print-directory four-state FOUR_STATE_FILES=$(ECO_SRC)/rtl/files.f DFT_DIR=$(REV4_BUILD)/dft
 
 rev4-views-check: rev4-layout
-	$(MAKE) --no-print-directory views-check $(REV4_ARGS) VIEWS_DIR=$(REV4_BUILD)/views
+	$(MAKE) --no-print-directory views-check $(REV4_ARGS) VIEWS_DIR=$(REV4_BUILD)/views VIEWS_LANDINGS=1
 
 # Timing, trunks, power, test and reset trees, decap and spares, with the clock's insertion delay and skew
 rev4-reports: rev4-layout
