@@ -32,6 +32,25 @@ $(REV4_STAGES)/11_rings.odb: $(REV4_STAGES)/11_rings_edit.def flow/rings_stage.t
 	  > $(REV4_FLOW_DIR)/11_rings.log 2>&1 || (tail -20 $(REV4_FLOW_DIR)/11_rings.log; exit 1)
 $(REV4_STAGES)/11_rings.def $(REV4_STAGES)/11_rings.v: $(REV4_STAGES)/11_rings.odb ;
 
+# The columns on the grid EM hand case with one whole-strap ring array: the seven single cuts become
+# columns of seven, and a piece of the other net's met5 over a ring array is refused
+RING_CASE_DIR := build/ring_columns_cases
+RING_CASE = python3 scripts/ring_columns.py --tech-lef $(REV4_TECH_LEF) --sram-lef $(SRAM_KIT_ABSTRACT)
+.PHONY: ring-columns-cases
+ring-columns-cases: scripts/ring_columns.py tests/cases/em_grid_hand.def tests/cases/ring_columns_full.sed \
+  tests/cases/ring_columns_short.sed
+	@mkdir -p $(RING_CASE_DIR)
+	sed -f tests/cases/ring_columns_full.sed tests/cases/em_grid_hand.def > $(RING_CASE_DIR)/full.def
+	sed -f tests/cases/ring_columns_short.sed $(RING_CASE_DIR)/full.def > $(RING_CASE_DIR)/short.def
+	$(RING_CASE) --def $(RING_CASE_DIR)/full.def --out $(RING_CASE_DIR)/full_out.def --report $(RING_CASE_DIR)/full.rpt
+	grep -q "7 made into columns, 0 left" $(RING_CASE_DIR)/full.rpt
+	test $$(grep -c "	1	7	" $(RING_CASE_DIR)/full.rpt) -eq 7
+	@$(RING_CASE) --def $(RING_CASE_DIR)/short.def --out $(RING_CASE_DIR)/short_out.def --report $(RING_CASE_DIR)/short.rpt \
+	  > $(RING_CASE_DIR)/short.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "other net's met5 .* over the array" $(RING_CASE_DIR)/short.log; then \
+	    echo "short: failed as it must, other net's met5 over the array"; \
+	  else cat $(RING_CASE_DIR)/short.log; echo "short: status $$status, refusal expected"; exit 1; fi
+
 rev4-layout: eco-source
 	$(REV4_MAKE) final
 	$(REV4_MAKE) $(REV4_STAGES)/10_eco.odb $(REV4_FLOW_DIR)/reports/eco_trunks.rpt
@@ -92,5 +111,6 @@ rev4-reports: rev4-layout
 # and the floorplan check, and the early sign-off on the stitched placement
 .PHONY: rev4-ci
 rev4-ci: eco-source
+	$(MAKE) --no-print-directory ring-columns-cases
 	$(REV4_MAKE) flow-ci
 	signoff run signoff/ofe_rev4.toml --early $(REV4_FLOW_DIR)/stages/5_stitch.def --out build/signoff/rev4_early

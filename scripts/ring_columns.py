@@ -112,14 +112,9 @@ def main():
         if count <= cuts:
             left.append(f"{where}: room for {max(count, 0)} cuts between {low / 1000:.3f} and {high / 1000:.3f} um")
             continue
-        # Packed from the end inside the strap, so that the landing keeps touching it
+        # Centred on the strap where the room allows, else moved along the bar into the room
         length = count * PITCH - CUT_SPACE
-        if strap[1] <= low and high <= strap[3]:
-            bottom = (low + high - length) // 2
-        elif high <= strap[3]:
-            bottom = high - length
-        else:
-            bottom = low
+        bottom = min(max((strap[1] + strap[3] - length) // 2, low), high - length)
         centre = (point[0], bottom + length // 2)
         landing = (point[0] - half_x, bottom - MET5_ENCLOSURE, point[0] + half_x, bottom + length + MET5_ENCLOSURE)
         if not (landing[1] < strap[3] and landing[3] > strap[1]):
