@@ -120,7 +120,8 @@ droop-timing-cases:
 # The droop allowance of a layout, by the plan's derivation (Decoupling capacitance): the drop that,
 # taken by every cell alike, leaves the worst path at ss no setup slack. The timing at the drop runs
 # with each drop in turn on every instance of the layout's droop table, and the zero is interpolated.
-ALLOWANCE_DROPS ?= 30 40 50 60 70 80
+# The drops are tried in order up to the first that leaves a negative slack.
+ALLOWANCE_DROPS ?= 30 40 50 60 70 80 90 100 110 120
 ALLOWANCE_DIR = $(DROOP_DIR)/allowance
 .PHONY: droop-allowance
 droop-allowance: $(DROOP_DIR)/droop_instances.tsv
@@ -135,6 +136,7 @@ droop-allowance: $(DROOP_DIR)/droop_instances.tsv
 	    $(ALLOWANCE_DIR)/timing_$$drop.log); \
 	  test -n "$$slack" || { echo "FAIL: no setup slack at ss in $(ALLOWANCE_DIR)/timing_$$drop.log"; exit 1; }; \
 	  printf '%s\t%s\n' $$drop $$slack >> $(ALLOWANCE_DIR)/slack.tsv; \
+	  case $$slack in -*) break;; esac; \
 	done
 	@awk 'BEGIN { FS = "\t" } { if (NR > 1 && last_slack >= 0 && $$2 < 0 && zero == "") \
 	    zero = last_drop + last_slack * ($$1 - last_drop) / (last_slack - $$2); \
