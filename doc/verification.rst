@@ -528,6 +528,33 @@ Each was seen to fail once on a bad input.
        floorplan check of revision 4's detailed placement fails on the
        spare flops' master (sdfrtp_1, which the clock-tree stage turns back
        into sdfrtp_2), so only the routed DEF is checked
+   * - grid EM of an SRAM ring judged by its array with the most current a
+       cut
+     - ``make em-grid-cases`` (``tests/cases/em_grid_ring_cut.py``)
+     - a single cut at 0.60 mA beside five cuts at 2.00 mA fails at 125 C
+       (-0.186), where a row by the most current passed it
+   * - revision 4's ring columns: each ring array short of a whole strap's
+       cuts made into a column on its bar, at the met5 spacing from the
+       other net, touching its strap; the routing check on the result
+     - ``scripts/ring_columns.py`` and ``flow/rings_stage.tcl`` (``make
+       rev4-layout``), cases in ``make ring-columns-cases``
+     - the hand case with a piece of VSS met5 over a VDD ring array is
+       refused (``other net's met5 ... over the array``). The first draft
+       placed a column at the bar's far end, off its strap, and was refused
+       by its own check on the hand case (``leaves its strap``)
+   * - second cuts at signal nets of clkbuf_16 and buf_16 drivers, but for
+       the dont_touch trees
+     - ``make rev4-layout`` with the stage ``11_rings`` routing check
+     - with the trees included, a second cut on a scan_en tree net left a
+       met1 hole that the routing check of the next stage refused (``Min
+       Hole``, one violation)
+   * - the routed hold repair's margin by unit, read as a hold uncertainty
+       on the core's register clock pins
+     - ``flow/route.tcl`` (its log gives the number of pins); sign-off and
+       the droop timing of revision 4
+     - not run on a bad input; a probe on release 1.1's clock-tree stage
+       read a lane register's hold slack 0.15 ns lower with the uncertainty
+       and an output unit's register unchanged
    * - revision 3's via arrays: each listed array found as a single-cut
        via4 of its net, its column on existing met4 and across its met5
        strap, within the kit's via4 and met5 rules and outside the
@@ -554,10 +581,7 @@ Each was seen to fail once on a bad input.
      - ``make rev3-netlist``
      - not run on a bad input
 
-The grid EM check judges each SRAM ring by its array with the most current,
-not the most current a cut. On revision 4 that hides six single-cut ring
-arrays, the worst at -0.56 where the report gives -0.16; the correction is
-not yet in. The EM and droop checks leave out the following. Peak currents are reported
+The EM and droop checks leave out the following. Peak currents are reported
 but not judged, because the kit gives no peak limit. The SRAMs' own ring
 metal and the inside of every cell are not checked. The droop model credits
 each cell's own supply capacitance at its least over the held states, but
