@@ -120,6 +120,7 @@ em-grid-cases: scripts/em_grid.py scripts/em_limits.py flow/em_grid.tcl tests/ca
 # An SRAM ring is judged by its array with the most current a cut: a single cut at 0.60 mA fails
 # beside five cuts at 2.00 mA, which a row by the most current would pass
 	$(call em_must_fail,FAIL: SRAM connections margin below zero,python3 tests/cases/em_grid_ring_cut.py $(EM_TECH_LEF),ring_cut)
+	$(call em_must_fail,FAIL: SRAM connections margin below zero,python3 tests/cases/em_grid_ring_cut.py $(EM_TECH_LEF) column,ring_column)
 	$(call em_must_fail,solver reported an error,$(EM_HAND) --log tests/cases/em_grid_solver_error.log \
 	  --current VDD=$(EM_CASE_DIR)/hand/VDD.em.csv $(EM_HAND_VSS),solver_error)
 # met4 pins: the hand figures at 0.1 ohm an end, then the same case at half that, and a met4 pin

@@ -44,11 +44,12 @@ def sha256(path):
 
 
 # Technology: sheet and via resistances
-def ladder_share(cuts, bottom_ohms, top_ohms, cut_ohms):
+def ladder_share(cuts, bottom_ohms, top_ohms, cut_ohms, leave=None):
     """Largest share of an array's current on one cut, for a column of cuts fed from one end.
 
     The current enters the bottom metal at the first cut and leaves the top metal at the middle
-    cut, the worst feed for a via array that a strap crosses at its middle."""
+    cut, the worst feed for a via array that a strap crosses at its middle. With leave given, it
+    leaves the top metal at that cut instead (0 for a column whose strap covers only its end)."""
     size = 2 * cuts
     matrix = [[0.0] * size for _ in range(size)]
     load = [0.0] * size
@@ -65,7 +66,7 @@ def ladder_share(cuts, bottom_ohms, top_ohms, cut_ohms):
     for index in range(cuts):
         join(index, cuts + index, cut_ohms)
     load[0] = 1.0
-    ground = cuts + cuts // 2
+    ground = cuts + (cuts // 2 if leave is None else leave)
     matrix[ground] = [0.0] * size
     matrix[ground][ground] = 1.0
     load[ground] = 0.0
@@ -623,6 +624,7 @@ def analyse_net(net, rows, sources, layout, macros, instances, sram, limits, vol
     for layer, rect, width in layout["wires"][net]:
         wires.add(rect, (layer, width, rect))
     vias = defaultdict(dict)
+    via_names = {}
     via_index = defaultdict(lambda: Buckets(50 * dbu))
     for via, point in layout["placed_vias"][net]:
         definition = layout["vias"][via]
@@ -630,6 +632,7 @@ def analyse_net(net, rows, sources, layout, macros, instances, sram, limits, vol
             wires.add((point[0] + rect[0], point[1] + rect[1], point[0] + rect[2], point[1] + rect[3]),
                       (layer, None, (point[0] + rect[0], point[1] + rect[1], point[0] + rect[2], point[1] + rect[3])))
         vias[definition["cut"]][point] = definition["cuts"]
+        via_names[(definition["cut"], point)] = via
         via_index[definition["cut"]].add((point[0], point[1], point[0], point[1]), point)
     pins = [(layer, rect) for layer, rect in layout["pins"][net] if layer == "met5"]
     if not pins:
@@ -728,14 +731,36 @@ def analyse_net(net, rows, sources, layout, macros, instances, sram, limits, vol
     # The solver lumps an array's cuts into resistors at its own node pitch, so its split inside an
     # array is not the cuts'. A column of cuts is judged at its most loaded cut instead, as if fed
     # from one end: its current times the ladder's largest share times its cut count.
+    # A ring array is taken as fed by both metals at the cut nearest its strap's centre, with the
+    # cut count from there to the nearer end of the column: the middle where a strap crosses the
+    # column, the end for a column along the ring bar that its strap covers at one end alone.
     pitch_squares = 1.0
+    met5_straps = [rect for layer, rect, width in layout["wires"][net] if layer == "met5"]
+
+    def leave_cut(point, cuts):
+        rect = next(rect for layer, rect in layout["vias"][via_names[("via4", point)]]["shapes"] if layer == "met5")
+        box = (point[0] + rect[0], point[1] + rect[1], point[0] + rect[2], point[1] + rect[3])
+        tall = box[3] - box[1] >= box[2] - box[0]
+        low, high = (box[1], box[3]) if tall else (box[0], box[2])
+        centres = [((s[1] + s[3]) / 2 if tall else (s[0] + s[2]) / 2) for s in met5_straps
+                   if min(box[2], s[2]) > max(box[0], s[0]) and min(box[3], s[3]) > max(box[1], s[1])]
+        if not centres:
+            fail_input(f"{net}: via4 array at ({point[0] / dbu:.2f}, {point[1] / dbu:.2f}) meets no met5 strap")
+        centre = min(max(centres[0], low), high)
+        if abs(centre - (low + high) / 2) < (high - low) / cuts:
+            return None
+        index = min(cuts - 1, int((centre - low) / (high - low) * cuts))
+        return min(index, cuts - 1 - index)
+
     for (cut, point), total in via_current.items():
         cuts = vias[cut][point]
-        share = shares.setdefault(cuts, ladder_share(cuts, resistance["met4"] * pitch_squares,
-                                                     resistance["met5"] * pitch_squares, resistance["via4"])) \
+        owner = in_sram(point[0] / dbu, point[1] / dbu) if cut == "via4" else None
+        leave = leave_cut(point, cuts) if owner and cuts > 1 else None
+        share = shares.setdefault((cuts, leave), ladder_share(cuts, resistance["met4"] * pitch_squares,
+                                                              resistance["met5"] * pitch_squares, resistance["via4"],
+                                                              leave)) \
             if cut == "via4" and cuts > 1 else 1.0 / cuts
         current = total * share * cuts
-        owner = in_sram(point[0] / dbu, point[1] / dbu) if cut == "via4" else None
         if owner:
             sram_arrays[owner].append((point, current, cuts, total))
             continue
@@ -747,6 +772,10 @@ def analyse_net(net, rows, sources, layout, macros, instances, sram, limits, vol
     # and the met4 bars of its ring, so the met3 bars' share reaches the via4 arrays at the ring's
     # corners. Each array is judged at the solver's current, and the even share of the ring's
     # arrays is listed beside it.
+    for point in vias["via4"]:
+        if in_sram(point[0] / dbu, point[1] / dbu) and ("via4", point) not in via_current:
+            fail_input(f"{net}: SRAM ring via4 array at ({point[0] / dbu:.2f}, {point[1] / dbu:.2f}) has no "
+                       "resistor of the solve")
     sram_rows = []
     for name, box in srams:
         arrays = sram_arrays.get(name, [])
@@ -1118,7 +1147,9 @@ def main():
              "SRAM rings: the solver spreads each SRAM's current over its pin shapes (met3 and met4 bars of the "
              "ring), and each via4 array of the ring is judged at the solver's current against its cuts' limit; a "
              "ring's row gives the array with the most current a cut, with the even share of the ring's arrays "
-             "listed beside. Every "
+             "listed beside. A ring array is taken as fed at the cut nearest its strap's centre, so a column "
+             "that its strap covers at one end is fed at that end. A ring array without a resistor of the solve "
+             "is refused. Every "
              "figure with SRAM current is an estimate: it rests on the specification's 10 mW and a typical-only "
              "view.",
              "Not checked: rms and peak currents (the solve is static), the SRAM's own ring metal. The static "
