@@ -867,7 +867,14 @@ edge; the abstract gives both boxes.
        em-grid-rev4``
    * - met5 left to the SoC
      - 5.6 um between neighbouring straps of the two nets, room for one
-       minimum met5 wire
+       minimum met5 wire, except at 16 places over the SRAMs' ring bars,
+       where the landing of a column of via4 cuts (1.6 um wide) reaches into
+       the gap and leaves 1.72 to 3.02 um to the other net's strap, so that
+       no SoC wire passes along that gap there: VDD at y 474.24 to 477.44 um
+       and 77.44 to 80.02 um beside the south row, VSS at y 1,804.64 to
+       1,808.52 um beside the north row, at the x of each ring bar
+       (``ring_columns.rpt`` of ``make rev4-layout``); the abstract
+       obstructs each landing on met5
 
 The block's droop and EM figures assume every one of these connections. A
 SoC that feeds only the met5 west and east ends, as for revision 3, gets
