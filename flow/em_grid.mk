@@ -93,7 +93,7 @@ EM_CASE_SOLVES := hand:hand:hand:$(EM_STRAP_END_OHMS) narrow:narrow:hand:$(EM_ST
   met4_halved:met4:met4:0.05
 
 em-grid-cases: scripts/em_grid.py scripts/em_limits.py flow/em_grid.tcl tests/cases/em_grid_met4_short.sed \
-  tests/cases/em_grid_ring_cut.py
+  tests/cases/em_grid_ring_cut.py tests/cases/em_grid_ring_unsolved.sed
 	@for solve in $(EM_CASE_SOLVES); do \
 	  set -- $$(echo $$solve | tr : ' '); name=$$1; mkdir -p $(EM_CASE_DIR)/$$name; \
 	  EM_DIR=$(EM_CASE_DIR)/$$name EM_DEF=tests/cases/em_grid_$$2.def EM_SUPPLY_V=$(EM_SUPPLY_V) \
@@ -121,6 +121,10 @@ em-grid-cases: scripts/em_grid.py scripts/em_limits.py flow/em_grid.tcl tests/ca
 # beside five cuts at 2.00 mA, which a row by the most current would pass
 	$(call em_must_fail,FAIL: SRAM connections margin below zero,python3 tests/cases/em_grid_ring_cut.py $(EM_TECH_LEF),ring_cut)
 	$(call em_must_fail,FAIL: SRAM connections margin below zero,python3 tests/cases/em_grid_ring_cut.py $(EM_TECH_LEF) column,ring_column)
+	@sed -f tests/cases/em_grid_ring_unsolved.sed $(EM_CASE_DIR)/hand/VDD.em.csv > $(EM_CASE_DIR)/ring_unsolved.csv
+	@! cmp -s $(EM_CASE_DIR)/hand/VDD.em.csv $(EM_CASE_DIR)/ring_unsolved.csv
+	$(call em_must_fail,SRAM ring via4 array at .25.87. 187.47. has no resistor of the solve,$(EM_HAND) $(EM_HAND_LOG) \
+	  --current VDD=$(EM_CASE_DIR)/ring_unsolved.csv $(EM_HAND_VSS),ring_unsolved)
 	$(call em_must_fail,solver reported an error,$(EM_HAND) --log tests/cases/em_grid_solver_error.log \
 	  --current VDD=$(EM_CASE_DIR)/hand/VDD.em.csv $(EM_HAND_VSS),solver_error)
 # met4 pins: the hand figures at 0.1 ohm an end, then the same case at half that, and a met4 pin
