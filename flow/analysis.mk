@@ -14,8 +14,8 @@ ANALYSIS_REV3 := EM_DEF=build/rev3/final/ofe.def EM_NETLIST=build/rev3/final/ofe
   DROOP_SIGNOFF=build/signoff/ofe_rev3 DROOP_DIR=build/analysis/rev3 BUSY_SIGNOFF=build/signoff/ofe
 # The SoC feeds revision 4's met5 straps at the keep-out's edge as well as at their west ends. Revision
 # 4's allowance is its own: make droop-allowance-rev4 puts the zero of its worst setup slack at ss at
-# 45.2 mV of total drop, less the 6.4 mV of static drop of its bound case at ss.
-ANALYSIS_REV4 := DROOP_ALLOWANCE_MV=38.8 EM_DEF=build/rev4/flow/final/ofe.def EM_NETLIST=build/rev4/flow/final/ofe.v \
+# 58.5 mV of total drop, less the 6.4 mV of static drop of its bound case at ss.
+ANALYSIS_REV4 := DROOP_ALLOWANCE_MV=52.1 EM_DEF=build/rev4/flow/final/ofe.def EM_NETLIST=build/rev4/flow/final/ofe.v \
   EM_SIGNOFF=build/signoff/ofe_rev4 EM_DIR=build/analysis/rev4 DROOP_DEF=build/rev4/flow/final/ofe.def \
   DROOP_NETLIST=build/rev4/flow/final/ofe.v DROOP_SIGNOFF=build/signoff/ofe_rev4 DROOP_DIR=build/analysis/rev4 \
   BUSY_SIGNOFF=build/signoff/ofe DROOP_MODEL_OPTIONS=--keepout-ends EM_KEEPOUT_ENDS=1
