@@ -50,16 +50,16 @@ ofe_rev3,wire_length_um,3.25169e+06
 ofe_rev4,bench_frame_cycles,132236
 ofe_rev4,bench_workload_from_ns,702
 ofe_rev4,bench_workload_to_ns,3.30645e+06
-ofe_rev4,cell_area_um2,555054
+ofe_rev4,cell_area_um2,551471
 ofe_rev4,core_area_um2,7.79157e+06
 ofe_rev4,die_area_um2,7.84985e+06
 ofe_rev4,excepted_endpoints,64
 ofe_rev4,exceptions,16
-ofe_rev4,hold_slack_ns,0.141327
+ofe_rev4,hold_slack_ns,0.106166
 ofe_rev4,max_delays_ns,12.5
 ofe_rev4,period_ns,12.5
-ofe_rev4,power_mw,198.111
-ofe_rev4,setup_slack_ns,0.693728
+ofe_rev4,power_mw,197.755
+ofe_rev4,setup_slack_ns,1.41223
 ofe_rev4,synth_cells,32956
 ofe_rev4,timed_endpoints,47864
-ofe_rev4,wire_length_um,3.2951e+06
+ofe_rev4,wire_length_um,3.29258e+06
