@@ -30,7 +30,12 @@ change to read from (R13-14 to R13-23). For release 2.0 the plan of revision
 4, a new layout whose supply must hold the lanes' droop, was reviewed in its
 draft, against the requirements and the job's statement, with the routed
 trials of candidates A to D and the first routed layout of the chosen grid
-to read from (R20-1 to R20-12). The review ran the floorplan check, unit
+to read from (R20-1 to R20-12). The changes made after revision 4's first
+layout (hold margin by unit, tighter test trees, second cuts at strong
+signal drivers, ring columns and the grid EM check's ring row) were
+reviewed against the requirements and the plan, with the second layout's
+routed reports and a partial sign-off run to read from, and no droop, EM or
+DRC run (R20-13 to R20-20). The review ran the floorplan check, unit
 power and counts over the DEFs and sign-off tables, but no droop, timing or
 EM solve. It found no fault in how the SRAMs' clock pulses fall in the
 lanes' cycle (the model centres them on the lanes' peak, the harsher
@@ -890,3 +895,81 @@ own consistency. Tests are runs of the top-level testbench (``+test=NAME``).
      - Every figure in the plan comes from the committed model, with its run
        named.
      - plan
+   * - R20-13
+     - Scan shift hold at the drop at the chain heads in port units: chain 0
+       starts at ``u_core_reset.stage1`` and chain 7 lies wholly in
+       ``u_apb``, whose flops keep only 0.05 ns. The first layout lost
+       0.188 ns of shift hold at ff at the drop with 0.2 ns everywhere,
+       which would leave about -0.03 ns at ``u_core_reset.stage1/SCD``
+       (0.16 ns routed).
+     - serious
+     - Run: hold in shift at ff falls to -0.010 ns at the drop, on two
+       paths between core registers, which keep 0.2 ns; no port unit's
+       register fails. Listed open with that figure.
+     - ``make droop-timing-shift-rev4``
+   * - R20-14
+     - Functional hold at ff at the drop into the port units' registers,
+       which keep 0.05 ns against the plan's own 0.03 ns of repair optimism
+       and up to 0.09 ns of drop. The worst hold at ff fell from 0.141 to
+       0.106 ns (``pwdata[3]`` into ``u_apb.prior_clear_pending``).
+     - serious if it fails
+     - Run: 0.086 ns with each cell's drop, on a path into
+       ``u_output.buffer``, so no change.
+     - ``make droop-timing-rev4``
+   * - R20-15
+     - The nine core clock gates are not register clock pins, so the
+       enables into them, ``u_cost.u_handoff_gate`` among them, keep
+       0.05 ns. The 11,499 pins are 11,479 flops and 20 SRAM clock pins.
+     - minor
+     - Not changed in this layout: the hold at ff with the drop passes
+       (0.086 ns worst). The plan names what the margin covers.
+     - ``make droop-timing-rev4``
+   * - R20-16
+     - A hold-only uncertainty on a pin drops the clock's setup uncertainty
+       of 0.35 ns at that pin in OpenSTA (two-flop probe: setup slack 9.20
+       to 9.55 ns), so on a plain OpenROAD flow the routed repair would
+       judge setup 0.35 ns optimistic at 11,499 pins. The router in use
+       keeps it (route log 1.243 ns against the report's 1.247 ns).
+     - minor
+     - Listed for a change of tools; no change to the flow now.
+     - the route log against ``routed.rpt``
+   * - R20-17
+     - The plan's allowance and results still gave the first layout's
+       figures, and a commit message named ``u_smoother`` as the worst setup
+       path, where sign-off's is still ``flow_ready`` (1.412 ns).
+     - minor
+     - The plan and the records give the second layout's figures, each with
+       its run.
+     - ``make droop-allowance-rev4``, ``droop-timing-rev4``,
+       ``em-grid-rev4``
+   * - R20-18
+     - The ring columns' landings reach into the 5.6 um met5 gaps at 16
+       places over the SRAMs, leaving 1.72 to 3.02 um, so no SoC met5 wire
+       passes along those gaps there, which the integration notes did not
+       say.
+     - serious
+     - The integration notes give the 16 places and the blocked gaps, and
+       the abstract obstructs each landing. Keeping the landings inside
+       their straps would leave the ring arrays as they were.
+     - ``make rev4-views-check`` (landings obstructed), integration notes
+   * - R20-19
+     - The grid EM check fed every via array across its middle, which
+       reads a column that its strap covers at one end 11% (three cuts) to
+       26% (five cuts) low, and a ring array whose cuts lie off its strap
+       could get no resistor of the solve and pass unseen.
+     - serious
+     - The check feeds a ring array at the cut nearest its strap's centre
+       and refuses a ring array without a resistor. Three five-cut columns
+       then fail at -0.16, which stays open.
+     - ``make em-grid-cases`` (``ring_column``), ``make em-grid-rev4``
+   * - R20-20
+     - The second cuts are checked for spacing only, not for the met1
+       minimum hole that a cut on a scan_en tree net made, so a hole can
+       form at any of the 1,268 pairs; the selection by master misses a long
+       net of a smaller driver.
+     - minor
+     - The stage ``11_rings`` runs the router's full rule check on the
+       final layout (0 violations), and sign-off's DRC passes. The
+       selection by master stays; signal EM passes on every net.
+     - ``make rev4-layout``, sign-off of revision 4, ``make
+       em-signal-rev4``

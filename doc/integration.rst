@@ -861,7 +861,7 @@ edge; the abstract gives both boxes.
        1.60 V at ss, at most 1.95 V at ff)
    * - current of an end at 1.95 V
      - met5 west ends up to 1.49 mA (47 mA a net in all), east ends up to
-       1.79 mA (54 mA), ends at the keep-out up to 3.45 mA (30 mA), met4
+       1.79 mA (54 mA), ends at the keep-out up to 3.41 mA (30 mA), met4
        north ends up to 0.25 mA (10 mA) and south ends up to 0.23 mA
        (12 mA); every end's figure is in ``pin_currents.tsv`` of ``make
        em-grid-rev4``
@@ -897,44 +897,46 @@ the SRAM rings (``make em-grid-rev4``, ``make em-signal-rev4``):
      - Margin
      - Zero at
    * - SRAM ring arrays
-     - VDD of ``u_cost.g_sram[2]``, 1.74 mA on three cuts
+     - VDD of ``u_cost.g_sram[2]``, 2.92 mA on the worst of five cuts of a
+       column fed at its end
      - -0.16
-     - 119.7 C
+     - 119.5 C
    * - met4 strap
-     - at the keep-out's corner, 1.08 mA
-     - +0.97
-     - 147.3 C
+     - at the keep-out's corner, 1.07 mA
+     - +0.99
+     - 147.7 C
    * - via4 arrays of the core
      - (1619.43, 2195.04) um, 1.38 mA
      - +0.77
      - 143.6 C
    * - supply pin ends
-     - met5 end at the keep-out, 3.45 mA; met4 ends 0.25 mA
-     - +3.63; +7.63
-     - 179.1 C; 205.5 C
+     - met5 end at the keep-out, 3.41 mA; met4 ends 0.25 mA
+     - +3.68; +7.65
+     - 179.5 C; 205.6 C
    * - clock nets
-     - ``clknet_8_0_0_clk``, single via1 at its driver
-     - +0.25
-     - 134.5 C
+     - ``clknet_2_2__f__00645_``, single via1
+     - +0.24
+     - 134.4 C
    * - signal nets
-     - ``net7654``, single via1 at the clkbuf_16 input buffer of a scan input
-     - -0.16
-     - 18.2 C
+     - ``net9712``, single via1
+     - +0.34
+     - 157.0 C
 
-Fifteen clock nets and 45 items of the grid reach their limit below 150 C.
-The SRAM ring arrays and ``net7654`` fail at 125 C and are open (plan,
-*Revision 4: supply for the lanes*).
+Twenty-two clock nets reach their limit below 150 C. The three ring columns
+at the south ends of the south row's VDD ring bars fail at 125 C and are
+open (plan, *Revision 4: supply for the lanes*).
 
-With every end fed, the bound case droops 43.1 mV at ss and 96.0 mV at ff
+With every end fed, the bound case droops 42.3 mV at ss and 96.1 mV at ff
 on 6.4 mV and 7.6 mV of static drop, worst in the lanes below the keep-out,
-and the workload's busiest cycle 27.8 mV and 55.9 mV. Every path keeps
-positive slack with each cell's drop: 0.438 ns of setup at ss and 0.045 ns of
-hold at ff. The droop exceeds revision 4's own allowance of 38.8 mV at ss and
-the 70 mV at ff, and hold in scan shift at ff falls to -0.047 ns at the
-drop, so the block's timing in shift does not hold at its supply's droop;
-these are open (plan, *Revision 4: supply for the lanes*).
+and the workload's busiest cycle 26.5 mV and 56.5 mV. Every path keeps
+positive slack with each cell's drop: 0.657 ns of setup at ss and 0.086 ns
+of hold at ff. The droop at ss is within revision 4's own allowance of
+52.1 mV; at ff it exceeds it. In scan shift the droop reaches 84.9 mV at
+ss and 159.9 mV at ff, and hold in shift at ff fails at that drop by up to
+0.010 ns on two paths, so the block's timing in shift does not hold at its
+supply's droop (plan, *Revision 4: supply for the lanes*).
 
-The block holds 12.13 nF of decap in 310,284 cells, every free site, 0.86 nF
+The block holds 12.14 nF of decap in 310,510 cells, every free site, 0.84 nF
 of it nearest the lanes.
 
 What rests on estimates

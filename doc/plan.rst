@@ -1640,11 +1640,17 @@ Timing margin in the lane paths
 Hold at ff at the drop
    The drop slows the capture clock at ff, worst on paths from a lane's
    accumulator into ``u_cost.handoff`` behind its clock gate. The routed hold
-   repair keeps 0.2 ns instead of 0.05 ns. Its working parasitics read about
-   0.03 ns more than the final extraction, and the drop takes up to 0.09 ns.
-   The margin is paid for: the repair places 4,575 hold buffers where
-   revision 3 has 374, 1.1 ns of them on the ``flow_ready`` port path, which
-   becomes the worst setup path at ss and sets the allowance below.
+   repair keeps 0.2 ns instead of 0.05 ns at the core's registers. Its
+   working parasitics read about 0.03 ns more than the final extraction, and
+   the drop takes up to 0.09 ns. The first layout of revision 4 kept 0.2 ns
+   at every register: the repair then placed 1.1 ns of hold buffers on the
+   ``flow_ready`` port path, which became the worst setup path at ss and set
+   the allowance below at 38.8 mV. The registers of the units at the ports
+   (``u_input``, ``u_output``, ``u_apb``, ``u_cdc`` and the reset
+   synchronizers) keep release 1.1's 0.05 ns: the repair reads a hold
+   uncertainty of 0.2 ns on the clock pins of the other 11,499 registers
+   (``routed_hold_core_margin``, ``routed_hold_port_units``), in its own
+   session only, so that sign-off's constraints stay as they are.
 
 Each candidate was built to its clock-tree stage and judged there with the
 droop trial at placement (*Trial at placement*), with the activity of
@@ -1707,31 +1713,32 @@ setup); the routed figures of revision 4 are in *Results*.
 Chosen
 ~~~~~~
 
-Revision 4 is candidate E with two changes that act after the clock tree:
-the routed hold margin of 0.2 ns and the second cuts at the clock drivers
-below. At placement the met4 pins and 4.8 um straps (A) take the bound case
-at ss from revision 3's 133.0 mV to 84.8 mV, the 8.0 um straps (B) to
+Revision 4 is candidate E with the changes below, which act after the
+clock tree: the routed hold margin of 0.2 ns at the core's registers, the
+second cuts at the clock drivers, the tighter test trees and the ring
+columns. At placement the met4 pins and 4.8 um straps (A) take the bound
+case at ss from revision 3's 133.0 mV to 84.8 mV, the 8.0 um straps (B) to
 72.3 mV, and the feed at the keep-out's edge (E) to 44.1 mV. Only E and D
-keep positive slack on every path with their drop at placement. Routed, revision 4
-droops 43.1 mV on 6.4 mV of static drop at ss. The two candidates that gain
-most beside those are not taken in this revision. Both widen the lanes'
-band to 500 um, which puts more decap beside the lanes and fails the
-floorplan rule on the window (mean distance 259 um in C and 255 um in D by the
-floorplan check of their routed trials). C's
-narrow cost arm (59.4 mV) also cost the cost unit's line paths 0.6 ns of
-setup in its routed trial. D's 11.2 um straps (61.5 mV with the band) leave
-2.4 um of met5 between straps, no track for the SoC, and its routed trial
-left one clock trunk narrowed after repair beside the history; they stay
-the next step if the SoC does not need met5 over the block. A pipeline stage
-is not needed: every path keeps positive setup slack at ss with its drop.
+keep positive slack on every path with their drop at placement. Routed,
+revision 4 droops 42.3 mV on 6.4 mV of static drop at ss. The two
+candidates that gain most beside those are not taken in this revision. Both
+widen the lanes' band to 500 um, which puts more decap beside the lanes and
+fails the floorplan rule on the window (mean distance 259 um in C and
+255 um in D by the floorplan check of their routed trials). C's narrow cost
+arm (59.4 mV) also cost the cost unit's line paths 0.6 ns of setup in its
+routed trial. D's 11.2 um straps (61.5 mV with the band) leave 2.4 um of
+met5 between straps, no track for the SoC, and its routed trial left one
+clock trunk narrowed after repair beside the history; they stay the next
+step if the SoC does not need met5 over the block. A pipeline stage is not
+needed: every path keeps positive setup slack at ss with its drop.
 
-The bound case at ff stays over the allowance, at 96.0 mV on 7.6 mV of
-static drop in the routed layout. At ff the leaf
-clocks, the SRAMs' clock pulses and the lanes all switch within about
-1.5 ns, so the decap gives most of the charge before the grid can, and the
-droop is about twice that at ss on every candidate. The hold check at ff
-with that drop is what it endangers, and it passes: the worst hold slack at
-ff falls from 0.141 ns to 0.045 ns with each cell's drop.
+The bound case at ff stays over the allowance, at 96.1 mV on 7.6 mV of
+static drop in the routed layout. At ff the leaf clocks, the SRAMs' clock
+pulses and the lanes all switch within about 1.5 ns, so the decap gives
+most of the charge before the grid can, and the droop is about twice that
+at ss on every candidate. The hold check at ff with that drop is what it
+endangers, and it passes: the worst hold slack at ff falls from 0.106 ns to
+0.086 ns with each cell's drop.
 
 Other changes
 ~~~~~~~~~~~~~
@@ -1746,6 +1753,28 @@ Other changes
   (EM in *Results* below).
 * The spare groups are placed by the flow as in release 1.1, so the groups
   beside the APB registers hold their NAND2 and MUX2 again.
+* The same second cuts go to the signal nets driven by a clkbuf_16 or
+  buf_16 (``clock_cut_driver_masters``), for ``net7654``, a scan input's
+  clkbuf_16 port buffer whose single via1 failed signal EM in the first
+  layout. The dont_touch test and reset trees are left out: they are held
+  still in mission mode, and a second cut on a scan_en tree net left a met1
+  hole under the kit's minimum area.
+* The scan_en and test_mode trees' upper levels are drawn within 700 um
+  (6 loads) and 1,400 um (3 loads) instead of 1,000 and 2,500 um: under the
+  8 um met5 straps sign-off's extraction put two of their pins at 1.107 and
+  1.031 ns of slew at ss in the first layout.
+* SRAM ring arrays (stage ``11_rings``, ``scripts/ring_columns.py``). Where
+  an 8 um strap ends up over the end of an SRAM's met4 ring bar, the grid
+  generator draws only the cuts that fit the overlap: in the first layout
+  six single-cut and ten two- or three-cut arrays, which carry the current
+  of the ring's met3 bars at its corners. After the ECO stage, each ring
+  array with fewer cuts than a whole strap gives (five) becomes a column
+  along the bar, with as many cuts as the bar and the met5 spacing to the
+  other net allow, up to seven, centred on its strap where the room allows:
+  the single cuts at the north ends of the south row get three, the others
+  five. Only via4 and met5 of the supply change; the stage checks the
+  layout against the routing rules, and the abstract keeps the landings as
+  met5 obstructions.
 
 Allowance
 ~~~~~~~~~
@@ -1754,17 +1783,18 @@ The allowance of *Decoupling capacitance* is the drop at which the cells of
 the worst path at ss, slowed by it, use up the path's slack. ``make
 droop-allowance`` finds it with the timing at the drop itself: every cell
 gets the same drop in turn, and the zero of the worst setup slack is
-interpolated. On revision 4 the worst path at ss is ``flow_ready`` into
-``u_output.buffer`` (0.694 ns), which keeps 0.234 ns at 30 mV, 0.080 ns at
-40 mV and -0.073 ns at 50 mV, so it has no slack left at 45.2 mV of total
-drop. Less the bound case's 6.4 mV of static drop, revision 4's allowance is
-38.8 mV of droop, where release 1.0's path gave 70 mV. The droop check of
-revision 4 is judged against it (``DROOP_ALLOWANCE_MV``), and its bound
-case at ss is over it by 4.3 mV in the lanes below the keep-out. The paths
-pass there all the same, because the worst path lies at the east edge, where
-the output unit droops 36.2 mV on 5.3 mV, and the lanes' own paths keep
-0.876 ns with their drop. Shift keeps 70 mV:
-its setup slack at ss is 10.5 ns, so its check is the hold at the drop.
+interpolated. On revision 4 the worst path at ss without a drop is
+``flow_ready`` into ``u_output.buffer`` (1.412 ns), but under an even drop
+the smoother's divider path (``u_smoother.weighted_y`` into
+``dividend_y``) runs out first: 0.692 ns at 30 mV, 0.449 ns at 40 mV,
+0.206 ns at 50 mV and -0.036 ns at 60 mV, so it has no slack left at
+58.5 mV of total drop. Less the bound case's 6.4 mV of static drop,
+revision 4's allowance is 52.1 mV of droop (``DROOP_ALLOWANCE_MV``). The
+first layout of revision 4, with the hold margin at every register, gave
+38.8 mV, set by the ``flow_ready`` path at 0.694 ns. The bound case at ss
+(42.3 mV) is within the allowance, and the bound case at ff (96.1 mV) is
+not. Scan shift keeps the plan's 70 mV: its setup slack at ss is 10.4 ns, so
+its check is the hold at the drop.
 
 Results
 ~~~~~~~
@@ -1782,59 +1812,67 @@ on top of the static drop, rail to rail, worst location:
      - Revision 4
    * - bound case at ss
      - 133.0 mV on 63.7 mV
-     - 43.1 mV on 6.4 mV
+     - 42.3 mV on 6.4 mV
    * - bound case at ff
      - 212.8 mV on 73.5 mV
-     - 96.0 mV on 7.6 mV
+     - 96.1 mV on 7.6 mV
    * - workload's busiest cycle at ss
      - 88.0 mV on 48.7 mV
-     - 27.8 mV on 5.5 mV
+     - 26.5 mV on 5.5 mV
    * - workload's busiest cycle at ff
      - 119.0 mV on 57.4 mV
-     - 55.9 mV on 6.6 mV
+     - 56.5 mV on 6.5 mV
    * - charge of the bound cycle at ss
      - 1,056 pC
-     - 1,075 pC
+     - 1,073 pC
    * - decap, quiet nets, cells' own at ss
      - 10.49, 0.17, 0.22 nF
-     - 12.13, 0.18, 0.23 nF
+     - 12.14, 0.18, 0.23 nF
    * - worst setup slack at ss, before and with the drop
      - 1.675 ns, -2.022 ns
-     - 0.694 ns, 0.438 ns
+     - 1.412 ns, 0.657 ns
    * - the same in the lanes and window
      - 1.760 ns, -2.022 ns
-     - 1.421 ns, 0.876 ns
+     - 1.553 ns, 0.657 ns
    * - worst hold slack at ff, before and with the drop
      - 0.076 ns, -0.089 ns
-     - 0.141 ns, 0.045 ns
+     - 0.106 ns, 0.086 ns
 
-Revision 4's worst setup path is ``flow_ready`` into ``u_output.buffer``,
-the port budget's path, which carries 1.1 ns of delay and hold buffers from
-the hold repair at 0.2 ns. 
+Revision 4's worst setup path before the drop is ``flow_ready`` into
+``u_output.buffer``, the port budget's path, and with the drop a lane's
+``select_previous`` into ``difference_distance`` (0.657 ns). The worst hold
+path at ff is ``pwdata[3]`` into ``u_apb.prior_clear_pending`` (0.106 ns),
+and with the drop ``u_output.buffer[3][8]`` into ``u_output.buffer[2][8]``
+(0.086 ns), a path into a register of a port unit, which keeps the
+0.05 ns margin.
 
-In scan shift at 25 MHz, with every flop toggling, a shift cycle draws
-1,659 pC at ss and the droop reaches 84.2 mV at ss and 158.5 mV at ff on
-4.5 mV and 5.4 mV of static drop (``make droop-shift-rev4``; revision 3:
-204.2 mV and 332.9 mV). Setup in shift keeps 10.4 ns, but hold in shift at
-ff falls from 0.141 ns to -0.047 ns at the drop, on the scan inputs
-(``make droop-timing-shift-rev4``).
+In scan shift at 25 MHz, with every flop toggling, the droop reaches
+84.9 mV at ss and 159.9 mV at ff on 4.5 mV and 5.4 mV of static drop
+(``make droop-shift-rev4``; first layout 84.2 and 158.5 mV, revision 3
+204.2 and 332.9 mV on the earlier model), over the 70 mV that shift keeps.
+Setup in shift keeps 10.44 ns. Hold in shift at ff falls from 0.106 ns to
+-0.010 ns at the drop (``make droop-timing-shift-rev4``; first layout
+-0.047 ns) on two paths: ``u_cost.line_costs[33]`` into the D pin of
+``u_argmin.level_1[1][29]``, a check that the timer makes in shift although
+the flop takes its scan input while scan_en is high, and
+``u_argmin.level_3[1][0]`` into the scan input of ``u_smoother.line[0][9]``
+(-0.008 ns), a shift path between core registers, which keep the 0.2 ns
+margin.
 
 The grid passes its EM limits at 125 C in every class but one (``make
-em-grid-rev4``, with the feed at the keep-out's edge). The met4 strap at the
-keep-out's corner, revision 3's thinnest margin at +0.05, keeps +0.97, and
-the keep-out's strap ends carry up to 3.45 mA against 15.9 mA. The SRAM ring
-arrays next to the corners fail: three arrays of VDD, of three cuts where
-the ring bar ends inside the wider strap, the worst at ``u_cost.g_sram[2]``
-with 1.74 mA against 1.46 mA (-0.16, limit reached at 119.7 C), and ten
-more ring arrays reach their limit between 125 and 127 C (45 grid items in
-all below 150 C). Revision 3's columns of cuts
-assume single cuts under 1.6 um straps and cannot be applied as they are.
-Of the routed nets, 15 clock nets reach an EM limit below 150 C (the worst
-``clknet_8_0_0_clk`` at 134.5 C, a via1 whose second cut was refused),
-against 54 in revision 3, and one signal net fails at 125 C: ``net7654``,
-from a clkbuf_16 input buffer of a scan input to the scan data pin of
-``u_cost.update_address[2]``, whose single via1 at the driver carries
-0.72 mA rms against 0.60 mA (``make em-signal-rev4``).
+em-grid-rev4``, with the feed at the keep-out's edge). The ring columns
+(*Other changes*) take the single-cut ring arrays, which reached -0.56 when
+judged a cut in the first layout, to a pass. Three columns of five cuts at
+the south ends of the south row's VDD ring bars still fail, the worst at
+``u_cost.g_sram[2]`` with 2.92 mA against 2.44 mA (-0.16). Each carries the
+corner's current, 1.59 mA, and its strap covers three of its five cuts at
+the bar's end, so the check takes it as fed at that end, where the worst cut
+takes 0.368 of the current (0.292 for a strap across the middle). Two more
+columns would not fit: the other net's strap leaves room for five cuts. Of
+the routed nets none fails at 125 C, ``net7654`` included, and 22 clock nets
+reach an EM limit below 150 C (the worst ``clknet_2_2__f__00645_`` at
+134.4 C, a single via1 whose second cut was refused), against 54 in revision
+3 (``make em-signal-rev4``).
 
 Sign-off
 --------

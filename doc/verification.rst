@@ -529,10 +529,15 @@ Each was seen to fail once on a bad input.
        spare flops' master (sdfrtp_1, which the clock-tree stage turns back
        into sdfrtp_2), so only the routed DEF is checked
    * - grid EM of an SRAM ring judged by its array with the most current a
-       cut
+       cut, each ring array fed at the cut nearest its strap's centre, and
+       a ring array without a resistor of the solve refused
      - ``make em-grid-cases`` (``tests/cases/em_grid_ring_cut.py``)
      - a single cut at 0.60 mA beside five cuts at 2.00 mA fails at 125 C
-       (-0.186), where a row by the most current passed it
+       (-0.186), where a row by the most current passed it; a three-cut
+       column at 1.20 mA fed at its end fails (1.54 mA against 1.46 mA),
+       where a feed across the middle passed it; the hand case's solve with
+       one ring array's resistor moved onto another array is refused (``has
+       no resistor of the solve``)
    * - revision 4's ring columns: each ring array short of a whole strap's
        cuts made into a column on its bar, at the met5 spacing from the
        other net, touching its strap; the routing check on the result
