@@ -469,16 +469,17 @@ layout.
      - n/a
      - n/a
    * - `Release 2.0`_, revision 4 (met4 supply pins, 8 um met5, decap in
-       every free site), sign-off with the record, in progress
-     - sign-off, FAIL (electrical: two slews)
-     - +0.69
+       every free site, hold margin by unit, ring columns), sign-off with
+       the record, in progress
+     - sign-off, PASS
+     - +1.41
      - 0
-     - +0.14
+     - +0.11
      - 0
      - 0 (deck)
      - n/a
-     - 5.15 ns (flow's report)
-     - 4,575
+     - 4.81 ns (flow's report)
+     - 4,202
 
 From run 2 on, the flow's routed report extracts as sign-off does (max rules
 and cut resistances at ss), so its WNS is comparable with sign-off's.

@@ -3,17 +3,19 @@ Release 2.0, in progress: revision 4
 
 Revision 4 lays out revision 2's RTL again from synthesis to GDS with a
 supply chosen for the lanes' droop (plan, *Revision 4: supply for the
-lanes*). This record covers the work up to the first routed layout of the
-chosen candidate and its analyses; release 2.0 has not been released, and
-its release run of ``make signoff`` has not been made.
+lanes*). This record covers the candidates, the first routed layout and the
+second, which is revision 4 as committed; release 2.0 has not been released,
+and its release run of ``make signoff`` has not been made.
 
-The figures come from these runs on the committed files: ``make
-rev4-layout``, ``signoff run signoff/ofe_rev4.toml --record``, ``make
+The figures of revision 4 come from these runs on the committed files:
+``make rev4-layout``, ``signoff run signoff/ofe_rev4.toml --record``, ``make
 droop-rev4``, ``droop-timing-rev4``, ``droop-shift-rev4``,
 ``droop-timing-shift-rev4``, ``em-grid-rev4``, ``em-signal-rev4``,
-``droop-allowance-rev4``, ``rev4-reports`` and ``make rev4-candidates``; and
-on revision 3 ``make droop-rev3`` and ``droop-timing-rev3`` with the completed
-droop model.
+``droop-allowance-rev4``, ``droop-allowance-cases``, ``rev4-reports``,
+``rev4-floorplan``, ``rev4-views-check``, ``rev4-scan-shift`` and
+``rev4-four-state``. The candidates' figures come from ``make
+rev4-candidates``, and revision 3's from ``make droop-rev3`` and
+``droop-timing-rev3`` with the completed droop model, in an earlier session.
 
 Starting point and result
 -------------------------
@@ -28,68 +30,95 @@ rail to rail, at the worst location:
 
    * - Figure
      - Revision 3
+     - Revision 4, first layout
      - Revision 4
    * - bound case, ss
      - 133.0 mV on 63.7 mV
      - 43.1 mV on 6.4 mV
+     - 42.3 mV on 6.4 mV
    * - bound case, ff
      - 212.8 mV on 73.5 mV
      - 96.0 mV on 7.6 mV
+     - 96.1 mV on 7.6 mV
    * - workload's busiest cycle, ss / ff
      - 88.0 / 119.0 mV
      - 27.8 / 55.9 mV
+     - 26.5 / 56.5 mV
    * - scan shift at 25 MHz, ss / ff
      - 204.2 / 332.9 mV (earlier model)
      - 84.2 / 158.5 mV
+     - 84.9 / 159.9 mV
    * - setup at ss, before / with the drop
      - 1.675 / -2.022 ns
      - 0.694 / 0.438 ns
+     - 1.412 / 0.657 ns
    * - hold at ff, before / with the drop
      - 0.076 / -0.089 ns
      - 0.141 / 0.045 ns
+     - 0.106 / 0.086 ns
    * - hold in shift at ff, before / with the drop
      - 0.076 / -0.190 ns (earlier model)
      - 0.141 / -0.047 ns
+     - 0.106 / -0.010 ns
    * - allowance (plan's derivation)
      - 70 mV (release 1.0's path)
      - 38.8 mV
+     - 52.1 mV
    * - decap
      - 10.49 nF
      - 12.13 nF
+     - 12.14 nF
    * - power at ss
      - 196.2 mW
      - 198.1 mW
+     - 197.8 mW
    * - synthesized cells
      - 32,956
      - 32,956
-   * - clk insertion delay, skew at ss
+     - 32,956
+   * - clk insertion delay (mean), skew at ss
      - 4.24 ns, 0.66 ns (release 1.1's tree)
      - 5.15 ns, 0.41 ns
+     - 4.81 ns, 0.26 ns
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF FAIL (electrical)
+     - SIGNOFF PASS
 
-The droop by region, bound case at ss, revision 4 (``droop_failed.rpt``)::
+The droop by region, bound case at ss, revision 4 (``droop.rpt``)::
 
    region           locations static mV  droop mV  at ns  both mV  verdict
-   lanes                 9652      6.37     43.06   6.20    49.18  FAIL
-   clock_tree             686      6.37     42.16   6.20    48.39  FAIL
-   cost                  5372      6.26     42.07   6.20    48.14  FAIL
-   window                2212      6.14     40.60   6.21    46.59  FAIL
-   sram                   306      6.44     39.46   6.22    45.74  FAIL
-   output                 630      5.26     36.21   6.20    41.24  PASS
-   smoother              4146      6.07     28.25   6.27    34.31  PASS
-   apb                    225      1.61      4.17   6.51     5.77  PASS
+   lanes                 9669      6.24     42.33   5.83    47.19  PASS
+   cost                  5193      6.23     41.19   5.84    46.35  PASS
+   clock_tree             870      6.24     41.05   5.84    46.45  PASS
+   window                2202      6.11     40.46   5.85    46.25  PASS
+   sram                   306      6.43     38.35   5.87    44.68  PASS
+   output                 618      5.71     37.86   5.84    42.87  PASS
+   smoother              4260      6.13     28.27   5.94    34.40  PASS
 
-The worst place lies in the lanes below the keep-out (picture), where the
-met4 straps stop at the keep-out and are fed from the south edge alone.
+At ff the same regions reach 96.07 mV (lanes), 93.11 mV (cost) and
+86.06 mV (output), all over the allowance. The worst place lies in the lanes
+below the keep-out (picture), where the met4 straps stop at the keep-out
+and are fed from the south edge alone.
 
 .. image:: ../doc/images/droop_rev4.png
    :width: 560
 
-The worst paths: setup at ss ``flow_ready`` into ``u_output.buffer[1][2]``
-(0.694 ns, 0.438 ns into ``u_output.buffer[4][12]`` with the drop), in the
-lanes ``g_lane[15].u_lane.select_current[8]`` into ``difference_distance[8]``
-(1.421 ns, 0.876 ns with the drop); hold at ff ``u_argmin.block_best[27]``
-into ``u_argmin.level_1[0][19]`` (0.141 ns), and with the drop
-``g_lane[0].u_lane.difference_last`` into ``sums_valid`` (0.045 ns).
+The worst paths: setup at ss ``flow_ready`` into ``u_output.buffer[2][10]``
+(1.412 ns), and with the drop ``g_lane[20].u_lane.select_previous[10]`` into
+``difference_distance[8]`` (0.657 ns); hold at ff ``pwdata[3]`` into
+``u_apb.prior_clear_pending`` (0.106 ns), and with the drop
+``u_output.buffer[3][8]`` into ``u_output.buffer[2][8]`` (0.086 ns). The
+allowance run (``allowance.rpt``)::
+
+   drop 30 mV: worst setup slack at ss 0.692 ns
+   drop 40 mV: worst setup slack at ss 0.449 ns
+   drop 50 mV: worst setup slack at ss 0.206 ns
+   drop 60 mV: worst setup slack at ss -0.036 ns
+   allowance: 58.5 mV of total drop leaves the worst path at ss no slack
+
+Under an even drop the smoother's ``weighted_y`` into ``dividend_y`` runs
+out first. Less 6.4 mV of static drop, the allowance is 52.1 mV.
 
 Candidates
 ----------
@@ -163,22 +192,42 @@ settings, through the busy table's prerequisites, and the flow's stamps kept
 that state because no input was newer; release 1.1 was rebuilt and checked
 byte for byte after both fixes.
 
+The first layout of revision 4 (the sign-off below, SIGNOFF FAIL) kept
+0.2 ns of routed hold margin at every register. That put 1.1 ns of hold
+buffers on the ``flow_ready`` port path, which set the allowance at
+38.8 mV, under the bound case's 43.1 mV. Its review and EM runs gave four
+more changes, which make the second layout, revision 4 as committed: the
+hold margin only at the core's registers, the test trees' upper levels drawn
+within 700 and 1,400 um, second cuts also at the nets of clkbuf_16 and
+buf_16 drivers, and the SRAM ring columns (stage ``11_rings``). In the
+second layout the routed setup slack at ss rose to 1.412 ns, the allowance
+to 52.1 mV, and the bound case at ss passes it. A second cut on a scan_en
+tree net left a met1 hole that the routing check of ``11_rings`` refused, so
+the dont_touch test and reset trees are left out of the second cuts.
+
 Sign-off
 --------
 
-``signoff run signoff/ofe_rev4.toml --record`` (``runs/signoff.csv``,
-``ofe_rev4``)::
+Revision 4 (``runs/signoff.csv``, ``ofe_rev4``)::
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed, 3670 s
+   PASS  lvs          10 of 10 items passed, 2137 s
+   figures: synth_cells=32956 power_mw=197.76 period_ns=12.5 setup_slack_ns=1.4122 hold_slack_ns=0.10617
+   SIGNOFF PASS ofe_rev4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The first layout, for the record::
 
    FAIL  electrical   17 of 19 items passed, 605 s
            fail slew/func/ss_100C_1v60: 2 pins over; worst scan_en_tree_3_7/A 1.107 ns (at most 1),
              scan_en_tree_2_25/A 1.031 ns (at most 1)
-   PASS  drc          3 of 3 items passed, 2564 s
    SIGNOFF FAIL ofe_rev4 (not signed off): 28 passed; failed: electrical
 
-The scan_en tree's upper nets run 2.5 and 3.3 mm under the 8 um met5
-straps. A trial with the tree's upper levels drawn tighter
-(``rev4/trials/test_tree.tcl``: 6 loads within 700 um, 3 within 1,400 um)
-passed ``signoff run --only parasitics,electrical`` (19 of 19).
+In the second layout the highest data slew at ss is 0.972 ns at
+``scan_en_tree_2_25/A`` (``rev4-reports``). The floorplan check of the
+routed DEF, the views check (87 passed), scan shift through all 8 chains
+and the four-state run pass.
 
 EM
 --
@@ -186,21 +235,33 @@ EM
 Grid at Tj 125 C, with every supply end fed (``em-grid-rev4``)::
 
    class             net   worst element                             mA      Tj 125  zero at
-   met4 strap        VDD   (2732.17, 1580.32) to (2732.17, 1595.04)  1.0820  +0.971  147.3 C
-   via arrays via4   VDD   (1619.43, 2195.04)                        1.3766  +0.773  143.6 C
-   strap ends        VDD   east end (2743.68, 1596.64)               3.4450  +3.630  179.1 C
-   SRAM connections  VDD   u_cost.g_sram[2].u_sram.u_macro           1.7398  -0.158  119.7 C
+   met4 strap        VDD   (2732.17, 1580.32) to (2732.17, 1595.04)  1.0700  +0.993  147.7 C
+   via arrays via4   VDD   (1619.43, 2195.04)                        1.3765  +0.773  143.6 C
+   strap ends        VDD   east end (2743.68, 1596.64)               3.4110  +3.676  179.5 C
+   SRAM connections  VDD   u_cost.g_sram[2].u_sram.u_macro           2.9172  -0.163  119.5 C
+   FAIL: 3 elements with margin below zero at Tj 125 C (SRAM connections)
 
-Routed nets (``em-signal-rev4``): 44,640 nets, one signal via under its
-limit (``net7654``, -0.16), the worst clock via ``clknet_8_0_0_clk`` at
-+0.25 (limit at 134.5 C), 15 clock nets at their limit below 150 C. The ten
-worst items of each class are in the two reports.
+The three are the five-cut columns at the south ends of the south row's VDD
+ring bars (``u_cost.g_sram[2]``, ``g_sram[3]``, ``u_prior.u_sram_1``,
+-0.163, -0.132 and -0.123), judged fed at the end that their strap covers.
+The single-cut ring arrays, -0.56 when judged a cut in the first layout, now
+have three cuts and pass. The pin ends carry at most 3.41 mA at the keep-out
+against 15.9 mA, and 0.25 mA on met4 against 2.13 mA.
+
+Routed nets (``em-signal-rev4``): 44,445 nets analysed, none under its limit
+at 125 C (``net7654``, -0.16 in the first layout, has its second cut); the
+worst clock via ``clknet_2_2__f__00645_`` at +0.24 (limit at 134.4 C), and
+22 clock nets at their limit below 150 C. The ten worst items of each class
+are in the two reports.
 
 What failed or was not run
 --------------------------
 
-Failed: sign-off's electrical check (two slews), the droop check (38.8 mV
-at ss by 4.3 mV, 70 mV at ff, 70 mV in shift), hold in shift at the drop,
-grid EM at three SRAM ring arrays and signal EM at one via. Not run: the
-release run of ``make signoff``, a timed simulation to bound the lanes'
-glitches, and the SRAMs' own capacitance, whose analysis did not solve.
+Failed: the droop check at ff (96.1 mV against 52.1 mV), the droop in scan shift (84.9 and 159.9 mV against 70 mV), hold in shift at ff at the drop (-0.010 ns on two paths, -0.008 ns on a scan input),
+grid EM at three SRAM ring columns (-0.16). Not run: the release run of
+``make signoff``, a timed simulation to bound the lanes' glitches, and the
+SRAMs' own capacitance, whose analysis did not solve. The grid EM check's
+model of a column fed at its end is a ladder of the landing's met5 and the
+bar's met4; a strap taken as ideal over the three cuts it covers would give
+0.316 of the current on the worst cut instead of 0.368, which is also over
+the limit at -0.03 (a hand calculation, not a run of the check).

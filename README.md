@@ -21,69 +21,61 @@ north-east keep-out that the SoC's thermal sensor goes into.
 Release 2.0 is in progress and not yet released. It is revision 4 of the
 block: revision 2's RTL laid out again from synthesis to GDS with a supply
 that holds the lanes' droop, met4 supply pins on the north and south edges,
-met5 straps of 8.0 um, decap in every free site and the SoC's feed at the
-keep-out's edge (plan, *Revision 4: supply for the lanes*; integration
-notes, *Revision 4*). The figures below come from the commit that lands
-this README's change, on revision 4's layout as `make rev4-layout` builds
-it, its sign-off run `signoff run signoff/ofe_rev4.toml --record` and the
-analyses `make droop-rev4`, `droop-timing-rev4`, `droop-shift-rev4`,
-`droop-timing-shift-rev4`, `em-grid-rev4`, `em-signal-rev4` and
-`droop-allowance-rev4`. The release run of `make signoff` has not been made
-for release 2.0. The current release stays 1.3, described further down.
+met5 straps of 8.0 um, decap in every free site, the SoC's feed at the
+keep-out's edge, the routed hold margin of 0.2 ns at the core's registers
+and columns of cuts at the SRAM rings' short via arrays (plan, *Revision 4:
+supply for the lanes*; integration notes, *Revision 4*). The figures below
+come from the commit that lands this change, on revision 4's layout as `make
+rev4-layout` builds it, its sign-off run `signoff run signoff/ofe_rev4.toml
+--record` and the analyses `make droop-rev4`, `droop-timing-rev4`,
+`droop-shift-rev4`, `droop-timing-shift-rev4`, `em-grid-rev4`,
+`em-signal-rev4`, `droop-allowance-rev4` and `rev4-reports`. The release
+run of `make signoff` has not been made for release 2.0, so the current
+release stays 1.3, described further down.
 
 <img src="doc/images/routed_rev4.png" alt="Routed layout of revision 4" width="480">
 
 <img src="doc/images/droop_rev4.png" alt="Supply droop of revision 4, lanes and window at full activity, ss" width="480">
 
-**SIGNOFF FAIL** for revision 4 (28 passed, electrical failed): two pins of
-the scan_en tree exceed the 1.0 ns data slew at ss (`scan_en_tree_3_7/A`
-1.107 ns, `scan_en_tree_2_25/A` 1.031 ns). Every other check passes, DRC and
-LVS included. The figures of that run are in `runs/signoff.csv` (`ofe_rev4`)
-and come from the failing run.
+**SIGNOFF PASS** for revision 4 from `signoff run signoff/ofe_rev4.toml
+--record` (29 passed, DRC and LVS included). The figures of that run are in
+`runs/signoff.csv` (`ofe_rev4`). Its record is `runs/release_2_0.rst`.
 
 | Target | Specification or plan | Measured (revision 4) | Run |
 |---|---|---|---|
-| Core clock, setup at ss | 12.5 ns, 0.35 ns uncertainty | +0.694 ns (func, `flow_ready` port path), +10.4 ns (shift) | sign-off of revision 4 |
-| Hold at ff | 50 ps uncertainty | +0.141 ns | sign-off of revision 4 |
-| Max transition | 1.0 ns data, 0.5 ns clock | **fails**: `scan_en_tree_3_7/A` 1.107 ns, `scan_en_tree_2_25/A` 1.031 ns at ss | sign-off of revision 4 |
+| Core clock, setup at ss | 12.5 ns, 0.35 ns uncertainty | +1.412 ns (func, `flow_ready` port path) | sign-off of revision 4 |
+| Hold at ff | 50 ps uncertainty | +0.106 ns | sign-off of revision 4 |
+| Max transition | 1.0 ns data, 0.5 ns clock | pass; 0.972 ns data at `scan_en_tree_2_25/A`, 0.480 ns clock | sign-off of revision 4, `make rev4-reports` |
 | DRC, LVS, equivalence, bench, coverage, mutants | clean, pass | pass (one surviving control mutant, as before) | sign-off of revision 4 |
-| Supply droop, bound case (own analysis) | revision 4's own allowance 38.8 mV at ss (plan's derivation), 70 mV at ff | **fails**: 43.1 mV at ss on 6.4 mV static, 96.0 mV at ff on 7.6 mV (revision 3 on the same model: 133.0 and 212.8 mV on 63.7 and 73.5 mV) | `make droop-rev4`, `make droop-allowance-rev4` |
-| Timing at the droop (own analysis) | no negative slack | pass: setup +0.438 ns at ss, hold +0.045 ns at ff (revision 3: -2.022 and -0.089 ns) | `make droop-timing-rev4` |
-| Scan shift at the droop (own analysis) | 70 mV; no negative slack | **fails**: 84.2 mV at ss, 158.5 mV at ff; hold in shift -0.047 ns at ff | `make droop-shift-rev4`, `make droop-timing-shift-rev4` |
-| EM of the power grid at Tj 125 C (own analysis) | every piece within the mission's limit | **fails** at three SRAM ring via4 arrays (-0.16, limit at 119.7 C); every other class passes, the keep-out's corner strap at +0.97 | `make em-grid-rev4` |
-| EM of clock and signal nets (own analysis) | every piece within the limit; no clock net at its limit below 150 C | **fails** on one signal via (`net7654`, -0.16); 15 clock nets reach their limit from 134.5 C (revision 3: 54) | `make em-signal-rev4` |
-| clk insertion delay and skew at ss | 4.3 ns and 0.3 ns (plan) | 5.15 ns mean, 0.41 ns skew (both over budget) | `make rev4-reports` |
-| Views, floorplan, scan shift, four-state | pass | views 87 passed; floorplan of the routed DEF, spares (NAND2 and MUX2 in every group) and 8 chains pass | `make rev4-views-check`, `rev4-floorplan`, `rev4-scan-shift`, `rev4-four-state` |
-| Power at ss | | 198.1 mW (SRAMs an estimate) | sign-off of revision 4 |
+| Supply droop, bound case (own analysis) | revision 4's own allowance 52.1 mV (plan's derivation) | pass at ss: 42.3 mV on 6.4 mV static; **fails** at ff: 96.1 mV on 7.6 mV (revision 3 on the same model: 133.0 and 212.8 mV on 63.7 and 73.5 mV) | `make droop-rev4`, `make droop-allowance-rev4` |
+| Timing at the droop (own analysis) | no negative slack | pass: setup +0.657 ns at ss, hold +0.086 ns at ff (revision 3: -2.022 and -0.089 ns) | `make droop-timing-rev4` |
+| Scan shift at the droop (own analysis) | 70 mV; no negative slack | **fails**: 84.9 mV at ss, 159.9 mV at ff; hold in shift -0.010 ns at ff on two paths (first layout -0.047 ns) | `make droop-shift-rev4`, `make droop-timing-shift-rev4` |
+| EM of the power grid at Tj 125 C (own analysis) | every piece within the mission's limit | **fails** at three SRAM ring columns (-0.16, limit at 119.5 C); every other class passes, the keep-out's corner strap at +0.99 | `make em-grid-rev4` |
+| EM of clock and signal nets (own analysis) | every piece within the limit; no clock net at its limit below 150 C | pass at 125 C on every net; **22 clock nets** reach their limit from 134.4 C (revision 3: 54) | `make em-signal-rev4` |
+| clk insertion delay and skew at ss | 4.3 ns and 0.3 ns (plan) | 4.81 ns mean (over budget), 0.26 ns skew | `make rev4-reports` |
+| Views, floorplan, scan shift, four-state | pass | views 87 passed; floorplan of the routed DEF, spares and 8 chains pass | `make rev4-views-check`, `rev4-floorplan`, `rev4-scan-shift`, `rev4-four-state` |
+| Power at ss | | 197.8 mW (SRAMs an estimate) | sign-off of revision 4 |
 | Size | about 36,000 cells | 32,956 synthesized | sign-off of revision 4 |
 
 Open for release 2.0:
-- sign-off's electrical check: two scan_en tree pins over 1.0 ns. A trial
-  with the tree's upper levels drawn tighter (`rev4/trials/test_tree.tcl`)
-  passed the electrical check of sign-off; it is not yet revision 4's;
-- the SRAM ring via4 arrays next to the ring corners fail EM at 125 C under
-  the 8 um met5 straps, and revision 3's columns of cuts do not apply as they
-  are. The grid EM check judges each ring by its array with the most current,
-  not the most current a cut, so it understates this: judged a cut, six
-  single-cut arrays at the north ends of the south-row SRAMs reach -0.56
-  (`u_cost.g_sram[3]`, 1.11 mA against 0.49 mA). A cure drawn in the power
-  stage (columns of cuts at the ring corners, and the core array nearest each
-  ring bar left out) passed that corrected check in every class at 125 C on
-  a trial build (thinnest +0.07), and is not yet in revision 4;
-- the bound droop exceeds revision 4's own allowance at ss by 4.3 mV: the
-  hold repair's 0.2 ns margin put 1.1 ns of delay on the `flow_ready` port
-  path, the worst at ss, which sets the allowance, and 4,575 hold buffers
-  in all (revision 3: 374), so the margin should go only where the drop
-  needs it; the hot spot lies below the keep-out, where the met4 straps are
-  fed from the south edge only;
-- the bound droop at ff (96.0 mV) and the droop in scan shift stay over the
-  allowance after three attempts (met4 pins and wider met5, decap in every
-  free site, the feed at the keep-out's edge), and hold in scan shift fails
-  at the drop;
-- `net7654` (a scan input's clkbuf_16 input buffer) fails signal EM at its
-  single via1; 15 clock nets reach their EM limit below 150 C, where second
-  cuts were refused for spacing;
-- clk insertion delay (5.15 ns) and skew (0.41 ns) over the plan's budgets;
+- the bound droop at ff (96.1 mV) stays over the allowance after three
+  attempts (met4 pins and wider met5, decap in every free site, the feed
+  at the keep-out's edge); the hold check at ff at that drop passes;
+- the droop in scan shift (84.9 mV at ss, 159.9 mV at ff) stays over the
+  70 mV after the same three attempts, and hold in shift at ff fails at
+  the drop by 0.010 ns on `u_argmin.level_1[1][29]/D` (a check the timer
+  makes in shift) and by 0.008 ns on the scan input of
+  `u_smoother.line[0][9]`;
+- three five-cut ring columns at the south ends of the south row's VDD
+  ring bars fail grid EM at 125 C (-0.16, -0.13, -0.12). They carry the
+  ring corner's current, the other net's strap leaves room for no more
+  cuts, and the check takes them as fed at the end that their strap
+  covers. The single-cut ring arrays (-0.56 judged a cut) now pass;
+- 22 clock nets reach their EM limit below 150 C, where second cuts were
+  refused for spacing;
+- clk insertion delay (4.81 ns) over the plan's 4.3 ns;
+- the ring columns' landings close the SoC's met5 gap at 16 places over
+  the SRAMs (integration notes);
 - the frozen testbench's `reset_min` run holds `presetn` for 4 cycles, half
   the interface's 8; the testbench is locked;
 - the glitches of the lanes are not in the droop model's bound case, and the
@@ -224,10 +216,11 @@ and holds the placed design to the floorplan and scan targets, and runs the
 lock, design and bench checks of revision 2 on its patched copy, and the
 hand-worked cases and bad inputs of the EM, droop and revision 3 scripts
 that need no layout (`make analysis-cases`), the supply pin cases, and
-revision 4's flow through stitching with its stage and floorplan checks and
-its early sign-off (`make rev4-ci`). It ends with
-one line, `N passed, N failed`, and took 18 minutes on a clean checkout
-of 47819a5 (10 passed), whose later commits change documents only, on four CPUs (`FLOW_CPUS=8-11`), with other
+revision 4's ring-column cases and its flow through stitching with its
+stage and floorplan checks and its early sign-off (`make rev4-ci`). It ends
+with one line, `N passed, N failed`, and took about 30 minutes on a clean
+checkout of fce0478 (10 passed), whose later commits change documents and
+the analyses' allowance only, on four CPUs (`FLOW_CPUS=0-3`), with other
 runs beside it.
 
 `make signoff` rebuilds the layout of release 1.1 to GDS from the committed
@@ -244,7 +237,8 @@ that layout (`make em-grid-base` and so on, reports under `build/analysis`).
 Last it makes revision 3 from revision 2's layout (`make rev3-layout`),
 checks its list against revision 2's grid solve, runs `signoff/ofe_rev3.toml`,
 revision 3's own checks and the analyses again. Revision 4 is built and
-checked beside those on CPUs of its own (`make rev4-layout`, its sign-off
+checked beside those on CPUs of its own (`make rev4-layout`, which ends
+with the ring columns of stage `11_rings`, its sign-off
 run, scan shift, four-state, floorplan, views, reports, grid and signal EM,
 then, after release 1.1's sign-off run, the droop, the timing at the droop
 and both in scan shift). `make rev4-candidates` builds the plan's candidates
