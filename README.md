@@ -80,7 +80,11 @@ Open for release 2.0:
   the interface's 8; the testbench is locked;
 - the glitches of the lanes are not in the droop model's bound case, and the
   SRAMs' own capacitance is left out (it did not solve in 20 minutes);
-- the release run of `make signoff` for release 2.0.
+- the release run of `make signoff` for release 2.0. The grid EM check now
+  feeds an SRAM ring array at the cut nearest its strap's centre, so
+  revision 3's ring columns that were shifted along their bars (9 of them)
+  will be judged with a feed off their middle in that run; revision 3's
+  check has not been run again here.
 
 ### Release 1.3
 
