@@ -222,10 +222,9 @@ hand-worked cases and bad inputs of the EM, droop and revision 3 scripts
 that need no layout (`make analysis-cases`), the supply pin cases, and
 revision 4's ring-column cases and its flow through stitching with its
 stage and floorplan checks and its early sign-off (`make rev4-ci`). It ends
-with one line, `N passed, N failed`, and took about 30 minutes on a clean
-checkout of fce0478 (10 passed), whose later commits change documents and
-the analyses' allowance only, on four CPUs (`FLOW_CPUS=0-3`), with other
-runs beside it.
+with one line, `N passed, N failed`, and took 26 minutes on a clean
+checkout of 99795fd (10 passed), whose later commits change documents
+only, on eight CPUs (`FLOW_CPUS=0-7`).
 
 `make signoff` rebuilds the layout of release 1.1 to GDS from the committed
 files, ECO included, checks it against release 1.1's checksum, and runs the
