@@ -13,7 +13,7 @@ help:
 	@echo "make ci          the checks that run on every landing"
 	@echo "make synth|floorplan|place|cts|route|gds|final|eco    the flow, stage by stage"
 	@echo "make scan-shift|four-state    own simulations of scan chains and reset"
-	@echo "make signoff     rebuild everything to GDS and run the whole sign-off, revision 2 included"
+	@echo "make signoff     rebuild every layout to GDS (release 1.1, revisions 2, 3 and 4), sign off each and run the analyses"
 	@echo "make eco-layout  revision 2: the metal-only change on the release 1.1 layout"
 	@echo "make rev3-layout revision 3: the supply's via arrays of revision 2 in metal"
 
@@ -62,8 +62,9 @@ equiv: build/flow/stages/5_stitch.odb flow/write_netlist.tcl
 # command, and the project's own checks of what it does not measure
 # Revision 2 follows on the release 1.1 database that the first steps rebuild, and revision 3 on
 # revision 2's, with the list of its via arrays checked against revision 2's grid solve. Revision 4 is
-# built and checked beside them on CPUs of its own, in two phases, because its droop analyses read the
-# busiest-cycle table, which follows release 1.1's sign-off run.
+# built and checked beside them on CPUs of its own, as a second chain. Only its droop analyses wait:
+# they read the busiest-cycle table, which follows release 1.1's sign-off run, so the revision 4 chain
+# waits for the earlier chain's first part (build/ci/signoff_earlier_1.status) before them.
 SIGNOFF_CORES ?= 12
 SIGNOFF_EARLIER_1 := final:final eco:eco base:base-check signoff-run:signoff-run busy-cycle:busy-cycle-base
 SIGNOFF_EARLIER_2 := scan-shift:scan-shift-final \
@@ -86,16 +87,25 @@ SIGNOFF_REV4_2 := rev4-droop:droop-rev4 rev4-droop-timing:droop-timing-rev4 rev4
   rev4-allowance-cases:droop-allowance-cases
 SIGNOFF_EARLIER_CPUS := FLOW_CPUS=0-6 FLOW_THREADS=7 SIM_CPUS=3-6 SIM_THREADS=4 SIGNOFF_CORES=7
 SIGNOFF_REV4_CPUS := FLOW_CPUS=7-14 FLOW_THREADS=8 SIM_CPUS=11-14 SIM_THREADS=4 SIGNOFF_CORES=8
-define signoff_side_by_side
-	$(SIGNOFF_EARLIER_CPUS) scripts/ci.sh $(1) > build/ci/signoff_earlier_$(3).log 2>&1 & earlier=$$!; \
-	  $(SIGNOFF_REV4_CPUS) scripts/ci.sh $(2) > build/ci/signoff_rev4_$(3).log 2>&1; rev4=$$?; \
-	  wait $$earlier; earlier=$$?; cat build/ci/signoff_earlier_$(3).log build/ci/signoff_rev4_$(3).log; \
-	  test $$earlier -eq 0 -a $$rev4 -eq 0
-endef
+# Each part's log is build/ci/signoff_<chain>_<part>.log, with each step's time; the whole log
+# ends with both chains' logs and the minutes each chain took. The status file holds the first
+# part's exit code, so a failed first part still lets the revision 4 chain go on and fail on its own.
 signoff:
-	@mkdir -p build/ci
-	@$(call signoff_side_by_side,$(SIGNOFF_EARLIER_1),$(SIGNOFF_REV4_1),1) || status=1; \
-	$(call signoff_side_by_side,$(SIGNOFF_EARLIER_2),$(SIGNOFF_REV4_2),2) || status=1; exit $${status:-0}
+	@mkdir -p build/ci; rm -f build/ci/signoff_earlier_1.status; start=$$SECONDS; \
+	( $(SIGNOFF_EARLIER_CPUS) scripts/ci.sh $(SIGNOFF_EARLIER_1) > build/ci/signoff_earlier_1.log 2>&1; \
+	  echo $$? > build/ci/signoff_earlier_1.status; \
+	  $(SIGNOFF_EARLIER_CPUS) scripts/ci.sh $(SIGNOFF_EARLIER_2) > build/ci/signoff_earlier_2.log 2>&1; e2=$$?; \
+	  echo "earlier chain: $$(( (SECONDS - start) / 60 )) minutes" >> build/ci/signoff_earlier_2.log; \
+	  test "$$(cat build/ci/signoff_earlier_1.status)" = 0 -a $$e2 -eq 0 ) & earlier=$$!; \
+	( $(SIGNOFF_REV4_CPUS) scripts/ci.sh $(SIGNOFF_REV4_1) > build/ci/signoff_rev4_1.log 2>&1; r1=$$?; \
+	  while [ ! -e build/ci/signoff_earlier_1.status ]; do sleep 20; done; \
+	  $(SIGNOFF_REV4_CPUS) scripts/ci.sh $(SIGNOFF_REV4_2) > build/ci/signoff_rev4_2.log 2>&1; r2=$$?; \
+	  echo "revision 4 chain: $$(( (SECONDS - start) / 60 )) minutes" >> build/ci/signoff_rev4_2.log; \
+	  test $$r1 -eq 0 -a $$r2 -eq 0 ); rev4=$$?; \
+	wait $$earlier; earlier=$$?; \
+	cat build/ci/signoff_earlier_1.log build/ci/signoff_earlier_2.log build/ci/signoff_rev4_1.log build/ci/signoff_rev4_2.log; \
+	echo "make signoff: $$(( (SECONDS - start) / 60 )) minutes"; \
+	test $$earlier -eq 0 -a $$rev4 -eq 0
 
 # SIGNOFF_FLAGS can add --release, or --record after a change that moves the recorded figures
 SIGNOFF_FLAGS ?=
