@@ -770,6 +770,10 @@ own consistency. Tests are runs of the top-level testbench (``+test=NAME``).
        3, whose grid differs.
      - minor
      - make signoff runs every analysis on revision 3 after its sign-off.
+       From release 2.0 it runs revision 3's grid and signal EM there, and
+       its droop and the timing at the droop are run by ``make droop-rev3``
+       and ``droop-timing-rev3`` on their own, so that make signoff fits in
+       a session.
      - analyses of revision 3
    * - R13-23
      - The met4 bars of an SRAM ring carry about 2.25 mA near the corner of

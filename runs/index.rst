@@ -470,8 +470,19 @@ layout.
      - n/a
    * - `Release 2.0`_, revision 4 (met4 supply pins, 8 um met5, decap in
        every free site, hold margin by unit, ring columns), sign-off with
-       the record, in progress
+       the record
      - sign-off, PASS
+     - +1.41
+     - 0
+     - +0.11
+     - 0
+     - 0 (deck)
+     - n/a
+     - 4.81 ns (flow's report)
+     - 4,202
+   * - `Release 2.0`_, release run of all four configurations from a clean
+       checkout of e8b31f1
+     - sign-off, release, PASS (all four)
      - +1.41
      - 0
      - +0.11

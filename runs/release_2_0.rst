@@ -1,11 +1,12 @@
-Release 2.0, in progress: revision 4
-====================================
+Release 2.0: revision 4
+=======================
 
 Revision 4 lays out revision 2's RTL again from synthesis to GDS with a
 supply chosen for the lanes' droop (plan, *Revision 4: supply for the
 lanes*). This record covers the candidates, the first routed layout and the
-second, which is revision 4 as committed; release 2.0 has not been released,
-and its release run of ``make signoff`` has not been made.
+second, which is revision 4 as released, and the release run. The release
+commit is e8b31f1, and ``make signoff SIGNOFF_FLAGS=--release`` ran once
+from a clean checkout of it (*Release run* below).
 
 The figures of revision 4 come from these runs on the committed files:
 ``make rev4-layout``, ``signoff run signoff/ofe_rev4.toml --record``, ``make
@@ -13,9 +14,11 @@ droop-rev4``, ``droop-timing-rev4``, ``droop-shift-rev4``,
 ``droop-timing-shift-rev4``, ``em-grid-rev4``, ``em-signal-rev4``,
 ``droop-allowance-rev4``, ``droop-allowance-cases``, ``rev4-reports``,
 ``rev4-floorplan``, ``rev4-views-check``, ``rev4-scan-shift`` and
-``rev4-four-state``. The candidates' figures come from ``make
-rev4-candidates``, and revision 3's from ``make droop-rev3`` and
-``droop-timing-rev3`` with the completed droop model, in an earlier session.
+``rev4-four-state``, and the release run made each of them again with the
+same result (*Release run*). The candidates' figures come from ``make
+rev4-candidates``, and revision 3's droop figures from ``make droop-rev3``
+and ``droop-timing-rev3`` with the completed droop model, in an earlier
+session; revision 3's grid EM below comes from the release run.
 
 Starting point and result
 -------------------------
@@ -102,6 +105,27 @@ below the keep-out (picture), where the met4 straps stop at the keep-out
 and are fed from the south edge alone.
 
 .. image:: ../doc/images/droop_rev4.png
+   :width: 560
+
+Revision 3 on the same model, bound case at ss (``make droop-rev3`` in the
+release run's build, ``droop.rpt``), where the supply enters only at the
+met5 straps' west and east ends::
+
+   region           locations static mV  droop mV  at ns  both mV  verdict
+   lanes                 9503     63.69    133.02   5.66   195.82  FAIL
+   cost                  4515     63.49    132.04   5.67   194.75  FAIL
+   window                2048     63.18    129.85   5.63   191.99  FAIL
+   clock_tree             700     63.57    129.40   5.67   191.91  FAIL
+   sram                   300     61.58    118.93   5.71   179.74  FAIL
+   output                 617     51.78    118.24   5.62   170.02  FAIL
+   smoother              3312     47.42     82.13   6.13   129.55  FAIL
+
+Its picture (``doc/images/droop_rev3_completed.png``, copied from
+``build/analysis/rev3/droop_bound_ss_100C_1v60.png``, which ``make
+droop-rev3`` draws; release 1.3's picture of revision 3 on the earlier model
+stays ``doc/images/droop_rev3.png``); each picture has its own colour scale:
+
+.. image:: ../doc/images/droop_rev3_completed.png
    :width: 560
 
 The worst paths: setup at ss ``flow_ready`` into ``u_output.buffer[2][10]``
@@ -251,15 +275,111 @@ against 15.9 mA, and 0.25 mA on met4 against 2.13 mA.
 Routed nets (``em-signal-rev4``): 44,445 nets analysed, none under its limit
 at 125 C (``net7654``, -0.16 in the first layout, has its second cut); the
 worst clock via ``clknet_2_2__f__00645_`` at +0.24 (limit at 134.4 C), and
-22 clock nets at their limit below 150 C. The ten worst items of each class
-are in the two reports.
+22 clock nets at their limit below 150 C. The ten worst items of each class,
+of revisions 3 and 4, are in *Release 2.0: EM, the worst items of each
+class* (``runs/release_2_0_em.rst``).
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran once from a clean checkout of
+e8b31f1, the release commit, and took 268 minutes on the machine's
+15 CPUs. Its parts ran in four lines (``scripts/signoff_chain.sh``): release
+1.1 and revision 2 on CPUs 0 to 6, revisions 4 and 3 on CPUs 7 to 14, with
+at most two sign-off runs at a time (machine memory in use peaked at 41.2
+GB of 47 while two ran side by side). A first start from d595e9b, in
+two phases, was stopped after its first sign-off runs, since its second
+phase would have taken about seven hours; e8b31f1 changes only how the
+parts are ordered and which run (the earlier layouts' droop analyses left
+it).
+
+It rebuilt every layout byte for byte as recorded: release 1.1 (final DEF
+a183d3e9...), revision 2 (c114d982...), revision 3 (ed994ec3...) and
+revision 4 (cfef716f...). Sign-off, with the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS ofe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ofe_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS ofe_rev3: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS ofe_rev4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Revision 4's figures are those of its recorded run to the last digit
+(setup 1.4122 ns, hold 0.10617 ns, 197.76 mW, 32,956 cells), and so are its
+droop (42.33 and 96.07 mV bound, 26.46 and 56.46 mV workload, on 6.43 and
+7.56 mV), the timing at the drop (setup 1.412 to 0.657 ns, hold 0.106 to
+0.086 ns) and its grid EM (-0.163 at ``u_cost.g_sram[2]``, +0.993 at the
+keep-out's corner strap). The droop in scan shift (84.88 mV at ss and 159.89 mV at
+ff, on 4.52 and 5.36 mV), hold in shift at the drop (0.106 to -0.010 ns,
+scan inputs -0.008 ns) and the allowance (58.5 mV of total drop, so 52.1 mV)
+came out as recorded too.
+
+Of its 51 steps, 43 passed and 8 failed:
+
+- e1 (line 1, release 1.1): final (pass, 12 min), eco (pass, 3 min), base
+  (pass, 0 min), signoff-run (pass, 65 min), busy-cycle (pass, 1 min)
+- e2 (line 1, its checks): scan-shift (pass, 0 min), four-state (pass, 0
+  min), floorplan (pass, 0 min), floorplan-final (pass, 1 min), views (pass,
+  1 min), reports (pass, 3 min), em-grid (FAIL, 1 min), em-signal (pass, 1
+  min)
+- e3 (line 1, revision 2 and revision 3's via list): eco-signoff-run (pass,
+  70 min), eco-scan-shift (pass, 0 min), eco-four-state (pass, 0 min), eco-
+  floorplan (pass, 1 min), eco-trunks (pass, 1 min), eco-views (pass, 1
+  min), eco-reports (pass, 9 min), eco-em-grid (FAIL, 1 min), eco-em-signal
+  (pass, 1 min), rev3-vias (pass, 3 min)
+- l1 (line 3, layouts of revisions 2 and 3): eco-layout (FAIL, 0 min),
+  rev3-layout (pass, 1 min)
+- r1 (line 2, revision 4): rev4-layout (pass, 17 min), rev4-signoff-run
+  (pass, 77 min), rev4-scan-shift (pass, 0 min), rev4-four-state (pass, 0
+  min), rev4-floorplan (pass, 1 min), rev4-views (pass, 3 min), rev4-reports
+  (pass, 3 min), rev4-em-grid (FAIL, 1 min), rev4-em-signal (pass, 1 min)
+- r2 (line 2, cases): cell-capacitance (pass, 28 min), analysis-cases (pass,
+  1 min), analysis-layout-cases (pass, 2 min)
+- r3 (line 2, revision 3): rev3-signoff-run (pass, 65 min), rev3-netlist
+  (pass, 0 min), rev3-floorplan (pass, 1 min), rev3-trunks (pass, 0 min),
+  rev3-views (pass, 1 min), rev3-views-fault (pass, 1 min), rev3-em-grid
+  (FAIL, 1 min), rev3-em-signal (pass, 1 min)
+- r4 (line 4, revision 4's droop analyses): rev4-droop (FAIL, 43 min),
+  rev4-droop-timing (pass, 0 min), rev4-droop-shift (FAIL, 121 min),
+  rev4-droop-timing-shift (FAIL, 0 min), rev4-allowance (pass, 1 min),
+  rev4-allowance-cases (pass, 0 min)
+
+The eight that failed are the grid EM of release 1.1 and revision 2 (61
+via4 arrays each, as at release 1.3), of revision 4 (three ring columns) and
+of revision 3 (one ring column at -0.007 under release 2.0's check), revision
+4's droop (ff) and its droop and hold in scan shift, and ``eco-layout``,
+which stopped after 2 seconds on ``mv: cannot stat
+'build/flow/stamps/4_global.sha.new'``: it began at the same moment as
+``scan-shift`` on line 1, and both make runs wrote that stamp. The next
+step, ``rev3-layout``, built revision 2's layout through its prerequisites
+(DEF c114d982..., as recorded), and the step eco-signoff-run made its GDS
+through the same prerequisites. The
+droop analyses in scan shift, four solves of about 30 minutes one after
+another, set the end of the run.
+
+Revision 3 on the completed droop model, in the same build after the
+release run's sign-off of revision 3 (``make -j4 droop-rev3`` and ``make
+droop-timing-rev3``, outside ``make signoff``): bound case 133.02 mV on 63.69 mV at ss and
+212.78 mV on 73.51 mV at ff, workload 88.03 and 119.02 mV, setup at ss 1.675
+to -2.022 ns and hold at ff 0.076 to -0.089 ns with the drop, the figures of
+the earlier session's runs. Both steps end in FAIL, as they must on revision
+3 (droop over 70 mV, negative slack at the drop).
+
+The worst items of each EM class of revisions 3 and 4, from this run, are
+in *Release 2.0: EM, the worst items of each class*
+(``runs/release_2_0_em.rst``).
 
 What failed or was not run
 --------------------------
 
-Failed: the droop check at ff (96.1 mV against 52.1 mV), the droop in scan shift (84.9 and 159.9 mV against 70 mV), hold in shift at ff at the drop (-0.010 ns on two paths, -0.008 ns on a scan input),
-grid EM at three SRAM ring columns (-0.16). Not run: the release run of
-``make signoff``, a timed simulation to bound the lanes' glitches, and the
+Failed: the droop check at ff (96.1 mV against 52.1 mV), the droop in scan
+shift (84.9 and 159.9 mV against 70 mV), hold in shift at ff at the drop
+(-0.010 ns on two paths, -0.008 ns on a scan input), grid EM at three SRAM
+ring columns (-0.16), revision 3's grid EM at one ring column (-0.007, with
+release 2.0's check), and in the release run the step ``eco-layout`` (a
+race of two make runs on one content stamp; the next step built the
+layout). Not run: the droop analyses of release 1.1 and revision 2 with the
+completed model, a timed simulation to bound the lanes' glitches, and the
 SRAMs' own capacitance, whose analysis did not solve. The grid EM check's
 model of a column fed at its end is a ladder of the landing's met5 and the
 bar's met4; a strap taken as ideal over the three cuts it covers would give

@@ -14,32 +14,34 @@ north-east keep-out that the SoC's thermal sensor goes into.
 
 <img src="doc/images/routed.png" alt="Routed layout" width="480">
 
-<img src="doc/images/droop_rev3.png" alt="Supply droop of revision 3, lanes and window at full activity, ss" width="480">
+<img src="doc/images/droop_rev3.png" alt="Supply droop of revision 3 on release 1.3's droop model, lanes and window at full activity, ss" width="480">
 
 ## Status
 
-Release 2.0 is in progress and not yet released. It is revision 4 of the
-block: revision 2's RTL laid out again from synthesis to GDS with a supply
-that holds the lanes' droop, met4 supply pins on the north and south edges,
-met5 straps of 8.0 um, decap in every free site, the SoC's feed at the
-keep-out's edge, the routed hold margin of 0.2 ns at the core's registers
-and columns of cuts at the SRAM rings' short via arrays (plan, *Revision 4:
-supply for the lanes*; integration notes, *Revision 4*). The figures below
-come from the commit that lands this change, on revision 4's layout as `make
-rev4-layout` builds it, its sign-off run `signoff run signoff/ofe_rev4.toml
---record` and the analyses `make droop-rev4`, `droop-timing-rev4`,
-`droop-shift-rev4`, `droop-timing-shift-rev4`, `em-grid-rev4`,
-`em-signal-rev4`, `droop-allowance-rev4` and `rev4-reports`. The release
-run of `make signoff` has not been made for release 2.0, so the current
-release stays 1.3, described further down.
+Release 2.0 is revision 4 of the block: revision 2's RTL laid out again
+from synthesis to GDS with a supply that holds the lanes' droop, met4 supply
+pins on the north and south edges, met5 straps of 8.0 um, decap in every
+free site, the SoC's feed at the keep-out's edge, the routed hold margin of
+0.2 ns at the core's registers and columns of cuts at the SRAM rings' short
+via arrays (plan, *Revision 4: supply for the lanes*; integration notes,
+*Revision 4*). The release commit is e8b31f1: `make signoff
+SIGNOFF_FLAGS=--release` ran once from a clean checkout of it and took
+268 minutes (`runs/release_2_0.rst`, *Release run*). The commits
+after it change documents only. The figures below come from that run; it
+rebuilt all four layouts byte for byte as recorded (revision 4's DEF
+cfef716f...), and revision 4's sign-off and analyses gave the figures of
+the runs recorded before it, to the last digit.
 
 <img src="doc/images/routed_rev4.png" alt="Routed layout of revision 4" width="480">
 
 <img src="doc/images/droop_rev4.png" alt="Supply droop of revision 4, lanes and window at full activity, ss" width="480">
 
-**SIGNOFF PASS** for revision 4 from `signoff run signoff/ofe_rev4.toml
---record` (29 passed, DRC and LVS included). The figures of that run are in
-`runs/signoff.csv` (`ofe_rev4`). Its record is `runs/release_2_0.rst`.
+**SIGNOFF PASS** with the release bars for all four configurations in the
+release run: revision 4 (`signoff/ofe_rev4.toml`, 30 passed, DRC and LVS
+included, record within its bars), and the earlier releases rebuilt beside
+it, release 1.1 (30 passed), revision 2 (31 passed) and revision 3
+(31 passed). The recorded figures are in `runs/signoff.csv`; the
+record is `runs/release_2_0.rst`.
 
 | Target | Specification or plan | Measured (revision 4) | Run |
 |---|---|---|---|
@@ -80,11 +82,25 @@ Open for release 2.0:
   the interface's 8; the testbench is locked;
 - the glitches of the lanes are not in the droop model's bound case, and the
   SRAMs' own capacitance is left out (it did not solve in 20 minutes);
-- the release run of `make signoff` for release 2.0. The grid EM check now
-  feeds an SRAM ring array at the cut nearest its strap's centre, so
-  revision 3's ring columns that were shifted along their bars (9 of them)
-  will be judged with a feed off their middle in that run; revision 3's
-  check has not been run again here.
+- in the release run, the step `eco-layout` failed in 2 seconds: it began
+  at the same moment as release 1.1's own checks, and the two make runs
+  raced on the content stamp of release 1.1's stage `4_global` (a missing
+  `4_global.sha.new`). The next step, `rev3-layout`, built revision 2's
+  layout through its prerequisites, byte for byte as recorded, and every
+  later step ran on it. The four lines of `make signoff` share those stamps,
+  and nothing in it keeps two make runs off one stamp at once;
+- revision 3 (release 1.3) now fails the grid EM check by -0.007 at one
+  seven-cut ring column (`u_cost.g_sram[3]`, VDD, 3.442 mA against 3.417
+  mA, limit reached at 124.8 C). It passed at release 1.3. The check has
+  since learned to judge a ring by its array with the most current a cut
+  and to feed a ring array at the cut nearest its strap's centre. The
+  release run's `rev3-vias` step still finds the committed via list to be
+  the fixed point of the selection. Revision 4 replaces revision 3 for new
+  parts;
+- the droop analyses of release 1.1 and revisions 2 and 3 are no longer
+  part of `make signoff` (about 40 minutes each); revision 3's figures on
+  the completed model come from `make droop-rev3` and `droop-timing-rev3`
+  in an earlier session.
 
 ### Release 1.3
 
@@ -92,7 +108,7 @@ Release 1.3 is revision 3 of the block: revision 2 (release 1.2) with 433
 via4 arrays of its supply made into columns of five or seven cuts, in metal
 alone, so that the power grid meets the electromigration (EM) limits of the
 Grade 1 mission. It also brings the project's own EM and supply droop
-analyses, which `make signoff` runs on every signed-off layout. These are
+analyses, which `make signoff` ran on every signed-off layout in that release (from release 2.0 the droop analyses run on revision 4 alone there). These are
 the project's analyses, not sign-off's: the sign-off command checks neither.
 The methods, limits and assumptions are in the plan (*Electromigration*,
 *Supply droop*, *Revision 3: via arrays of the supply*) and the results in
@@ -128,7 +144,7 @@ revision 2 and the droop and droop timing of all three, listed under Open.
 | Max transition | 1.0 ns data, 0.5 ns clock | met (register clock pins 135 ps at tt) | sign-off of revision 3 |
 | Metal-only change (revision 3) | no cell added, removed, moved or resized | 0, 0, 0, 0; no signal net changed; 433 via4 arrays, 2,248 cuts added | sign-off frozen check, `eco/rev3_vias.tsv` |
 | Masks changed by revision 3 | metal and via only | via4, met5, and met4 on existing metal; li1 to via3 and base layers as revision 2 | frozen check, GDS comparison |
-| EM of the power grid, 15 years at Tj 125 C (own analysis) | every piece within the mission's limit | pass; thinnest +0.05 (met4 strap at the keep-out's corner), SRAM ring arrays +0.11, limits reached from 126.6 C; revision 2 failed on 61 single-cut via4 arrays | `make em-grid-rev3`, runs/release_1_3.rst |
+| EM of the power grid, 15 years at Tj 125 C (own analysis) | every piece within the mission's limit | pass at release 1.3 (release 2.0's check, with its ring feed rule, gives -0.007 at one ring column: see *Status*); thinnest +0.05 (met4 strap at the keep-out's corner), SRAM ring arrays +0.11, limits reached from 126.6 C; revision 2 failed on 61 single-cut via4 arrays | `make em-grid-rev3`, runs/release_1_3.rst |
 | EM of clock and signal nets (own analysis) | every wire and via within the mission's limit | pass; +0.13 at the clock trees' single via1 cuts (limit at 129.1 C), +0.53 on wires | `make em-signal-rev3` |
 | Supply droop (own analysis) | 70 mV on top of the static drop (plan) | **fails**: 149.7 mV at ss, 243.9 mV at ff with the lanes and window at full activity (workload: 93.6 mV at ss), on 66.8 mV of static drop | `make droop-rev3` |
 | Timing at the droop (own analysis) | no negative slack | **fails**: setup -2.39 ns at ss, hold -0.11 ns at ff, both on lane paths | `make droop-timing-rev3` |
@@ -222,29 +238,31 @@ hand-worked cases and bad inputs of the EM, droop and revision 3 scripts
 that need no layout (`make analysis-cases`), the supply pin cases, and
 revision 4's ring-column cases and its flow through stitching with its
 stage and floorplan checks and its early sign-off (`make rev4-ci`). It ends
-with one line, `N passed, N failed`, and took 26 minutes on a clean
-checkout of 99795fd (10 passed), whose later commits change documents
-only, on eight CPUs (`FLOW_CPUS=0-7`).
+with one line, `N passed, N failed`, and took 27 minutes on a clean
+checkout of e8b31f1, the release commit (10 passed), on eight CPUs
+(`FLOW_CPUS=7-14`), beside the end of the release run.
 
-`make signoff` rebuilds the layout of release 1.1 to GDS from the committed
-files, ECO included, checks it against release 1.1's checksum, and runs the
-whole sign-off, then the project's own checks of what
-sign-off does not measure (scan shift through every chain of the final
-netlist, the four-state run of control outputs after reset, the floorplan
-check on the placed and the routed DEF, the check of the hand-off views) and
-the reports. It then applies the metal-only change of revision 2 to that
-database (`make eco-layout`), runs the sign-off of `signoff/ofe_eco.toml` on
-it, and the same own checks and reports under `build/eco`. After each of
-those two sign-off runs it runs the EM, droop and droop-timing analyses on
-that layout (`make em-grid-base` and so on, reports under `build/analysis`).
-Last it makes revision 3 from revision 2's layout (`make rev3-layout`),
-checks its list against revision 2's grid solve, runs `signoff/ofe_rev3.toml`,
-revision 3's own checks and the analyses again. Revision 4 is built and
-checked beside those on CPUs of its own (`make rev4-layout`, which ends
-with the ring columns of stage `11_rings`, its sign-off
-run, scan shift, four-state, floorplan, views, reports, grid and signal EM,
-then, after release 1.1's sign-off run, the droop, the timing at the droop
-and both in scan shift). `make rev4-candidates` builds the plan's candidates
+`make signoff` rebuilds every layout from the committed files and signs each
+off: release 1.1 to GDS, ECO included, checked against release 1.1's
+checksum; revision 2, the metal-only change on that database (`make
+eco-layout`); revision 3, revision 2's layout with its via columns (`make
+rev3-layout`), whose list it checks against revision 2's grid solve; and
+revision 4 from synthesis, ending with the ring columns of stage `11_rings`
+(`make rev4-layout`). After each sign-off run it runs the project's own
+checks of what sign-off does not measure (scan shift through every chain of
+the final netlist, the four-state run of control outputs after reset, the
+floorplan check of the placed and the routed DEF, the check of the hand-off
+views), the reports and the grid and signal EM analyses. On revision 4 it
+also runs the droop, the timing at the droop, both in scan shift, and the
+allowance's derivation, after release 1.1's sign-off run, whose activity
+makes the busiest-cycle table. The droop analyses of the earlier layouts
+(`make droop-base`, `droop-eco`, `droop-rev3` and their timing, about 40
+minutes each) are not part of it. The parts run in four lines side by side
+(`scripts/signoff_chain.sh`, logs in `build/ci/chains`): release 1.1 and
+revision 2 on CPUs 0 to 6, revisions 4 and 3 on CPUs 7 to 14, each part
+waiting only for the parts whose results it reads, with at most two
+sign-off runs at a time, since two side by side reached 41 GB of the
+machine's 47 GB. `make rev4-candidates` builds the plan's candidates
 to their clock-tree stage and judges each with the droop trial at placement.
 `SIGNOFF_FLAGS=--release` applies the release bars to all four, and
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves
