@@ -43,6 +43,7 @@ signoff-mutants:
 -include eco/eco.mk
 -include eco/rev3.mk
 -include rev4/rev4.mk
+-include rev5/rev5.mk
 -include flow/em_signal.mk
 -include flow/clock_cuts.mk
 -include flow/em_grid.mk
@@ -51,6 +52,7 @@ signoff-mutants:
 -include flow/droop_shift.mk
 -include flow/droop_placed.mk
 -include flow/analysis.mk
+-include flow/ci.mk
 
 # Equivalence of the stitched placement's netlist with the RTL
 equiv: build/flow/stages/5_stitch.odb flow/write_netlist.tcl
@@ -123,8 +125,8 @@ scan-shift-final: build/flow/final/ofe.v
 
 # Checks on every landing
 ci:
-	scripts/ci.sh lint:lint function:signoff-function coverage-mutants:signoff-mutants flow:flow-ci equiv:equiv early:flow-early \
-	  eco-function:eco-function analysis-cases:analysis-cases supply-pins:supply-pin-cases rev4:rev4-ci
+	scripts/ci.sh lint:lint function:signoff-function coverage-mutants:signoff-mutants rev4:rev4-ci rev4-equiv:rev4-equiv \
+	  analysis-cases:analysis-cases supply-pins:supply-pin-cases stamp-race:stamp-race-case
 
 .PHONY: help lint bench signoff-lock signoff-function signoff-mutants equiv ci signoff signoff-run eco-signoff-run \
   scan-shift-final

@@ -6,6 +6,9 @@
 ifndef LAYOUT_RUN
 include tools/tools.mk
 endif
+ifndef stamp_replace
+include flow/stamps.mk
+endif
 
 PLACED_STAGE ?=
 PLACED_DIR ?= build/analysis/placed
@@ -31,8 +34,8 @@ $(PLACED_DIR)/stage.sha: droop-placed-force
 	@test -n "$(PLACED_STAGE)" || { echo "FAIL: give PLACED_STAGE, a stage database after the clock tree"; exit 1; }
 	@for file in $(PLACED_STAGE) $(PLACED_TABLES); do test -f $$file || { echo "FAIL: no $$file"; exit 1; }; done
 	@mkdir -p $(dir $@)
-	@sha256sum $(PLACED_STAGE) $(PLACED_TABLES) $(PLACED_SCRIPTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(stamp_lock); $(stamp_new); sha256sum $(PLACED_STAGE) $(PLACED_TABLES) $(PLACED_SCRIPTS) > $$new \
+	  || { rm -f $$new; exit 1; }; $(stamp_replace)
 
 # Copy with decap and fill: DEF, netlist and the estimated parasitics of each corner
 $(PLACED_DIR)/ofe.def: $(PLACED_DIR)/stage.sha $(SRAM_VIEW) $(SRAM_ABSTRACT)

@@ -31,16 +31,8 @@ export SYNTH_DIR := $(FLOW_DIR)/synth
 export NETLIST := $(SYNTH_DIR)/ofe.v
 export FLOW_THREADS
 
-# Checksums of a stage's inputs. The file is rewritten only when they change, so that make
-# sees a new date only then. It is computed on every run, because an input that is taken away, such
-# as FLOW_SETTINGS set for one run and then not, leaves no newer date behind.
-.PHONY: stamp-force
-stamp-force: ;
-define content_stamp
-	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out stamp-force,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-endef
+# Content stamps and the layout stage rule
+include flow/stamps.mk
 
 .PHONY: synth floorplan place cts route gds final eco flow-ci flow-early flow-check flow-check-final flow-picture \
   supply-pin-cases
@@ -75,17 +67,9 @@ $(SRAM_ABSTRACT): $(SRAM_KIT_ABSTRACT)
 $(STAMP_DIR)/synth.sha: $(RTL_FILE_LIST) $(FLOW_RTL_FILES) tools/synth.tcl $(CONSTRAINTS) $(SRAM_VIEW) stamp-force
 	$(content_stamp)
 $(NETLIST): $(STAMP_DIR)/synth.sha
-	@mkdir -p $(SYNTH_DIR)
-	$(SYNTH_RUN) > $(FLOW_DIR)/synth.log 2>&1 || (tail -20 $(FLOW_DIR)/synth.log; exit 1)
+	$(call stage_build,$(SYNTH_RUN) > $(FLOW_DIR)/synth.log 2>&1 || (tail -20 $(FLOW_DIR)/synth.log; exit 1))
 
 # Layout stages: name, script, input
-define layout_stage
-$(STAMP_DIR)/$(1).sha: flow/$(2).tcl $(3) $(STAGE_COMMON) stamp-force
-	$$(content_stamp)
-$(STAGE_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha
-	@mkdir -p $(STAGE_DIR)
-	$$(LAYOUT_RUN) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 || (tail -20 $(FLOW_DIR)/$(1).log; exit 1)
-endef
 $(eval $(call layout_stage,1_floorplan,floorplan,$(NETLIST) flow/pins.tcl flow/pin_table.tsv))
 $(eval $(call layout_stage,2_scan,scan_swap,$(STAGE_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_power,power,$(STAGE_DIR)/2_scan.odb))

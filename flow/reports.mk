@@ -25,17 +25,21 @@ reports: $(REPORT_TIMING) $(REPORT_DIR)/trunks.rpt $(REPORT_DIR)/power.rpt $(REP
 	@echo "reports of stage $$(sed -n 's/^stage //p' $(REPORT_DIR)/layout.sha) in $(REPORT_DIR):"
 	@ls $(REPORT_DIR)/*.rpt
 
+ifndef stamp_replace
+include flow/stamps.mk
+endif
+
 # Stage of the final DEF, and the content of its database and views
 # The final DEF is the routing stage's or, after make eco, the ECO's. The file is rewritten only when
 # the content changes, so that the reports run again only then.
 $(REPORT_DIR)/layout.sha: report-layout
 	@mkdir -p $(dir $@)
-	@stage=""; for name in 11_rings 10_eco 9_route; do \
+	@$(stamp_lock); stage=""; for name in 11_rings 10_eco 9_route; do \
 	  if cmp -s $(REPORT_SOURCE)/stages/$$name.def $(REPORT_DEF); then stage=$$name; break; fi; done; \
 	  if [ -z "$$stage" ]; then echo "$(REPORT_DEF) is the DEF of none of 11_rings, 10_eco and 9_route"; exit 1; fi; \
-	  { echo "stage $$stage"; sha256sum $(REPORT_SOURCE)/stages/$$stage.odb $(REPORT_DEF) $(REPORT_SRAM).lib \
-	    $(REPORT_SRAM).lef; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	  $(stamp_new); { echo "stage $$stage"; sha256sum $(REPORT_SOURCE)/stages/$$stage.odb $(REPORT_DEF) $(REPORT_SRAM).lib \
+	    $(REPORT_SRAM).lef; } > $$new || { rm -f $$new; exit 1; }; \
+	  $(stamp_replace)
 
 # Timing at one corner a session
 REPORT_SCRIPTS := flow/final_report.tcl flow/extraction.tcl flow/common.tcl flow/settings.tcl \

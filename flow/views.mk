@@ -50,7 +50,7 @@ views: $(VIEWS_ALL)
 views-source: ;
 $(VIEWS_WORK)/source.sha: views-source
 	@mkdir -p $(dir $@)
-	@source="$(VIEWS_SOURCE)"; \
+	@$(stamp_lock); source="$(VIEWS_SOURCE)"; \
 	if [ -z "$$source" ]; then for stage in 11_rings 10_eco 9_route; do \
 	  if cmp -s $(STAGE_DIR)/$$stage.def $(VIEWS_DEF); then source=$(STAGE_DIR)/$$stage.odb; break; fi; done; fi; \
 	if [ -z "$$source" ]; then echo "views: $(VIEWS_DEF) is the DEF of none of 11_rings, 10_eco and 9_route; set VIEWS_SOURCE"; exit 1; fi; \
@@ -58,8 +58,9 @@ $(VIEWS_WORK)/source.sha: views-source
 	  test -f $$file || { echo "views: $$file is missing; make final (and make eco) write the layout"; exit 1; }; done; \
 	cmp -s $(VIEWS_DEF) $${source%.odb}.def || { echo "views: $(VIEWS_DEF) is not the DEF of $$source"; exit 1; }; \
 	echo "views: source $$source"; \
-	{ echo "source $$source"; sha256sum $$source $(VIEWS_DEF) $(VIEWS_GDS) $(VIEWS_SRAM_LIB); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(stamp_new); { echo "source $$source"; sha256sum $$source $(VIEWS_DEF) $(VIEWS_GDS) $(VIEWS_SRAM_LIB); } > $$new \
+	  || { rm -f $$new; exit 1; }; \
+	$(stamp_replace)
 
 # Routed GDS, as make final merged it
 $(VIEWS_DIR)/ofe.gds: $(VIEWS_WORK)/source.sha
