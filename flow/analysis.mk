@@ -13,12 +13,12 @@ ANALYSIS_REV3 := EM_DEF=build/rev3/final/ofe.def EM_NETLIST=build/rev3/final/ofe
   EM_DIR=build/analysis/rev3 DROOP_DEF=build/rev3/final/ofe.def DROOP_NETLIST=build/rev3/final/ofe.v \
   DROOP_SIGNOFF=build/signoff/ofe_rev3 DROOP_DIR=build/analysis/rev3 BUSY_SIGNOFF=build/signoff/ofe
 # The SoC feeds revision 4's met5 straps at the keep-out's edge as well as at their west ends. Revision
-# 4's allowance is its own: make droop-allowance-rev4 puts the zero of its worst setup slack at ss at
-# 58.5 mV of total drop, less the 6.4 mV of static drop of its bound case at ss.
-ANALYSIS_REV4 := DROOP_ALLOWANCE_MV=52.1 EM_DEF=build/rev4/flow/final/ofe.def EM_NETLIST=build/rev4/flow/final/ofe.v \
-  EM_SIGNOFF=build/signoff/ofe_rev4 EM_DIR=build/analysis/rev4 DROOP_DEF=build/rev4/flow/final/ofe.def \
-  DROOP_NETLIST=build/rev4/flow/final/ofe.v DROOP_SIGNOFF=build/signoff/ofe_rev4 DROOP_DIR=build/analysis/rev4 \
-  BUSY_SIGNOFF=build/signoff/ofe DROOP_MODEL_OPTIONS=--keepout-ends EM_KEEPOUT_ENDS=1
+# 4's droop is judged against its own allowance of each mode and corner, which make droop-allowance-rev4
+# derives from the check at risk there and the droop reports read before they judge.
+ANALYSIS_REV4 := DROOP_ALLOWANCES=build/analysis/rev4/allowance/allowances.tsv EM_DEF=build/rev4/flow/final/ofe.def \
+  EM_NETLIST=build/rev4/flow/final/ofe.v EM_SIGNOFF=build/signoff/ofe_rev4 EM_DIR=build/analysis/rev4 \
+  DROOP_DEF=build/rev4/flow/final/ofe.def DROOP_NETLIST=build/rev4/flow/final/ofe.v DROOP_SIGNOFF=build/signoff/ofe_rev4 \
+  DROOP_DIR=build/analysis/rev4 BUSY_SIGNOFF=build/signoff/ofe DROOP_MODEL_OPTIONS=--keepout-ends EM_KEEPOUT_ENDS=1
 ANALYSES := em-grid em-signal droop droop-timing droop-shift droop-timing-shift droop-allowance
 
 .PHONY: $(foreach analysis,$(ANALYSES),$(analysis)-base $(analysis)-eco $(analysis)-rev3 $(analysis)-rev4) \

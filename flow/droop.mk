@@ -19,9 +19,11 @@ DROOP_SRAM := build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8
 DROOP_TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 DROOP_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 DROOP_CELL_CAPACITANCE := flow/cell_capacitance.tsv
-# The plan's allowance of dynamic droop on top of the static drop, unless a layout's own derivation
-# (make droop-allowance) gives another
+# The plan's allowance of dynamic droop on top of the static drop at every corner, unless a layout's own
+# derivation gives another. DROOP_ALLOWANCES names the table of make droop-allowance instead, which
+# gives each mode and corner its own and is made before the report.
 DROOP_ALLOWANCE_MV ?= 70
+DROOP_ALLOWANCES ?=
 # A revision whose SoC feeds the met5 straps at the keep-out's edge too gives --keepout-ends here
 DROOP_MODEL_OPTIONS ?=
 DROOP_MODEL := $(DROOP_PYTHON) scripts/droop_model.py --tech-lef $(DROOP_TECH_LEF) --settings flow/settings.tcl \
@@ -76,11 +78,18 @@ $(DROOP_WORKLOAD): $(DROOP_DIR)/droop_workload_%.npz: $(DROOP_INPUTS)
 	$(call droop_solve,workload)
 
 # Droop by unit and region against the allowance, the drop by instance and a map of each case and corner
-$(DROOP_DIR)/droop.rpt: $(DROOP_BOUND) $(DROOP_WORKLOAD) scripts/droop_report.py
+DROOP_ALLOWANCE_OPTION = $(if $(DROOP_ALLOWANCES),--allowances $(DROOP_ALLOWANCES),--allowance-mv $(DROOP_ALLOWANCE_MV))
+$(DROOP_DIR)/droop.rpt: $(DROOP_BOUND) $(DROOP_WORKLOAD) scripts/droop_report.py $(DROOP_ALLOWANCES)
 	$(DROOP_PYTHON) scripts/droop_report.py --results $(DROOP_DIR) --corners $(DROOP_CORNERS) --cases $(DROOP_RUNS) \
-	  --label "layout $(DROOP_DEF), sign-off run $(DROOP_SIGNOFF)" --allowance-mv $(DROOP_ALLOWANCE_MV) --report $@.new \
+	  --label "layout $(DROOP_DEF), sign-off run $(DROOP_SIGNOFF)" $(DROOP_ALLOWANCE_OPTION) --report $@.new \
 	  --instances $(DROOP_DIR)/droop_instances.tsv --pictures; status=$$?; \
 	  if [ $$status -eq 0 ]; then mv $@.new $@; else mv $@.new $(DROOP_DIR)/droop_failed.rpt; exit 1; fi
+
+# Static drop of the bound case and its instances, for the functional allowances
+$(ALLOWANCE_DIR)/static_func.tsv: $(DROOP_BOUND) scripts/droop_report.py
+	@mkdir -p $(dir $@)
+	$(DROOP_PYTHON) scripts/droop_report.py --results $(DROOP_DIR) --corners $(DROOP_CORNERS) --cases bound \
+	  --static-out $@ --units-out $(dir $@)instances_func.tsv
 
 # Own cases: the solver against the simulator on a small block, which must pass, and on the same block
 # with its met4 straps as pins, whose static drop must be lower; the block with the lanes six times

@@ -51,12 +51,19 @@ endef
 $(foreach edge,$(DROOP_PCLK_EDGES),$(eval $(call droop_shift_rules,$(edge))))
 
 # Droop by unit and region against the allowance, the drop by instance and a map of each corner, the
-# worse of the two edges at every location
-$(DROOP_SHIFT_DIR)/droop.rpt: $(DROOP_SHIFT_SOLVED) scripts/droop_report.py
+# worse of the two edges at every location. Without an allowance table shift is held to the plan's 70 mV.
+$(DROOP_SHIFT_DIR)/droop.rpt: $(DROOP_SHIFT_SOLVED) scripts/droop_report.py $(DROOP_ALLOWANCES)
 	$(DROOP_PYTHON) scripts/droop_report.py --results $(addprefix $(DROOP_SHIFT_DIR)/,$(DROOP_PCLK_EDGES)) --corners $(DROOP_CORNERS) --cases shift \
 	  --label "scan shift at $(DROOP_SHIFT_PERIOD_NS) ns, layout $(DROOP_DEF), sign-off run $(DROOP_SIGNOFF)" \
+	  $(if $(DROOP_ALLOWANCES),--allowances $(DROOP_ALLOWANCES)) \
 	  --report $@.new --instances $(DROOP_SHIFT_DIR)/droop_instances.tsv --pictures; status=$$?; \
 	  if [ $$status -eq 0 ]; then mv $@.new $@; else mv $@.new $(DROOP_SHIFT_DIR)/droop_failed.rpt; exit 1; fi
+
+# Static drop of the shift case, the worse of the two edges, and its instances, for the shift allowances
+$(ALLOWANCE_DIR)/static_shift.tsv: $(DROOP_SHIFT_SOLVED) scripts/droop_report.py
+	@mkdir -p $(dir $@)
+	$(DROOP_PYTHON) scripts/droop_report.py --results $(addprefix $(DROOP_SHIFT_DIR)/,$(DROOP_PCLK_EDGES)) \
+	  --corners $(DROOP_CORNERS) --cases shift --static-out $@ --units-out $(dir $@)instances_shift.tsv
 
 # Setup at ss and hold at ff in shift, with the drop table of the shift case, which make droop-shift
 # writes even when the droop fails the allowance

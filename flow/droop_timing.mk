@@ -64,13 +64,19 @@ DROOP_VIEWS ?= build/flow/views
 DROOP_SRAM := $(DROOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8
 DROOP_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd_
 
+# Supply step between each corner's two Liberty files. The delay model interpolates between them and
+# extrapolates beyond, so a drop above the step is outside what it covers.
+DROOP_STEP_SS_MV := 200
+DROOP_STEP_FF_MV := 300
+DROOP_TIMING_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
+
 droop-timing:
 	@mkdir -p $(DROOP_OUT)
 	python3 scripts/droop_timing.py --table $(DROOP_TABLE) --netlist $(DROOP_NETLIST) \
-	  --ss $(DROOP_LIBS)_ss_100C_1v60.lib $(DROOP_LIBS)_ss_100C_1v40.lib --ss-step 200 \
-	  --ff $(DROOP_LIBS)_ff_n40C_1v95.lib $(DROOP_LIBS)_ff_n40C_1v65.lib --ff-step 300 \
+	  --ss $(DROOP_LIBS)_ss_100C_1v60.lib $(DROOP_LIBS)_ss_100C_1v40.lib --ss-step $(DROOP_STEP_SS_MV) \
+	  --ff $(DROOP_LIBS)_ff_n40C_1v95.lib $(DROOP_LIBS)_ff_n40C_1v65.lib --ff-step $(DROOP_STEP_FF_MV) \
 	  --out $(DROOP_OUT)/droop_factors.tsv --ratios $(DROOP_OUT)/droop_ratios.tsv
-	@failed=0; for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	@failed=0; for corner in $(DROOP_TIMING_CORNERS); do \
 	  tag=$${corner%%_*}; \
 	  DROOP_CORNER=$$corner DROOP_NETLIST=$(DROOP_NETLIST) DROOP_SPEF=$(DROOP_SIGNOFF)/parasitics/$$corner.spef \
 	    DROOP_FACTORS=$(DROOP_OUT)/droop_factors.tsv DROOP_REPORT=$(DROOP_OUT)/droop_timing_$$tag.rpt \
@@ -117,45 +123,124 @@ droop-timing-cases:
 	  else echo "PASS $$name: $$(grep -m1 "FAIL.*$$expect" "$$log")"; fi; \
 	done; [ $$failed -eq 0 ]
 
-# The droop allowance of a layout, by the plan's derivation (Decoupling capacitance): the drop that,
-# taken by every cell alike, leaves the worst path at ss no setup slack. The timing at the drop runs
-# with each drop in turn on every instance of the layout's droop table, and the zero is interpolated.
-# The drops are tried in order up to the first that leaves a negative slack.
-ALLOWANCE_DROPS ?= 30 40 50 60 70 80 90 100 110 120
+# Droop allowances of a layout, by the plan's derivation (Decoupling capacitance), one for each mode and
+# corner from the check that the drop endangers there: setup at ss, hold at ff. The timing at the drop
+# runs with one drop on every instance, for each drop of the list in turn up to the first that leaves
+# a negative slack, and the zero of the worst slack is interpolated. The allowance is the total drop at
+# the zero less the static drop of the mode's judged case, the worst rail to rail of its droop report.
+# A case is mode:corner:check, and its results go to DROOP_DIR/allowance/MODE_CORNER_CHECK.
+ALLOWANCE_CASES ?= func:ss_100C_1v60:setup func:ff_n40C_1v95:hold shift:ss_100C_1v60:setup shift:ff_n40C_1v95:hold
+ALLOWANCE_DROPS ?= $(shell seq 20 20 300)
 ALLOWANCE_DIR = $(DROOP_DIR)/allowance
-.PHONY: droop-allowance
-droop-allowance: $(DROOP_DIR)/droop_instances.tsv
-	@mkdir -p $(ALLOWANCE_DIR)
-	@rm -f $(ALLOWANCE_DIR)/slack.tsv
-	@for drop in $(ALLOWANCE_DROPS); do \
-	  awk -v drop=$$drop 'BEGIN { FS = OFS = "\t" } NR == 1 { print; next } { $$3 = drop; $$4 = drop; print }' \
-	    $< > $(ALLOWANCE_DIR)/uniform_$$drop.tsv; \
-	  $(MAKE) --no-print-directory droop-timing DROOP_TABLE=$(ALLOWANCE_DIR)/uniform_$$drop.tsv \
-	    DROOP_OUT=$(ALLOWANCE_DIR)/$$drop > $(ALLOWANCE_DIR)/timing_$$drop.log 2>&1; \
-	  slack=$$(sed -n 's/^ss_100C_1v60 setup design: slack .* ns before the drop, \(-*[0-9.]*\) ns after$$/\1/p' \
-	    $(ALLOWANCE_DIR)/timing_$$drop.log); \
-	  test -n "$$slack" || { echo "FAIL: no setup slack at ss in $(ALLOWANCE_DIR)/timing_$$drop.log"; exit 1; }; \
-	  printf '%s\t%s\n' $$drop $$slack >> $(ALLOWANCE_DIR)/slack.tsv; \
-	  case $$slack in -*) break;; esac; \
-	done
-	@awk 'BEGIN { FS = "\t" } { if (NR > 1 && last_slack >= 0 && $$2 < 0 && zero == "") \
-	    zero = last_drop + last_slack * ($$1 - last_drop) / (last_slack - $$2); \
-	    printf "drop %s mV: worst setup slack at ss %s ns\n", $$1, $$2; last_drop = $$1; last_slack = $$2 } \
-	  END { if (zero == "") { print "FAIL: the slack does not cross zero within the drops tried"; exit 1 } \
-	    printf "allowance: %.1f mV of total drop leaves the worst path at ss no slack\n", zero }' \
-	  $(ALLOWANCE_DIR)/slack.tsv > $(ALLOWANCE_DIR)/allowance.rpt; status=$$?; cat $(ALLOWANCE_DIR)/allowance.rpt; \
-	  exit $$status
+allowance_field = $(word $(2),$(subst :, ,$(1)))
+allowance_name = $(call allowance_field,$(1),1)_$(firstword $(subst _, ,$(call allowance_field,$(1),2)))_$(call allowance_field,$(1),3)
+ALLOWANCE_NAMES := $(foreach case,$(ALLOWANCE_CASES),$(call allowance_name,$(case)))
+ALLOWANCE_COLUMNS := case corner check total_mv static_mv allowance_mv limit
 
-# The allowance must refuse drops that never take the worst path's slack to zero. Revision 4's drop
-# table at 10 mV leaves it positive.
+.PHONY: droop-allowance droop-allowance-cases
+droop-allowance: $(ALLOWANCE_DIR)/allowances.tsv
+	@cat $<
+
+$(ALLOWANCE_DIR)/allowances.tsv: $(foreach name,$(ALLOWANCE_NAMES),$(ALLOWANCE_DIR)/$(name)/allowance.tsv)
+	@printf '# make droop-allowance, from the timing at one drop on every instance in %s\n' $(ALLOWANCE_DIR) > $@.new
+	@printf '%s\t' $(ALLOWANCE_COLUMNS) | sed 's/\t$$/\n/' >> $@.new
+	@cat $^ >> $@.new && mv $@.new $@
+
+# One case
+# A drop above the corner's supply step would rest on the delay model's extrapolation, so it is not
+# tried, and a slack still positive at the step gives the step as a lower bound instead of a zero.
+# The timing run fails on a negative slack, so its log, not its exit status, is read.
+allowance_step = $(if $(filter ss_%,$(ALLOWANCE_CORNER)),$(DROOP_STEP_SS_MV),$(DROOP_STEP_FF_MV))
+define allowance_recipe
+@rm -rf $(@D) && mkdir -p $(@D)
+@printf 'drop_mv\tslack_ns\n' > $(@D)/slack.tsv; : > $(@D)/beyond.txt; \
+for drop in $(ALLOWANCE_DROPS); do \
+  if awk -v drop=$$drop -v step=$(allowance_step) 'BEGIN { exit !(drop > step) }'; then \
+    printf ' %s' $$drop >> $(@D)/beyond.txt; continue; fi; \
+  awk -v drop=$$drop 'BEGIN { FS = OFS = "\t"; print "instance", "unit", "drop_ss_mv", "drop_ff_mv" } \
+    NR > 1 { print $$1, $$2, drop, drop }' $(ALLOWANCE_DIR)/instances_$(ALLOWANCE_MODE).tsv > $(@D)/uniform_$$drop.tsv; \
+  DROOP_MODE=$(ALLOWANCE_MODE) $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) droop-timing \
+    DROOP_TIMING_CORNERS=$(ALLOWANCE_CORNER) DROOP_TABLE=$(@D)/uniform_$$drop.tsv DROOP_OUT=$(@D)/$$drop \
+    > $(@D)/timing_$$drop.log 2>&1; \
+  slacks=$$(sed -n 's/^$(ALLOWANCE_CORNER) $(ALLOWANCE_CHECK) design: slack \(-*[0-9.]*\) ns before the drop, \(-*[0-9.]*\) ns after$$/\1 \2/p' \
+    $(@D)/timing_$$drop.log); \
+  test -n "$$slacks" || { echo "FAIL: no $(ALLOWANCE_CHECK) slack at $(ALLOWANCE_CORNER) in $(@D)/timing_$$drop.log"; exit 1; }; \
+  set -- $$slacks; \
+  test $$(wc -l < $(@D)/slack.tsv) -gt 1 || printf '0\t%s\n' $$1 >> $(@D)/slack.tsv; \
+  printf '%s\t%s\n' $$drop $$2 >> $(@D)/slack.tsv; \
+  case $$2 in -*) break;; esac; \
+done
+@static=$$(awk -F '\t' -v corner=$(ALLOWANCE_CORNER) '$$2 == corner { print $$3 }' \
+  $(ALLOWANCE_DIR)/static_$(ALLOWANCE_MODE).tsv); \
+test -n "$$static" || { echo "FAIL: no static drop at $(ALLOWANCE_CORNER) in $(ALLOWANCE_DIR)/static_$(ALLOWANCE_MODE).tsv"; exit 1; }; \
+awk -v mode=$(ALLOWANCE_MODE) -v corner=$(ALLOWANCE_CORNER) -v check=$(ALLOWANCE_CHECK) -v step=$(allowance_step) \
+  -v layout="netlist $(DROOP_NETLIST), parasitics $(DROOP_SIGNOFF)/parasitics/$(ALLOWANCE_CORNER).spef" \
+  -v static=$$static -v beyond="$$(sed 's/^ //' $(@D)/beyond.txt)" -v row=$(@D)/allowance.tsv.new \
+  'BEGIN { FS = "\t"; OFS = "\t" } \
+  NR > 1 { count++; drops[count] = $$1; slacks[count] = $$2 } \
+  END { \
+    printf "Droop allowance of the %s mode at %s from its %s check, by make droop-allowance\n", mode, corner, check; \
+    printf "%s, one drop on every instance, the timing at each drop in its own folder\n", layout; \
+    for (i = 1; i <= count; i++) printf "drop %s mV: worst %s slack %s ns\n", drops[i], check, slacks[i]; \
+    if (beyond != "") printf "not tried, above the %s mV that the delay model covers at this corner: %s mV\n", step, beyond; \
+    if (count == 0) { print "FAIL: no drop was timed"; exit 1 } \
+    if (slacks[1] < 0) { printf "FAIL: negative %s slack before any drop\n", check; exit 1 } \
+    for (i = 2; i <= count; i++) if (drops[i] + 0 <= drops[i - 1] + 0) { \
+      printf "FAIL: the drops must rise, %s mV follows %s mV\n", drops[i], drops[i - 1]; exit 1 } \
+    for (i = 2; i <= count && zero == ""; i++) if (slacks[i] < 0) \
+      zero = drops[i - 1] + slacks[i - 1] * (drops[i] - drops[i - 1]) / (slacks[i - 1] - slacks[i]); \
+    if (zero != "") { limit = "zero"; total = zero; \
+      printf "the worst %s slack reaches zero at %.1f mV of total drop\n", check, total } \
+    else if (count > 1 && drops[count] + 0 == step + 0) { limit = "range"; total = step; \
+      printf "the worst %s slack stays positive up to %s mV of total drop, the end of the delay model at %s, " \
+        "and no zero is extrapolated beyond it\n", check, step, corner } \
+    else { printf "FAIL: the slack does not cross zero within the drops tried, which stop at %s mV, short of " \
+        "the %s mV that the delay model covers at %s\n", drops[count], step, corner; exit 1 } \
+    total = sprintf("%.2f", total); allowance = sprintf("%.2f", total - static); \
+    printf "static drop of the %s case at %s: %s mV\n", (mode == "func" ? "bound" : "shift"), corner, static; \
+    printf "allowance: %s%.1f mV of droop on top of the static drop, from %s at %s in the %s mode\n", \
+      (limit == "range" ? "at least " : ""), allowance, check, corner, mode; \
+    print mode, corner, check, total, static, allowance, limit > row }' \
+  $(@D)/slack.tsv > $(@D)/allowance.rpt; status=$$?; cat $(@D)/allowance.rpt; \
+  test $$status -eq 0 && mv $(@D)/allowance.tsv.new $@
+endef
+
+define allowance_rule
+$(ALLOWANCE_DIR)/$(call allowance_name,$(1))/allowance.tsv: ALLOWANCE_MODE := $(call allowance_field,$(1),1)
+$(ALLOWANCE_DIR)/$(call allowance_name,$(1))/allowance.tsv: ALLOWANCE_CORNER := $(call allowance_field,$(1),2)
+$(ALLOWANCE_DIR)/$(call allowance_name,$(1))/allowance.tsv: ALLOWANCE_CHECK := $(call allowance_field,$(1),3)
+$(ALLOWANCE_DIR)/$(call allowance_name,$(1))/allowance.tsv: $(ALLOWANCE_DIR)/static_$(call allowance_field,$(1),1).tsv \
+  flow/droop_timing.tcl scripts/droop_timing.py constraints/ofe_$(call allowance_field,$(1),1).sdc
+	$$(allowance_recipe)
+endef
+$(foreach case,$(ALLOWANCE_CASES),$(eval $(call allowance_rule,$(case))))
+
+# Allowances and allowance tables that must be refused, each for the reason in its line of the case
+# table: made on revision 4's layout and solutions, whose static drops and instances are taken once
+# and held old, so that no solve runs.
 ALLOWANCE_CASE_DIR := build/analysis/cases/allowance
-.PHONY: droop-allowance-cases
-droop-allowance-cases:
-	@test -f build/analysis/rev4/droop_instances.tsv || { echo "FAIL: no drop table of revision 4"; exit 1; }
-	@rm -rf $(ALLOWANCE_CASE_DIR) && mkdir -p $(ALLOWANCE_CASE_DIR)
-	cp build/analysis/rev4/droop_instances.tsv $(ALLOWANCE_CASE_DIR)/
-	@if $(MAKE) --no-print-directory droop-allowance ALLOWANCE_DROPS=10 DROOP_DIR=$(ALLOWANCE_CASE_DIR) \
-	  DROOP_NETLIST=build/rev4/flow/final/ofe.v DROOP_SIGNOFF=build/signoff/ofe_rev4 > $(ALLOWANCE_CASE_DIR).log 2>&1; \
-	  then cat $(ALLOWANCE_CASE_DIR).log; echo "FAIL: the allowance took a drop that leaves the slack positive"; exit 1; \
-	  elif grep -q "does not cross zero" $(ALLOWANCE_CASE_DIR).log; then echo "allowance case: failed as it must"; \
-	  else cat $(ALLOWANCE_CASE_DIR).log; echo "FAIL: the allowance case failed for another reason"; exit 1; fi
+ALLOWANCE_CASE_SOLVED := build/analysis/rev4/droop_bound_ss_100C_1v60.npz build/analysis/rev4/droop_bound_ff_n40C_1v95.npz \
+  $(foreach edge,ports registers,$(foreach corner,ss_100C_1v60 ff_n40C_1v95,build/analysis/rev4/shift/$(edge)/droop_shift_$(corner).npz))
+droop-allowance-cases: tests/cases/droop_allowance_cases.tsv scripts/droop_report.py
+	@for file in $(ALLOWANCE_CASE_SOLVED); do test -f $$file || { echo "FAIL: no solution $$file"; exit 1; }; done
+	@rm -rf $(ALLOWANCE_CASE_DIR) && mkdir -p $(ALLOWANCE_CASE_DIR)/static
+	$(DROOP_PYTHON) scripts/droop_report.py --results build/analysis/rev4 --corners $(DROOP_CORNERS) --cases bound \
+	  --static-out $(ALLOWANCE_CASE_DIR)/static/static_func.tsv --units-out $(ALLOWANCE_CASE_DIR)/static/instances_func.tsv
+	$(DROOP_PYTHON) scripts/droop_report.py --results build/analysis/rev4/shift/ports build/analysis/rev4/shift/registers \
+	  --corners $(DROOP_CORNERS) --cases shift --static-out $(ALLOWANCE_CASE_DIR)/static/static_shift.tsv \
+	  --units-out $(ALLOWANCE_CASE_DIR)/static/instances_shift.tsv
+	@failed=0; count=0; while IFS=$$'\t' read -r name kind arguments expect; do \
+	  case "$$name" in ''|'#'*) continue;; esac; \
+	  count=$$((count + 1)); folder=$(ALLOWANCE_CASE_DIR)/$$name; log=$$folder.log; \
+	  if [ "$$kind" = allowance ]; then \
+	    mkdir -p $$folder/allowance && cp $(ALLOWANCE_CASE_DIR)/static/* $$folder/allowance/; \
+	    command="$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) droop-allowance DROOP_DIR=$$folder \
+	      DROOP_NETLIST=build/rev4/flow/final/ofe.v DROOP_SIGNOFF=build/signoff/ofe_rev4 \
+	      -o $$folder/allowance/static_func.tsv -o $$folder/allowance/static_shift.tsv $$arguments"; \
+	  else command="$(DROOP_PYTHON) scripts/droop_report.py --label $$name --report $$folder.rpt $$arguments"; fi; \
+	  if eval "$$command" > $$log 2>&1; then \
+	    echo "FAIL $$name: accepted"; failed=$$((failed + 1)); \
+	  elif [ -z "$$expect" ] || ! grep -q "^\(FAIL\|error\): .*$$expect" $$log; then \
+	    echo "FAIL $$name: refused, but not for '$$expect' (log $$log)"; failed=$$((failed + 1)); \
+	  else echo "PASS $$name: $$(grep -m1 "^\(FAIL\|error\): .*$$expect" $$log)"; fi; \
+	done < tests/cases/droop_allowance_cases.tsv; [ $$count -gt 0 ] && [ $$failed -eq 0 ]

@@ -16,6 +16,9 @@ PIXEL_UM = 15.0
 CASES = {"bound": "lanes and window at one transition a cycle",
          "workload": "the workload's busiest cycle",
          "shift": "scan shift, every net at one transition a cycle"}
+# Mode whose allowances judge each case
+MODES = {"bound": "func", "workload": "func", "shift": "shift"}
+ALLOWANCE_COLUMNS = ["case", "corner", "check", "total_mv", "static_mv", "allowance_mv", "limit"]
 
 
 def fail(message):
@@ -73,6 +76,46 @@ def regions(owners):
     return {name: numpy.array(sorted(found)) for name, found in pairs.items()}
 
 
+def read_allowances(path, mode, statics):
+    """Allowance of each corner of the mode from make droop-allowance's table, the smallest where several
+    checks give one. Refuses a table whose static drop is not this solution's."""
+    found = {}
+    try:
+        handle = open(path)
+    except OSError as error:
+        fail(f"allowance table: {error}")
+    with handle:
+        lines = [(number, line) for number, line in enumerate(handle, 1) if not line.startswith("#")]
+        header = lines[0][1].rstrip("\n").split("\t") if lines else []
+        if header != ALLOWANCE_COLUMNS:
+            fail(f"{path}: columns {' '.join(header)}, expected {' '.join(ALLOWANCE_COLUMNS)}")
+        for number, line in lines[1:]:
+            fields = line.rstrip("\n").split("\t")
+            try:
+                if len(fields) != len(ALLOWANCE_COLUMNS) or fields[2] not in ("setup", "hold") \
+                        or fields[6] not in ("zero", "range"):
+                    raise ValueError
+                total, static, allowance = (float(value) for value in fields[3:6])
+            except ValueError:
+                fail(f"{path}:{number}: unparsed line {line.strip()!r}")
+            if abs(total - static - allowance) > 0.011:
+                fail(f"{path}:{number}: allowance {allowance} mV is not {total} mV less {static} mV")
+            case, corner, check, limit = fields[0], fields[1], fields[2], fields[6]
+            if case != mode:
+                continue
+            if corner in found and found[corner]["allowance"] <= allowance:
+                continue
+            found[corner] = {"check": check, "total": total, "static": static, "allowance": allowance,
+                             "limit": limit}
+    for corner, static in statics.items():
+        if corner not in found:
+            fail(f"{path}: no allowance of the {mode} case at {corner}")
+        if abs(found[corner]["static"] - static) > 0.0051:
+            fail(f"{path}: static drop of the {mode} case at {corner} is {found[corner]['static']:.2f} mV, "
+                 f"this solution's is {static:.2f} mV, so the allowance was derived from another solution")
+    return found
+
+
 def picture(result, corner, case, label, path):
     import matplotlib
     matplotlib.use("Agg")
@@ -117,16 +160,47 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--cases", nargs="+", choices=sorted(CASES), required=True,
                         help="cases of activity, the first judged against the allowance, the others reported")
-    parser.add_argument("--label", required=True, help="the run, for the report and the pictures")
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--label", help="the run, for the report and the pictures")
+    parser.add_argument("--report")
     parser.add_argument("--instances", help="table of static drop and droop together by instance, judged case")
     parser.add_argument("--pictures", action="store_true", help="write droop_CASE_CORNER.png beside the report")
     parser.add_argument("--allowance-mv", type=float, default=ALLOWANCE_MV,
-                        help="dynamic droop allowed on top of the static drop, the plan's 70 mV unless a layout's own")
+                        help="dynamic droop allowed on top of the static drop at every corner, the plan's 70 mV "
+                             "unless a layout's own")
+    parser.add_argument("--allowances", help="table of make droop-allowance, an allowance for each mode and corner")
+    parser.add_argument("--static-out", help="write the judged case's static drop at each corner and stop")
+    parser.add_argument("--units-out", help="with --static-out, write the instances and their units")
     arguments = parser.parse_args()
+    if not arguments.static_out and not (arguments.report and arguments.label):
+        parser.error("--report and --label are needed unless --static-out is given")
 
     loaded = {(case, corner): load_worse(arguments.results, case, corner)
               for case in arguments.cases for corner in arguments.corners}
+    judged_case = arguments.cases[0]
+    statics = {corner: float(loaded[(judged_case, corner)][0]["static_mv"].max()) for corner in arguments.corners}
+
+    # Static drop of the judged case for the allowances, which are derived before the report
+    if arguments.static_out:
+        with open(arguments.static_out, "w") as handle:
+            handle.write(f"# droop_report.py --static-out, worst rail to rail static drop in "
+                         f"{' '.join(arguments.results)}\n")
+            handle.write("case\tcorner\tstatic_mv\n")
+            for corner, static in statics.items():
+                handle.write(f"{judged_case}\t{corner}\t{static:.2f}\n")
+        if arguments.units_out:
+            owners = loaded[(judged_case, arguments.corners[0])][1]
+            with open(arguments.units_out, "w") as handle:
+                handle.write("instance\tunit\n")
+                for name in sorted(owners):
+                    handle.write(f"{name}\t{owners[name][0][0]}\n")
+        return 0
+
+    # Allowance of each corner
+    mode = MODES[judged_case]
+    if arguments.allowances:
+        allowances = read_allowances(arguments.allowances, mode, statics)
+    else:
+        allowances = {corner: {"allowance": arguments.allowance_mv, "limit": "plan"} for corner in arguments.corners}
     provisional = any(bool(result["provisional"]) for result, owners in loaded.values())
     lines = [f"Supply droop, {arguments.label}"]
     if provisional:
@@ -153,7 +227,7 @@ def main():
         for name in sorted(found, key=lambda n: -droop[found[n]].max()):
             pairs = found[name]
             worst = pairs[numpy.argmax(droop[pairs])]
-            verdict = "PASS" if droop[worst] <= arguments.allowance_mv else "FAIL"
+            verdict = "PASS" if droop[worst] <= allowances[corner]["allowance"] else "FAIL"
             if not judged:
                 verdict = "reported"
             elif verdict == "FAIL":
@@ -167,8 +241,25 @@ def main():
             picture(result, corner, case, arguments.label + (" (provisional)" if provisional else ""), path)
             lines.append(f"picture: {path}")
 
-    lines += ["", f"allowance {arguments.allowance_mv:g} mV of dynamic droop on top of the static drop, judged on the "
-                  f"{arguments.cases[0]} case"]
+    lines.append("")
+    if arguments.allowances:
+        lines.append(f"allowances of the {mode} mode from {arguments.allowances}, judged on the {judged_case} case:")
+        for corner in arguments.corners:
+            row = allowances[corner]
+            source = (f"{row['check']} at {corner}, whose worst slack reaches zero at {row['total']:.1f} mV "
+                      f"of total drop on every instance" if row["limit"] == "zero" else
+                      f"{row['check']} at {corner}, whose worst slack stays positive up to {row['total']:.1f} mV "
+                      f"of total drop on every instance, the end of the delay model's range")
+            bound = "at least " if row["limit"] == "range" else ""
+            lines.append(f"  {corner}: {bound}{row['allowance']:.1f} mV of dynamic droop on top of "
+                         f"{row['static']:.2f} mV static drop, from {source}")
+        if any(row["limit"] == "range" for row in allowances.values()):
+            lines.append("  A droop within an allowance marked at least passes, because the slack falls with the "
+                         "drop and was positive at the end of the model's range. A droop beyond it is not judged "
+                         "by the delay model and fails.")
+    else:
+        lines.append(f"allowance {arguments.allowance_mv:g} mV of dynamic droop on top of the static drop at every "
+                     f"corner, judged on the {judged_case} case")
     lines.append("FAIL " + "; ".join(failures) if failures else "PASS every location of every corner")
     text = "\n".join(lines) + "\n"
     with open(arguments.report, "w") as handle:
