@@ -46,6 +46,7 @@ signoff-mutants:
 -include rev5/rev5.mk
 -include flow/em_signal.mk
 -include flow/clock_cuts.mk
+-include flow/clock_cuts_eco.mk
 -include flow/em_grid.mk
 -include flow/droop_timing.mk
 -include flow/droop.mk
