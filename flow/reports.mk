@@ -34,9 +34,9 @@ endif
 # the content changes, so that the reports run again only then.
 $(REPORT_DIR)/layout.sha: report-layout
 	@mkdir -p $(dir $@)
-	@$(stamp_lock); stage=""; for name in 11_rings 10_eco 9_route; do \
+	@$(stamp_lock); stage=""; for name in 14_rings 11_rings 10_eco 9_route; do \
 	  if cmp -s $(REPORT_SOURCE)/stages/$$name.def $(REPORT_DEF); then stage=$$name; break; fi; done; \
-	  if [ -z "$$stage" ]; then echo "$(REPORT_DEF) is the DEF of none of 11_rings, 10_eco and 9_route"; exit 1; fi; \
+	  if [ -z "$$stage" ]; then echo "$(REPORT_DEF) is the DEF of none of 14_rings, 11_rings, 10_eco and 9_route"; exit 1; fi; \
 	  $(stamp_new); { echo "stage $$stage"; sha256sum $(REPORT_SOURCE)/stages/$$stage.odb $(REPORT_DEF) $(REPORT_SRAM).lib \
 	    $(REPORT_SRAM).lef; } > $$new || { rm -f $$new; exit 1; }; \
 	  $(stamp_replace)

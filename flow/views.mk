@@ -51,9 +51,9 @@ views-source: ;
 $(VIEWS_WORK)/source.sha: views-source
 	@mkdir -p $(dir $@)
 	@$(stamp_lock); source="$(VIEWS_SOURCE)"; \
-	if [ -z "$$source" ]; then for stage in 11_rings 10_eco 9_route; do \
+	if [ -z "$$source" ]; then for stage in 14_rings 11_rings 10_eco 9_route; do \
 	  if cmp -s $(STAGE_DIR)/$$stage.def $(VIEWS_DEF); then source=$(STAGE_DIR)/$$stage.odb; break; fi; done; fi; \
-	if [ -z "$$source" ]; then echo "views: $(VIEWS_DEF) is the DEF of none of 11_rings, 10_eco and 9_route; set VIEWS_SOURCE"; exit 1; fi; \
+	if [ -z "$$source" ]; then echo "views: $(VIEWS_DEF) is the DEF of none of 14_rings, 11_rings, 10_eco and 9_route; set VIEWS_SOURCE"; exit 1; fi; \
 	for file in $$source $(VIEWS_DEF) $(VIEWS_GDS) $(VIEWS_SRAM_LIB); do \
 	  test -f $$file || { echo "views: $$file is missing; make final (and make eco) write the layout"; exit 1; }; done; \
 	cmp -s $(VIEWS_DEF) $${source%.odb}.def || { echo "views: $(VIEWS_DEF) is not the DEF of $$source"; exit 1; }; \
