@@ -13,7 +13,9 @@ help:
 	@echo "make ci          the checks that run on every landing"
 	@echo "make synth|floorplan|place|cts|route|gds|final|eco    the flow, stage by stage"
 	@echo "make scan-shift|four-state    own simulations of scan chains and reset"
-	@echo "make signoff     rebuild every layout to GDS (release 1.1, revisions 2, 3 and 4), sign off each and run the analyses"
+	@echo "make signoff     rebuild every layout to GDS, sign off release 1.1 and revision 5 and run revision 5's analyses"
+	@echo "make signoff-earlier   sign-off runs and checks of revisions 2, 3 and 4"
+	@echo "make rev5-layout  revision 5: the ECO on revision 4's routed database"
 	@echo "make eco-layout  revision 2: the metal-only change on the release 1.1 layout"
 	@echo "make rev3-layout revision 3: the supply's via arrays of revision 2 in metal"
 
@@ -63,55 +65,73 @@ equiv: build/flow/stages/5_stitch.odb flow/write_netlist.tcl
 
 # Whole sign-off from the committed files: layout to GDS, the sign-off
 # command, and the project's own checks of what it does not measure
-# Revision 2 follows on the release 1.1 database that the first steps rebuild, and revision 3 on
-# revision 2's. Four sign-off runs of about an hour each make most of the time, so they go two at a
-# time, never more, since two runs side by side reached 41 GB of this machine's 47 GB. The parts
-# (scripts/signoff_chain.sh) run in four lines side by side, each part after those it names:
-#   line 1, CPUs 0-6:  e1 release 1.1 to its sign-off and the busiest-cycle table; e2 its own checks;
-#                      e3 after l1: revision 2's sign-off, its checks, and revision 3's via list
-#   line 2, CPUs 7-14: r1 revision 4 to its sign-off and its checks; r2 after e2: the cases that need
-#                      a layout; r3 after l1: revision 3's sign-off and checks
-#   line 3, CPUs 0-6:  l1 after e1: revision 2's and revision 3's layouts (after release 1.1's sign-off
-#                      run, whose peak of memory they would add to)
-#   line 4, CPUs 7-14: r4 after e1 and r1: revision 4's droop analyses, which read the busiest-cycle table
-# The droop analyses of the earlier layouts (make droop-base, droop-eco, droop-rev3 and their timing)
-# are not in make signoff: at about 40 minutes each they would not let it fit in a session.
+# Every layout is rebuilt and the earlier ones are compared with their recorded checksums. Revision 5,
+# the current one, is signed off and analysed; release 1.1 is signed off too, because the busiest-cycle
+# table of the droop analyses is held to its sign-off run. The sign-off runs and checks of revisions 2, 3
+# and 4 are make signoff-earlier. Two sign-off runs side by side reached 41 GB of this machine's 47 GB,
+# so there are never more than two. The parts (scripts/signoff_chain.sh) run in two lines side by side:
+#   line 1, CPUs 0-6:  e1 release 1.1 to its sign-off, the checks that left CI, and the busiest-cycle
+#                      table; e2 release 1.1's own checks, revisions 2 and 3 rebuilt, the checksums of
+#                      the earlier layouts, and the analysis cases
+#   line 2, CPUs 7-14: r1 revision 4 rebuilt, revision 5's layout, its sign-off and its checks;
+#                      r2 after e1: revision 5's droop analyses, which read the busiest-cycle table
+# Revision 2's and 3's sources and revision 5's bench are copied before the lines start, so that no two
+# make runs write that copy at once.
 SIGNOFF_CORES ?= 12
-SIGNOFF_E1 := final:final eco:eco base:base-check signoff-run:signoff-run busy-cycle:busy-cycle-base
+SIGNOFF_E1 := final:final eco:eco base:base-check flow:flow-ci equiv:equiv early:flow-early eco-function:eco-function \
+  signoff-run:signoff-run busy-cycle:busy-cycle-base
 SIGNOFF_E2 := scan-shift:scan-shift-final four-state:four-state floorplan:flow-check floorplan-final:flow-check-final \
-  views:views-check reports:reports em-grid:em-grid-base em-signal:em-signal-base
-SIGNOFF_E3 := eco-signoff-run:eco-signoff-run eco-scan-shift:eco-scan-shift eco-four-state:eco-four-state \
-  eco-floorplan:eco-floorplan eco-trunks:eco-trunks eco-views:eco-views-check eco-reports:eco-reports \
-  eco-em-grid:em-grid-eco eco-em-signal:em-signal-eco rev3-vias:rev3-vias-check
-SIGNOFF_L1 := eco-layout:eco-layout rev3-layout:rev3-layout
-SIGNOFF_R1 := rev4-layout:rev4-layout rev4-signoff-run:rev4-signoff-run rev4-scan-shift:rev4-scan-shift \
-  rev4-four-state:rev4-four-state rev4-floorplan:rev4-floorplan rev4-views:rev4-views-check \
-  rev4-reports:rev4-reports rev4-em-grid:em-grid-rev4 rev4-em-signal:em-signal-rev4
-SIGNOFF_R2 := cell-capacitance:cell-capacitance-check analysis-cases:analysis-cases \
-  analysis-layout-cases:analysis-layout-cases
-SIGNOFF_R3 := rev3-signoff-run:rev3-signoff-run rev3-netlist:rev3-netlist rev3-floorplan:rev3-floorplan \
-  rev3-trunks:rev3-trunks rev3-views:rev3-views-check rev3-views-fault:rev3-views-landing-fault \
-  rev3-em-grid:em-grid-rev3 rev3-em-signal:em-signal-rev3
-SIGNOFF_R4 := rev4-droop:droop-rev4 rev4-droop-timing:droop-timing-rev4 rev4-droop-shift:droop-shift-rev4 \
-  rev4-droop-timing-shift:droop-timing-shift-rev4 rev4-allowance:droop-allowance-rev4 \
-  rev4-allowance-cases:droop-allowance-cases
-SIGNOFF_EARLIER_CPUS := FLOW_CPUS=0-6 FLOW_THREADS=7 SIM_CPUS=3-6 SIM_THREADS=4 SIGNOFF_CORES=7
-SIGNOFF_REV4_CPUS := FLOW_CPUS=7-14 FLOW_THREADS=8 SIM_CPUS=11-14 SIM_THREADS=4 SIGNOFF_CORES=8
+  views:views-check reports:reports em-grid:em-grid-base em-signal:em-signal-base eco-layout:eco-layout \
+  rev3-layout:rev3-layout earlier-layouts:earlier-layouts-check rev3-vias:rev3-vias-check \
+  cell-capacitance:cell-capacitance-check analysis-cases:analysis-cases
+SIGNOFF_R1 := rev4-layout:rev4-layout rev5-layout:rev5-layout rev5-signoff-run:rev5-signoff-run \
+  rev5-scan-shift:rev5-scan-shift rev5-four-state:rev5-four-state rev5-floorplan:rev5-floorplan \
+  rev5-views:rev5-views-check rev5-reports:rev5-reports rev5-em-grid:em-grid-rev5 rev5-em-signal:em-signal-rev5 \
+  rev5-bench-fault:rev5-bench-fault rev5-cases:rev5-cases
+SIGNOFF_R2 := rev5-droop:rev5-droops rev5-droop-timing:droop-timing-rev5 \
+  rev5-droop-timing-shift:droop-timing-shift-rev5 rev5-allowance-cases:droop-allowance-cases
+SIGNOFF_LINE1_CPUS := FLOW_CPUS=0-6 FLOW_THREADS=7 SIM_CPUS=3-6 SIM_THREADS=4 SIGNOFF_CORES=7
+SIGNOFF_LINE2_CPUS := FLOW_CPUS=7-14 FLOW_THREADS=8 SIM_CPUS=11-14 SIM_THREADS=4 SIGNOFF_CORES=8
 SIGNOFF_CHAIN := scripts/signoff_chain.sh
 signoff:
 	@rm -rf build/ci/chains; mkdir -p build/ci/chains; start=$$SECONDS; \
-	( $(SIGNOFF_EARLIER_CPUS) $(SIGNOFF_CHAIN) e1 -- $(SIGNOFF_E1); \
-	  $(SIGNOFF_EARLIER_CPUS) $(SIGNOFF_CHAIN) e2 -- $(SIGNOFF_E2); \
-	  $(SIGNOFF_EARLIER_CPUS) $(SIGNOFF_CHAIN) e3 --after l1 -- $(SIGNOFF_E3) ) & line1=$$!; \
-	( $(SIGNOFF_REV4_CPUS) $(SIGNOFF_CHAIN) r1 -- $(SIGNOFF_R1); \
-	  $(SIGNOFF_REV4_CPUS) $(SIGNOFF_CHAIN) r2 --after e2 -- $(SIGNOFF_R2); \
-	  $(SIGNOFF_REV4_CPUS) $(SIGNOFF_CHAIN) r3 --after l1 -- $(SIGNOFF_R3) ) & line2=$$!; \
-	$(SIGNOFF_EARLIER_CPUS) $(SIGNOFF_CHAIN) l1 --after e1 -- $(SIGNOFF_L1) & line3=$$!; \
-	$(SIGNOFF_REV4_CPUS) $(SIGNOFF_CHAIN) r4 --after e1 --after r1 -- $(SIGNOFF_R4) & line4=$$!; \
-	wait $$line1 $$line2 $$line3 $$line4; \
-	for part in e1 e2 e3 l1 r1 r2 r3 r4; do cat build/ci/chains/$$part.log; done; \
+	$(MAKE) --no-print-directory eco-source rev5-source || exit 1; \
+	( $(SIGNOFF_LINE1_CPUS) $(SIGNOFF_CHAIN) e1 -- $(SIGNOFF_E1); \
+	  $(SIGNOFF_LINE1_CPUS) $(SIGNOFF_CHAIN) e2 -- $(SIGNOFF_E2) ) & line1=$$!; \
+	( $(SIGNOFF_LINE2_CPUS) $(SIGNOFF_CHAIN) r1 -- $(SIGNOFF_R1); \
+	  $(SIGNOFF_LINE2_CPUS) $(SIGNOFF_CHAIN) r2 --after e1 -- $(SIGNOFF_R2) ) & line2=$$!; \
+	wait $$line1 $$line2; \
+	for part in e1 e2 r1 r2; do cat build/ci/chains/$$part.log; done; \
 	echo "make signoff: $$(( (SECONDS - start) / 60 )) minutes"; \
-	for part in e1 e2 e3 l1 r1 r2 r3 r4; do test "$$(cat build/ci/chains/$$part.status 2>/dev/null)" = 0 || exit 1; done
+	for part in e1 e2 r1 r2; do test "$$(cat build/ci/chains/$$part.status 2>/dev/null)" = 0 || exit 1; done
+
+# Sign-off runs and own checks of revisions 2, 3 and 4, on the layouts that make signoff rebuilt, in
+# two lines: revision 2 then revision 3, and revision 4 with the cases that read revision 2's run
+SIGNOFF_X1 := eco-signoff-run:eco-signoff-run eco-scan-shift:eco-scan-shift eco-four-state:eco-four-state \
+  eco-floorplan:eco-floorplan eco-trunks:eco-trunks eco-views:eco-views-check eco-reports:eco-reports \
+  eco-em-grid:em-grid-eco eco-em-signal:em-signal-eco rev3-signoff-run:rev3-signoff-run rev3-netlist:rev3-netlist \
+  rev3-floorplan:rev3-floorplan rev3-trunks:rev3-trunks rev3-views:rev3-views-check \
+  rev3-views-fault:rev3-views-landing-fault rev3-em-grid:em-grid-rev3 rev3-em-signal:em-signal-rev3
+SIGNOFF_X2 := rev4-signoff-run:rev4-signoff-run rev4-scan-shift:rev4-scan-shift rev4-four-state:rev4-four-state \
+  rev4-floorplan:rev4-floorplan rev4-views:rev4-views-check rev4-reports:rev4-reports rev4-em-grid:em-grid-rev4 \
+  rev4-em-signal:em-signal-rev4
+SIGNOFF_X3 := analysis-layout-cases:analysis-layout-cases
+.PHONY: signoff-earlier
+signoff-earlier:
+	@rm -rf build/ci/earlier; mkdir -p build/ci/earlier; start=$$SECONDS; \
+	$(MAKE) --no-print-directory eco-source rev5-source || exit 1; \
+	$(SIGNOFF_LINE1_CPUS) SIGNOFF_CHAIN_DIR=build/ci/earlier $(SIGNOFF_CHAIN) x1 -- $(SIGNOFF_X1) & line1=$$!; \
+	( $(SIGNOFF_LINE2_CPUS) SIGNOFF_CHAIN_DIR=build/ci/earlier $(SIGNOFF_CHAIN) x2 -- $(SIGNOFF_X2); \
+	  $(SIGNOFF_LINE2_CPUS) SIGNOFF_CHAIN_DIR=build/ci/earlier $(SIGNOFF_CHAIN) x3 -- $(SIGNOFF_X3) ) & line2=$$!; \
+	wait $$line1 $$line2; \
+	for part in x1 x2 x3; do cat build/ci/earlier/$$part.log; done; \
+	echo "make signoff-earlier: $$(( (SECONDS - start) / 60 )) minutes"; \
+	for part in x1 x2 x3; do test "$$(cat build/ci/earlier/$$part.status 2>/dev/null)" = 0 || exit 1; done
+
+# The earlier layouts rebuilt byte for byte
+.PHONY: earlier-layouts-check
+earlier-layouts-check:
+	sha256sum --check rev5/earlier_layouts.sha256
 
 # SIGNOFF_FLAGS can add --release, or --record after a change that moves the recorded figures
 SIGNOFF_FLAGS ?=

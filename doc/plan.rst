@@ -1874,6 +1874,188 @@ reach an EM limit below 150 C (the worst ``clknet_2_2__f__00645_`` at
 134.4 C, a single via1 whose second cut was refused), against 54 in revision
 3 (``make em-signal-rev4``).
 
+Revision 5: an ECO on revision 4
+--------------------------------
+
+Revision 5 is a scripted ECO on revision 4's routed database. Revision 4's
+RTL, scripts and layout stay as they are, and make rebuilds its DEF byte for
+byte before the ECO starts. Three stages follow revision 4's last one, each
+on the database of the one before (``rev5/rev5.mk``, settings in
+``rev5/settings.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Change
+   * - 12_hold
+     - ``flow/shift_hold.tcl``
+     - a delay cell at each listed scan shift endpoint
+   * - 13_cuts
+     - ``flow/clock_cuts_eco.tcl``
+     - second cuts and wider first pieces at the drivers of 22 clock nets
+   * - 14_rings
+     - ``scripts/ring_feeds.py``, ``flow/def_stage.tcl``
+     - the south row's VDD ring bars fed from their second straps
+
+Hold in scan shift
+~~~~~~~~~~~~~~~~~~
+
+In shift every flop toggles, so the drop at ff (159.9 mV in revision 4)
+slows the long capture branches of the trees much more than in the
+functional mode. The two paths that failed at the drop share one cause: the
+capture flop sits 0.45 ns further down the tree than the launch flop, below
+the common point at ``clkbuf_1_0_0_clk``, and the drop of 120 to 160 mV on
+that branch takes 0.17 ns of hold. One is a D pin, a check that the timer
+makes in shift although the flop takes its scan input while scan_en is high,
+and the other a scan input with a short wire. We fix both at the data end,
+where a delay cell changes no clock, and with them every shift endpoint
+within the same margin.
+
+The list (``rev5/shift_hold_ends.tsv``, written by ``make rev5-hold-ends``
+with ``flow/shift_hold_ends.tcl``) holds each shift endpoint whose hold
+slack at ff, with revision 4's own shift drop on every cell and sign-off's
+parasitics, is below 0.05 ns, the port units' routed hold margin. That is 79
+endpoints: 55 in the argmin's compare levels, 8 in the cost rows' hand-off,
+7 grid inputs, 3 lane selects, 2 smoother line registers and 4 others; 74
+D pins and 5 scan inputs. Their slack without the drop is 0.13 to 0.19 ns,
+so the drop takes up to 0.17 ns. A ``sky130_fd_sc_hd__dlygate4sd1_1`` adds
+0.10 to 0.13 ns of hold at ff and costs 0.4 to 0.6 ns of setup at ss. The
+worst setup path at ss sets the functional droop allowance, so an endpoint
+whose setup slack less 0.65 ns would fall below the design's worst keeps
+its slack, if that is not negative at the drop. One endpoint does so:
+``u_output.buffer[2][8]``, the ``flow_ready`` path's register, at +0.040 ns
+with the drop.
+
+Each delay cell takes the sites of the nearest run of decap and fill cells
+within 30 um of its flop that is wide enough for it and a free site on
+either side, beside no tie cell. Every other cell is locked, the script
+fails if any moves, and the rest of each run takes fill. Only the two nets
+of each delay cell are routed again, and the stage fails on any routing
+violation. From this the plan derives the frozen table's bounds: at most one
+cell added and two nets routed again for each of the 79 endpoints, the 22
+clock nets with at most two signal nets in the way of each, and the two
+supply nets, 226 nets in all; no cell removed, moved or resized. The frozen
+check counts no decap or fill cell.
+
+Clock nets and EM below 150 C
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 4 left 22 clock nets that reach their EM limit below 150 C (worst
+134.4 C). Each fails at the driver's output: a single mcon or via whose
+second cut revision 4's cuts step refused, or a 0.14 um met2 piece between
+the pin's via and the via2. Stage 13_cuts tries every place on a 10 nm grid
+for a second cut, and where only signal wires are in the way (at most two
+nets a cut) it takes them out and routes them again alone, with every other
+wire held. Pins, cell obstructions, rails, clock nets and nets with a
+routing rule are never moved. The first met1 and met2 pieces of each net
+take a copy of the trunk rule with met1 at 0.23 um and met2 at 0.26 um. A
+smaller driver would not help: above about 130 C the average current
+decides, and it depends on the load and the clock rate alone.
+
+SRAM ring connections
+~~~~~~~~~~~~~~~~~~~~~
+
+Each met4 bar of an SRAM's supply ring joins every met5 strap of its net
+that crosses it, so the bar also carries current between the straps. At the
+south row the strap at the bars' south ends is the best fed, from the met4
+supply pins on the south edge, and it drives up to 2.92 mA into each bar
+through a column of five cuts, which is as many as fit between the bar's end
+and the other net's strap. That strap is a block pin, which revision 5 must
+keep. The grid EM solve of trial layouts showed that the current a cut
+stays near 0.49 mA whatever the column's length: the column, not the
+strap, is the resistance that sets it. Taking the end columns away moves
+the same current to the next strap's column, and a longer column there
+carries more. What lowers it is feeding the bar from further off.
+
+Stage 14_rings therefore takes away the column at each end of the six
+south-row VDD bars, grows the column on the next strap inward from five to
+seven cuts towards that end, and takes away the via4 array that joins that
+strap to the nearest met4 strap of the grid, 11 to 25 um from the bar. The
+trials on revision 4's layout, each judged by ``make em-grid`` on revision
+4's sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Worst south-row ring connection at 125 C
+   * - revision 4
+     - 2.92 mA on 5 cuts, -0.163
+   * - nearest grid feed of the end strap taken away
+     - -0.120 (north end columns of three cuts now worst)
+   * - end columns taken away
+     - -0.121 at the north ends, then -0.094 with both ends
+   * - both ends taken away, next columns grown to 7 cuts
+     - 3.40 mA on 7 cuts, +0.005
+   * - end columns kept, next columns grown to 7 cuts
+     - 3.05 mA on 5 cuts, -0.201
+   * - two or three columns taken away at each end
+     - -0.050, -0.103
+   * - both ends taken away, next columns grown to 7 cuts, their grid feeds
+       taken away (revision 5)
+     - 3.14 mA on 7 cuts, +0.089
+
+Growing a column so that it overhangs its strap at both ends, or to eight
+cuts and more, left part of the macro's current unaccounted in the grid EM
+check, which then refuses the layout, so revision 5 keeps the far end of
+each grown column on its strap. Every SRAM connection of the block, north
+row included, reaches its limit between 125.0 and 127.4 C: the current a
+cut is the same near 0.49 mA at the hottest array of every ring, so no
+connection holds to 150 C.
+
+Allowances by case
+~~~~~~~~~~~~~~~~~~
+
+Each bound case is judged against an allowance of its own, derived from the
+check that the drop endangers in that case by the method of *Allowance*
+(one drop on every cell, the zero of the worst slack interpolated): the
+functional mode at ss from setup, at ff from hold, and scan shift at ss from
+setup and at ff from hold. Only late derates grow in the timing at the
+drop, so in a hold check at ff the drop acts on the capture clock's cells
+alone, and the reconvergence credit takes back the shared part of the tree.
+Where the slack is still positive at the end of the delay model's range
+(200 mV at ss, 300 mV at ff), no zero is extrapolated and the allowance is
+at least that drop less the static drop. Each allowance is the total drop
+at the zero less the static drop of its own case and corner. None of these
+allowances is a figure of the specification, and the timing at the drop
+with each cell's own drop stays the criterion that nothing may fail. Hold at
+ss in shift is not timed at the drop, and no allowance comes from it.
+
+.. list-table:: Revision 4's allowances (``make droop-allowance`` on revision 4's layout)
+   :header-rows: 1
+
+   * - Case
+     - Check
+     - Total drop at zero
+     - Static drop
+     - Allowance
+   * - functional, ss
+     - setup
+     - 58.5 mV
+     - 6.4 mV
+     - 52.1 mV
+   * - functional, ff
+     - hold
+     - 81.8 mV
+     - 7.6 mV
+     - 74.3 mV
+   * - shift, ss
+     - setup
+     - none up to 200 mV
+     - 4.5 mV
+     - at least 195.5 mV
+   * - shift, ff
+     - hold
+     - 81.8 mV
+     - 5.4 mV
+     - 76.5 mV
+
+Under an even drop the worst hold path at ff is a grid input into
+``u_input.beat_data``, which has no launch clock and so gets no
+reconvergence credit. Revision 5's delay cells sit on that path too.
+
 Sign-off
 --------
 

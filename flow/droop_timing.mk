@@ -216,26 +216,30 @@ endef
 $(foreach case,$(ALLOWANCE_CASES),$(eval $(call allowance_rule,$(case))))
 
 # Allowances and allowance tables that must be refused, each for the reason in its line of the case
-# table: made on revision 4's layout and solutions, whose static drops and instances are taken once
-# and held old, so that no solve runs.
+# table: made on the current revision's layout and solutions, whose static drops and instances are
+# taken once and held old, so that no solve runs. The table names the solutions' folder $RESULTS.
 ALLOWANCE_CASE_DIR := build/analysis/cases/allowance
-ALLOWANCE_CASE_SOLVED := build/analysis/rev4/droop_bound_ss_100C_1v60.npz build/analysis/rev4/droop_bound_ff_n40C_1v95.npz \
-  $(foreach edge,ports registers,$(foreach corner,ss_100C_1v60 ff_n40C_1v95,build/analysis/rev4/shift/$(edge)/droop_shift_$(corner).npz))
+ALLOWANCE_CASE_RESULTS ?= build/analysis/rev5
+ALLOWANCE_CASE_NETLIST ?= build/rev5/final/ofe.v
+ALLOWANCE_CASE_SIGNOFF ?= build/signoff/ofe_rev5
+ALLOWANCE_CASE_SOLVED := $(ALLOWANCE_CASE_RESULTS)/droop_bound_ss_100C_1v60.npz \
+  $(ALLOWANCE_CASE_RESULTS)/droop_bound_ff_n40C_1v95.npz $(foreach edge,ports registers,$(foreach corner,ss_100C_1v60 \
+  ff_n40C_1v95,$(ALLOWANCE_CASE_RESULTS)/shift/$(edge)/droop_shift_$(corner).npz))
 droop-allowance-cases: tests/cases/droop_allowance_cases.tsv scripts/droop_report.py
 	@for file in $(ALLOWANCE_CASE_SOLVED); do test -f $$file || { echo "FAIL: no solution $$file"; exit 1; }; done
 	@rm -rf $(ALLOWANCE_CASE_DIR) && mkdir -p $(ALLOWANCE_CASE_DIR)/static
-	$(DROOP_PYTHON) scripts/droop_report.py --results build/analysis/rev4 --corners $(DROOP_CORNERS) --cases bound \
+	$(DROOP_PYTHON) scripts/droop_report.py --results $(ALLOWANCE_CASE_RESULTS) --corners $(DROOP_CORNERS) --cases bound \
 	  --static-out $(ALLOWANCE_CASE_DIR)/static/static_func.tsv --units-out $(ALLOWANCE_CASE_DIR)/static/instances_func.tsv
-	$(DROOP_PYTHON) scripts/droop_report.py --results build/analysis/rev4/shift/ports build/analysis/rev4/shift/registers \
+	$(DROOP_PYTHON) scripts/droop_report.py --results $(ALLOWANCE_CASE_RESULTS)/shift/ports $(ALLOWANCE_CASE_RESULTS)/shift/registers \
 	  --corners $(DROOP_CORNERS) --cases shift --static-out $(ALLOWANCE_CASE_DIR)/static/static_shift.tsv \
 	  --units-out $(ALLOWANCE_CASE_DIR)/static/instances_shift.tsv
-	@failed=0; count=0; while IFS=$$'\t' read -r name kind arguments expect; do \
+	@RESULTS=$(ALLOWANCE_CASE_RESULTS); failed=0; count=0; while IFS=$$'\t' read -r name kind arguments expect; do \
 	  case "$$name" in ''|'#'*) continue;; esac; \
 	  count=$$((count + 1)); folder=$(ALLOWANCE_CASE_DIR)/$$name; log=$$folder.log; \
 	  if [ "$$kind" = allowance ]; then \
 	    mkdir -p $$folder/allowance && cp $(ALLOWANCE_CASE_DIR)/static/* $$folder/allowance/; \
 	    command="$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) droop-allowance DROOP_DIR=$$folder \
-	      DROOP_NETLIST=build/rev4/flow/final/ofe.v DROOP_SIGNOFF=build/signoff/ofe_rev4 \
+	      DROOP_NETLIST=$(ALLOWANCE_CASE_NETLIST) DROOP_SIGNOFF=$(ALLOWANCE_CASE_SIGNOFF) \
 	      -o $$folder/allowance/static_func.tsv -o $$folder/allowance/static_shift.tsv $$arguments"; \
 	  else command="$(DROOP_PYTHON) scripts/droop_report.py --label $$name --report $$folder.rpt $$arguments"; fi; \
 	  if eval "$$command" > $$log 2>&1; then \

@@ -5,7 +5,7 @@
 # The part's log is build/ci/chains/NAME.log, its exit code build/ci/chains/NAME.status. A part runs
 # even when a part it follows failed, as ci.sh runs every step; its own steps then fail or pass alone.
 set -uo pipefail
-dir=build/ci/chains
+dir=${SIGNOFF_CHAIN_DIR:-build/ci/chains}
 name=$1
 shift
 after=()
