@@ -65,11 +65,12 @@ $(ALLOWANCE_DIR)/static_shift.tsv: $(DROOP_SHIFT_SOLVED) scripts/droop_report.py
 	$(DROOP_PYTHON) scripts/droop_report.py --results $(addprefix $(DROOP_SHIFT_DIR)/,$(DROOP_PCLK_EDGES)) \
 	  --corners $(DROOP_CORNERS) --cases shift --static-out $@ --units-out $(dir $@)instances_shift.tsv
 
-# Setup at ss and hold at ff in shift, with the drop table of the shift case, which make droop-shift
+# Setup and hold at ss and hold at ff in shift, with the drop table of the shift case, which make droop-shift
 # writes even when the droop fails the allowance
 droop-timing-shift:
 	DROOP_MODE=shift $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) droop-timing \
-	  DROOP_TABLE=$(DROOP_SHIFT_DIR)/droop_instances.tsv DROOP_OUT=$(DROOP_SHIFT_DIR)
+	  DROOP_TABLE=$(DROOP_SHIFT_DIR)/droop_instances.tsv DROOP_OUT=$(DROOP_SHIFT_DIR) \
+	  DROOP_TIMING_CORNERS="ss_100C_1v60 ss_100C_1v60:hold ff_n40C_1v95"
 
 # Bad inputs that the shift currents must refuse, each for the reason beside it
 DROOP_SHIFT_CASE_DIR := build/droop_shift_cases

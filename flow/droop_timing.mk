@@ -68,6 +68,7 @@ DROOP_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd_
 # extrapolates beyond, so a drop above the step is outside what it covers.
 DROOP_STEP_SS_MV := 200
 DROOP_STEP_FF_MV := 300
+# Each entry is a corner, timed for setup at ss and hold at ff, or CORNER:CHECK for the other check
 DROOP_TIMING_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
 
 droop-timing:
@@ -76,9 +77,9 @@ droop-timing:
 	  --ss $(DROOP_LIBS)_ss_100C_1v60.lib $(DROOP_LIBS)_ss_100C_1v40.lib --ss-step $(DROOP_STEP_SS_MV) \
 	  --ff $(DROOP_LIBS)_ff_n40C_1v95.lib $(DROOP_LIBS)_ff_n40C_1v65.lib --ff-step $(DROOP_STEP_FF_MV) \
 	  --out $(DROOP_OUT)/droop_factors.tsv --ratios $(DROOP_OUT)/droop_ratios.tsv
-	@failed=0; for corner in $(DROOP_TIMING_CORNERS); do \
-	  tag=$${corner%%_*}; \
-	  DROOP_CORNER=$$corner DROOP_NETLIST=$(DROOP_NETLIST) DROOP_SPEF=$(DROOP_SIGNOFF)/parasitics/$$corner.spef \
+	@failed=0; for entry in $(DROOP_TIMING_CORNERS); do \
+	  corner=$${entry%%:*}; check=$$(echo $$entry | sed -n 's/^[^:]*://p'); tag=$${corner%%_*}$${check:+_$$check}; \
+	  DROOP_CHECK=$$check DROOP_CORNER=$$corner DROOP_NETLIST=$(DROOP_NETLIST) DROOP_SPEF=$(DROOP_SIGNOFF)/parasitics/$$corner.spef \
 	    DROOP_FACTORS=$(DROOP_OUT)/droop_factors.tsv DROOP_REPORT=$(DROOP_OUT)/droop_timing_$$tag.rpt \
 	    SRAM_LIB=$(DROOP_SRAM).lib SRAM_LEF=$(DROOP_SRAM).lef \
 	    $(LAYOUT_RUN) flow/droop_timing.tcl > $(DROOP_OUT)/droop_timing_$$tag.log 2>&1; \
@@ -124,12 +125,14 @@ droop-timing-cases:
 	done; [ $$failed -eq 0 ]
 
 # Droop allowances of a layout, by the plan's derivation (Decoupling capacitance), one for each mode and
-# corner from the check that the drop endangers there: setup at ss, hold at ff. The timing at the drop
+# corner from the check that the drop endangers there: setup at ss, hold at ff, and in scan shift hold at
+# ss as well. The timing at the drop
 # runs with one drop on every instance, for each drop of the list in turn up to the first that leaves
 # a negative slack, and the zero of the worst slack is interpolated. The allowance is the total drop at
 # the zero less the static drop of the mode's judged case, the worst rail to rail of its droop report.
 # A case is mode:corner:check, and its results go to DROOP_DIR/allowance/MODE_CORNER_CHECK.
-ALLOWANCE_CASES ?= func:ss_100C_1v60:setup func:ff_n40C_1v95:hold shift:ss_100C_1v60:setup shift:ff_n40C_1v95:hold
+ALLOWANCE_CASES ?= func:ss_100C_1v60:setup func:ff_n40C_1v95:hold shift:ss_100C_1v60:setup shift:ss_100C_1v60:hold \
+  shift:ff_n40C_1v95:hold
 ALLOWANCE_DROPS ?= $(shell seq 20 20 300)
 ALLOWANCE_DIR = $(DROOP_DIR)/allowance
 allowance_field = $(word $(2),$(subst :, ,$(1)))
@@ -160,7 +163,7 @@ for drop in $(ALLOWANCE_DROPS); do \
   awk -v drop=$$drop 'BEGIN { FS = OFS = "\t"; print "instance", "unit", "drop_ss_mv", "drop_ff_mv" } \
     NR > 1 { print $$1, $$2, drop, drop }' $(ALLOWANCE_DIR)/instances_$(ALLOWANCE_MODE).tsv > $(@D)/uniform_$$drop.tsv; \
   DROOP_MODE=$(ALLOWANCE_MODE) $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) droop-timing \
-    DROOP_TIMING_CORNERS=$(ALLOWANCE_CORNER) DROOP_TABLE=$(@D)/uniform_$$drop.tsv DROOP_OUT=$(@D)/$$drop \
+    DROOP_TIMING_CORNERS=$(ALLOWANCE_CORNER):$(ALLOWANCE_CHECK) DROOP_TABLE=$(@D)/uniform_$$drop.tsv DROOP_OUT=$(@D)/$$drop \
     > $(@D)/timing_$$drop.log 2>&1; \
   slacks=$$(sed -n 's/^$(ALLOWANCE_CORNER) $(ALLOWANCE_CHECK) design: slack \(-*[0-9.]*\) ns before the drop, \(-*[0-9.]*\) ns after$$/\1 \2/p' \
     $(@D)/timing_$$drop.log); \

@@ -8,6 +8,15 @@ switch -glob -- $library_corner {
   ff_* { set delay min; set check hold; set factor_column k_ff; set drop_column drop_ff_mv }
   default { error "corner $library_corner is neither ss nor ff" }
 }
+
+# The other check at this corner, where it is asked for: hold at ss in scan shift
+if {[info exists ::env(DROOP_CHECK)] && $::env(DROOP_CHECK) ne ""} {
+  switch -- $::env(DROOP_CHECK) {
+    setup { set delay max; set check setup }
+    hold { set delay min; set check hold }
+    default { puts "FAIL: check $::env(DROOP_CHECK) is neither setup nor hold"; exit 2 }
+  }
+}
 set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$library_corner.lib
 foreach file [list $cell_lib $::env(SRAM_LIB) $::env(SRAM_LEF) $::env(DROOP_NETLIST) $::env(DROOP_SPEF) \
   $::env(DROOP_FACTORS)] {
