@@ -201,7 +201,25 @@ if {[llength $moved]} { error "hold ECO: [llength $moved] cells moved, first [lr
 
 # The rest of each freed run takes fill
 filler_placement -prefix FILL_HOLD_ $fill_cells
+
+# Supply pins of the new cells
+# Revision 4's last stage was read from a DEF, which keeps no global connection rules, so they are
+# given again as the power stage gives them, and the nets written with their wildcard connections.
+add_global_connection -net $power_net -pin_pattern {^VPWR$} -power
+add_global_connection -net $power_net -pin_pattern {^VPB$}
+add_global_connection -net $power_net -pin_pattern {^vccd1$}
+add_global_connection -net $ground_net -pin_pattern {^VGND$} -ground
+add_global_connection -net $ground_net -pin_pattern {^VNB$}
+add_global_connection -net $ground_net -pin_pattern {^vssd1$}
 global_connect
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr floating }
+  }
+}
+if {$floating} { error "hold ECO: $floating supply pins on no net" }
+foreach name [list $power_net $ground_net] { [$block findNet $name] setWildConnected }
 
 # Wires of the nets whose pins changed
 foreach name [dict keys $touched] {

@@ -124,7 +124,20 @@ $(addsuffix -rev5,$(REV5_ANALYSES)): %-rev5:
 rev5-droops:
 	$(MAKE) --no-print-directory -j4 droop droop-shift $(ANALYSIS_REV5)
 
-# Cases of revision 5's own steps that need no layout of it
+# Bad inputs that revision 5's own steps must refuse, on revision 4's layout: a column that cannot
+# grow past its five cuts, and an endpoint that the layout does not have
+REV5_CASE_DIR := build/rev5_cases
+define rev5_must_fail
+	@$(2) > $(REV5_CASE_DIR)/$(3).log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "$(1)" $(REV5_CASE_DIR)/$(3).log; then echo "$(3): failed as it must, $(1)"; \
+	  else tail -5 $(REV5_CASE_DIR)/$(3).log; echo "$(3): status $$status, message '$(1)' expected"; exit 1; fi
+endef
 .PHONY: rev5-cases
-rev5-cases:
+rev5-cases: tests/cases/rev5_hold_ends_missing.tsv
 	$(MAKE) --no-print-directory clock-cuts-eco-cases
+	@rm -rf $(REV5_CASE_DIR) && mkdir -p $(REV5_CASE_DIR)/stages
+	$(call rev5_must_fail,room for 5 cuts only,python3 scripts/ring_feeds.py --def $(REV4_FINAL)/ofe.def \
+	  --tech-lef $(REV4_TECH_LEF) --sram-lef $(REV4_SRAM_LEF) --net VDD --cuts 5 --out $(REV5_CASE_DIR)/rings.def \
+	  --report $(REV5_CASE_DIR)/rings.rpt,ring_feeds_no_room)
+	$(call rev5_must_fail,no instance for u_argmin.level_9,$(REV5_ENV) STAGE_DIR=$(REV5_CASE_DIR)/stages \
+	  HOLD_ECO_IN=$(REV5_START) HOLD_ENDS=tests/cases/rev5_hold_ends_missing.tsv $(LAYOUT_RUN) flow/shift_hold.tcl,hold_ends_missing)
