@@ -77,12 +77,15 @@ $(REV5_FINAL)/ofe.v: $(REV5_STAGES)/$(REV5_LAST).v
 $(REV5_FINAL)/ofe.gds: $(REV5_FINAL)/ofe.def flow/gds.py $(REV4_SRAM_LEF)
 	SRAM_LEF=$(REV4_SRAM_LEF) $(GDS_RUN) flow/gds.py $< $@ > $(REV5_BUILD)/gds.log 2>&1 || (tail -20 $(REV5_BUILD)/gds.log; exit 1)
 
-rev5-layout: $(REV5_FINAL)/ofe.def $(REV5_FINAL)/ofe.v $(REV5_FINAL)/ofe.gds
+# Revision 4's layout first, whose last stages make builds only inside rev4-layout
+rev5-layout: rev4-layout
+	$(MAKE) --no-print-directory $(REV5_FINAL)/ofe.def $(REV5_FINAL)/ofe.v $(REV5_FINAL)/ofe.gds
 
 # Sign-off and own checks of revision 5
 REV5_ARGS = FLOW_DIR=$(REV4_FLOW_DIR) FLOW_SETTINGS=$(REV4_SETTINGS) RTL_FILE_LIST=$(ECO_SRC)/rtl/files.f
 .PHONY: rev5-signoff-run rev5-scan-shift rev5-four-state rev5-floorplan rev5-views rev5-views-check rev5-reports
-rev5-signoff-run: rev5-layout rev5-source
+rev5-signoff-run: rev5-source
+	$(MAKE) --no-print-directory rev5-layout
 	signoff run signoff/ofe_rev5.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The delay cells lie between flops, so the chains and their order are revision 4's
