@@ -144,3 +144,12 @@ rev5-cases: tests/cases/rev5_hold_ends_missing.tsv
 	  --report $(REV5_CASE_DIR)/rings.rpt,ring_feeds_no_room)
 	$(call rev5_must_fail,no instance for u_argmin.level_9,$(REV5_ENV) STAGE_DIR=$(REV5_CASE_DIR)/stages \
 	  HOLD_ECO_IN=$(REV5_START) HOLD_ENDS=tests/cases/rev5_hold_ends_missing.tsv $(LAYOUT_RUN) flow/shift_hold.tcl,hold_ends_missing)
+
+# Picture of revision 5's routed layout, and the README's copy of it
+$(REV5_BUILD)/images/routed.png: $(REV5_FINAL)/ofe.def flow/picture.tcl
+	@mkdir -p $(dir $@)
+	SRAM_LEF=$(REV4_SRAM_LEF) PICTURE_DEF=$< PICTURE_PNG=$(REV5_BUILD)/images/routed_full.png $(PICTURE_RUN) flow/picture.tcl \
+	  > $(REV5_BUILD)/images/picture.log 2>&1 || (tail -20 $(REV5_BUILD)/images/picture.log; exit 1)
+	$(PICTURE_SCALE) $(REV5_BUILD)/images/routed_full.png $@
+doc/images/routed_rev5.png: $(REV5_BUILD)/images/routed.png
+	cp $< $@

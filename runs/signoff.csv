@@ -63,3 +63,19 @@ ofe_rev4,setup_slack_ns,1.41223
 ofe_rev4,synth_cells,32956
 ofe_rev4,timed_endpoints,47864
 ofe_rev4,wire_length_um,3.29258e+06
+ofe_rev5,bench_frame_cycles,132236
+ofe_rev5,bench_workload_from_ns,702
+ofe_rev5,bench_workload_to_ns,3.30645e+06
+ofe_rev5,cell_area_um2,552155
+ofe_rev5,core_area_um2,7.79157e+06
+ofe_rev5,die_area_um2,7.84985e+06
+ofe_rev5,excepted_endpoints,64
+ofe_rev5,exceptions,16
+ofe_rev5,hold_slack_ns,0.106166
+ofe_rev5,max_delays_ns,12.5
+ofe_rev5,period_ns,12.5
+ofe_rev5,power_mw,197.812
+ofe_rev5,setup_slack_ns,1.40706
+ofe_rev5,synth_cells,32956
+ofe_rev5,timed_endpoints,47864
+ofe_rev5,wire_length_um,3.29393e+06
