@@ -35,7 +35,12 @@ layout (hold margin by unit, tighter test trees, second cuts at strong
 signal drivers, ring columns and the grid EM check's ring row) were
 reviewed against the requirements and the plan, with the second layout's
 routed reports and a partial sign-off run to read from, and no droop, EM or
-DRC run (R20-13 to R20-20). The review ran the floorplan check, unit
+DRC run (R20-13 to R20-20). For release 2.1 the plan of revision 5, an ECO
+on revision 4's routed database, and its allowances by case were reviewed
+against the requirements and the plan, with the ECO's stage reports, the
+endpoint list, revision 4's analyses and the grid EM trials of the ring
+change to read from, and no run of revision 5's own analyses (R21-1 to
+R21-7). The review ran the floorplan check, unit
 power and counts over the DEFs and sign-off tables, but no droop, timing or
 EM solve. It found no fault in how the SRAMs' clock pulses fall in the
 lanes' cycle (the model centres them on the lanes' peak, the harsher
@@ -977,3 +982,71 @@ own consistency. Tests are runs of the top-level testbench (``+test=NAME``).
        selection by master stays; signal EM passes on every net.
      - ``make rev4-layout``, sign-off of revision 4, ``make
        em-signal-rev4``
+   * - R21-1
+     - By the rule that each bound case is judged against its own allowance,
+       the functional bound case at ff (96.1 mV against 74.3 mV) and shift at
+       ff (159.9 mV against 76.5 mV) fail, and the plan gave revision 4's
+       allowance table for revision 5, whose delay cells sit on the paths
+       that set it (``grid_data[20]`` into ``u_input.beat_data[20]``).
+     - serious
+     - The allowance stays a pass limit. Revision 5's table is derived on
+       its own layout, each case's verdict is given in the run record, and
+       every case that fails stands in the pending list with its figure.
+     - ``make droop-allowance-rev5``, ``droop-rev5``, ``droop-shift-rev5``
+   * - R21-2
+     - Taking the grid feeds of the grown ring columns away moves current
+       into the via4 arrays left beside them: 1.62 mA at (2623.61, 100.64),
+       the via4 class from +0.77 to +0.51 at 125 C (limit at 138.1 C), and
+       four more items below 150 C, while the feeds kept pass the south row
+       by +0.005.
+     - minor
+     - The feeds go, for +0.089 at the south row instead of +0.005; the
+       plan gives the trade and states that 150 C is a margin asked of the
+       clock nets alone.
+     - ``make em-grid-rev5``
+   * - R21-3
+     - Stage 13_cuts routes 14 signal nets again after the hold list was
+       drawn, among them an SRAM read net, cost-row nets that feed listed
+       endpoints and a branch of the rst_n tree.
+     - minor
+     - The timing at the drop and sign-off run on the final layout, after
+       13_cuts, so every moved net is timed there.
+     - sign-off of revision 5, ``make droop-timing-shift-rev5``,
+       ``droop-timing-rev5``
+   * - R21-4
+     - Hold at ss is not timed at the drop, though shift paths at ss lose
+       0.31 to 0.37 ns of hold below the common point under revision 4's own
+       factors.
+     - minor
+     - The timing at the drop in shift times hold at ss too, and the
+       allowance table has a case for it (revision 4: 0.564 to 0.200 ns at
+       each cell's drop, 80.1 mV under an even drop).
+     - ``make droop-timing-shift-rev5``, ``droop-allowance-rev5``
+   * - R21-5
+     - The rule that keeps an endpoint's slack claimed that the worst setup
+       path at ss sets the allowance, which the smoother's divider path does
+       under an even drop.
+     - minor
+     - The rule is stated as keeping the design's worst setup path; the
+       allowance at ss is derived again on revision 5.
+     - ``make droop-allowance-rev5``
+   * - R21-6
+     - The frozen bound allowed two signal nets for each clock net, where
+       the script allows two a cut, and counted both supply nets where only
+       VDD changes.
+     - minor
+     - The bound is derived from the delay cells' 158 nets, the 22 clock
+       nets, VDD and 45 for the nets moved round the cuts and by the
+       router's repair (226); the run moved 210.
+     - frozen check of revision 5's sign-off
+   * - R21-7
+     - Several figures of the plan disagreed with the reports (slack before
+       the drop, hold gain, setup cost, the cells placed, the distance of
+       the grid feeds, the current a cut), and the plan did
+       not say that the delay cells move the boundary timing at
+       ``grid_data`` and ``flow_ready``.
+     - minor
+     - The figures follow ``shift_hold.rpt``, ``ring_feeds.rpt`` and
+       ``clock_cuts_eco.rpt``; the plan and the integration notes give the
+       changed port timing, and revision 5's views replace revision 4's.
+     - ``make rev5-views-check``

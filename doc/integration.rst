@@ -939,6 +939,90 @@ supply's droop (plan, *Revision 4: supply for the lanes*).
 The block holds 12.14 nF of decap in 310,510 cells, every free site, 0.84 nF
 of it nearest the lanes.
 
+Revision 5
+----------
+
+Revision 5 is an ECO on revision 4's routed database (plan, *Revision 5: an
+ECO on revision 4*). Function, registers, ports, pins, pin order, outline,
+keep-out and the supply pins are revision 4's, and every cell of revision 4
+stays where it is. It adds 78 delay cells at scan shift endpoints, in sites
+that decap cells held, mends the drivers of 22 clock nets, and changes the
+supply's via4 cuts at the south row's VDD ring bars. Its views replace
+revision 4's: take them from ``build/rev5/views`` (``make rev5-views-check``).
+
+.. list-table:: What changes for the SoC at revision 5
+   :header-rows: 1
+
+   * - Item
+     - Change
+   * - timing views
+     - the delay cells on seven ``grid_data`` bits (7, 8, 10, 20 to 24) and
+       on ``u_output.word_count`` take 0.40 to 0.55 ns of setup at ss from
+       those port paths, within the port budgets; hold at the ports gains as
+       much at ff
+   * - met5 left to the SoC
+     - the 12 landings at the ends of the south row's VDD ring bars (VDD at
+       y 77.44 to 80.02 um and 474.24 to 477.44 um) are gone, and the 12
+       columns of seven cuts that replace them reach 3.2 um beyond their
+       straps, VDD at y 93.44 to 96.64 um and 458.24 to 461.44 um at the x
+       of each south-row ring bar, 2.4 um from the VSS strap, so that no
+       SoC met5 wire passes along those gaps there; the 4 VSS landings
+       beside the north row stay; the abstract obstructs each landing
+   * - supply pins and their currents
+     - the same pins; the currents at each end are in ``pin_currents.tsv``
+       of ``make em-grid-rev5``
+   * - decap
+     - 3.5 pF of the 12.14 nF gave its sites to the delay cells
+
+The SoC's connections are revision 4's (*Revision 4*, *Supply pins*), and
+the currents at the ends hardly move: met5 west ends up to 1.61 mA, east
+ends up to 1.91 mA, ends at the keep-out up to 3.41 mA, met4 ends up to
+0.25 mA (``make em-grid-rev5``).
+
+.. list-table:: Worst margin at 125 C and the temperature at which it reaches zero, revision 5
+   :header-rows: 1
+
+   * - Class
+     - Worst item
+     - Margin
+     - Zero at
+   * - SRAM ring arrays
+     - VDD of ``u_history.u_sram_0`` (north row, unchanged), 2.44 mA on
+       five cuts; the south row's grown columns at +0.089 to +0.148
+     - +0.001
+     - 125.0 C
+   * - via4 arrays of the core
+     - (2623.61, 100.64) um, beside a grid feed that revision 5 took away,
+       1.62 mA
+     - +0.51
+     - 138.1 C
+   * - met4 strap
+     - at the keep-out's corner, 1.07 mA
+     - +0.99
+     - 147.7 C
+   * - clock nets
+     - ``clknet_9_7__f_clk``, single mcon
+     - +0.78
+     - 150.4 C
+   * - signal nets
+     - single via1
+     - +0.34
+     - 157.0 C
+
+No clock net reaches its limit below 150 C. Every SRAM connection reaches
+its limit between 125.0 and 129.4 C, so the grid holds the mission's 125 C
+and no more there.
+
+The bound case droops 42.2 mV at ss and 96.1 mV at ff on 6.4 mV and 7.6 mV
+of static drop, within revision 5's own allowances of 52.1 mV (setup at ss)
+and 105.8 mV (hold at ff), and every path keeps positive slack with each
+cell's drop: 0.658 ns of setup at ss and 0.086 ns of hold at ff. In scan
+shift the droop is 84.8 mV at ss, within 86.7 mV, and 160.4 mV at ff, over
+the 108.0 mV allowance of shift hold at ff; hold in shift with each cell's
+drop keeps 0.040 ns at ff and 0.223 ns at ss, so the block's timing in shift
+holds at its supply's droop while that one allowance is exceeded (plan,
+*Revision 5: an ECO on revision 4*).
+
 What rests on estimates
 -----------------------
 

@@ -1919,14 +1919,18 @@ slack at ff, with revision 4's own shift drop on every cell and sign-off's
 parasitics, is below 0.05 ns, the port units' routed hold margin. That is 79
 endpoints: 55 in the argmin's compare levels, 8 in the cost rows' hand-off,
 7 grid inputs, 3 lane selects, 2 smoother line registers and 4 others; 74
-D pins and 5 scan inputs. Their slack without the drop is 0.13 to 0.19 ns,
-so the drop takes up to 0.17 ns. A ``sky130_fd_sc_hd__dlygate4sd1_1`` adds
-0.10 to 0.13 ns of hold at ff and costs 0.4 to 0.6 ns of setup at ss. The
-worst setup path at ss sets the functional droop allowance, so an endpoint
-whose setup slack less 0.65 ns would fall below the design's worst keeps
-its slack, if that is not negative at the drop. One endpoint does so:
-``u_output.buffer[2][8]``, the ``flow_ready`` path's register, at +0.040 ns
-with the drop.
+D pins and 5 scan inputs. Their slack without the drop is 0.134 to
+0.219 ns, so the drop takes up to 0.175 ns. A
+``sky130_fd_sc_hd__dlygate4sd1_1`` adds 0.103 to 0.139 ns of hold at ff and
+costs 0.40 to 0.62 ns of setup at ss (``shift_hold.rpt`` of ``make
+rev5-layout``, on the flow's extraction). The ECO must not make a new worst
+setup path at ss, so an endpoint whose setup slack less 0.65 ns would fall
+below the design's worst keeps its slack, if that is not negative at the
+drop. One endpoint does so: ``u_output.buffer[2][8]``, the ``flow_ready``
+path's register, at +0.040 ns with revision 4's drop, so 78 delay cells are
+placed. The allowance at ss comes from the smoother's divider path under an
+even drop, not from this path, and is derived again on revision 5's
+layout.
 
 Each delay cell takes the sites of the nearest run of decap and fill cells
 within 30 um of its flop that is wide enough for it and a free site on
@@ -1934,10 +1938,18 @@ either side, beside no tie cell. Every other cell is locked, the script
 fails if any moves, and the rest of each run takes fill. Only the two nets
 of each delay cell are routed again, and the stage fails on any routing
 violation. From this the plan derives the frozen table's bounds: at most one
-cell added and two nets routed again for each of the 79 endpoints, the 22
-clock nets with at most two signal nets in the way of each, and the two
-supply nets, 226 nets in all; no cell removed, moved or resized. The frozen
-check counts no decap or fill cell.
+cell added for each of the 79 endpoints; 158 nets for the delay cells, the
+22 clock nets, the VDD net of 14_rings, and 45 more for the signal wires
+that 13_cuts takes out around its cuts and the router's repair moves, 226 in
+all; no cell removed, moved or resized. The frozen check counts no decap or
+fill cell. The delay cells take 54 decap_12, 24 decap_8 and 6 decap_3 cells
+and some fill, 3.5 pF of the 12.14 nF of decap.
+
+The delay cells on grid inputs and on ``u_output.word_count`` move the
+block's boundary timing: setup at ``grid_data`` bits 7, 8, 10 and 20 to 24
+falls by 0.40 to 0.52 ns and at ``flow_ready`` into ``word_count[1]`` by
+0.55 ns, within the port budgets, and the timing views of revision 5 replace
+revision 4's (integration notes, *Revision 5*).
 
 Clock nets and EM below 150 C
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1948,7 +1960,9 @@ second cut revision 4's cuts step refused, or a 0.14 um met2 piece between
 the pin's via and the via2. Stage 13_cuts tries every place on a 10 nm grid
 for a second cut, and where only signal wires are in the way (at most two
 nets a cut) it takes them out and routes them again alone, with every other
-wire held. Pins, cell obstructions, rails, clock nets and nets with a
+wire held. On revision 5 it moved 14 signal nets, among them an SRAM read
+net, three cost-row nets and a branch of the rst_n tree, so revision 5's
+timing at the drop and sign-off run on the final layout, after this stage. Pins, cell obstructions, rails, clock nets and nets with a
 routing rule are never moved. The first met1 and met2 pieces of each net
 take a copy of the trunk rule with met1 at 0.23 um and met2 at 0.26 um. A
 smaller driver would not help: above about 130 C the average current
@@ -1963,16 +1977,16 @@ south row the strap at the bars' south ends is the best fed, from the met4
 supply pins on the south edge, and it drives up to 2.92 mA into each bar
 through a column of five cuts, which is as many as fit between the bar's end
 and the other net's strap. That strap is a block pin, which revision 5 must
-keep. The grid EM solve of trial layouts showed that the current a cut
-stays near 0.49 mA whatever the column's length: the column, not the
-strap, is the resistance that sets it. Taking the end columns away moves
+keep. In the grid EM solves of trial layouts the current a cut at the
+hottest column stayed between 0.49 and 0.61 mA whatever the column's
+length, because the column's own resistance is much of the path's. Taking the end columns away moves
 the same current to the next strap's column, and a longer column there
 carries more. What lowers it is feeding the bar from further off.
 
 Stage 14_rings therefore takes away the column at each end of the six
 south-row VDD bars, grows the column on the next strap inward from five to
 seven cuts towards that end, and takes away the via4 array that joins that
-strap to the nearest met4 strap of the grid, 11 to 25 um from the bar. The
+strap to the nearest met4 strap of the grid, 8.6 to 25 um from the bar. The
 trials on revision 4's layout, each judged by ``make em-grid`` on revision
 4's sign-off run:
 
@@ -2000,10 +2014,15 @@ trials on revision 4's layout, each judged by ``make em-grid`` on revision
 Growing a column so that it overhangs its strap at both ends, or to eight
 cuts and more, left part of the macro's current unaccounted in the grid EM
 check, which then refuses the layout, so revision 5 keeps the far end of
-each grown column on its strap. Every SRAM connection of the block, north
-row included, reaches its limit between 125.0 and 127.4 C: the current a
-cut is the same near 0.49 mA at the hottest array of every ring, so no
-connection holds to 150 C.
+each grown column on its strap. Taking the grid feeds away has a price: the
+two via4 arrays left in the channel between ``u_cost.g_sram[2]`` and
+``g_sram[3]`` rise to 1.62 mA, and the via4 class falls from +0.77 to +0.51
+at 125 C (limit reached at 138.1 C instead of 143.6 C). With the feeds kept
+the south row passes by +0.005 only. Every SRAM connection of the block,
+north row included, reaches its limit between 125.0 and 129.4 C, so no
+connection holds to 150 C. The plan's mission temperature is Tj 125 C for
+every class; 150 C is a margin that the plan asks of the clock nets
+alone.
 
 Allowances by case
 ~~~~~~~~~~~~~~~~~~
@@ -2055,6 +2074,68 @@ ss in shift is not timed at the drop, and no allowance comes from it.
 Under an even drop the worst hold path at ff is a grid input into
 ``u_input.beat_data``, which has no launch clock and so gets no
 reconvergence credit. Revision 5's delay cells sit on that path too.
+
+Results
+~~~~~~~
+
+Revision 5 against revision 4, each on its own sign-off run (``signoff run
+signoff/ofe_rev5.toml --record``, ``make em-grid-rev5``,
+``em-signal-rev5``, ``rev5-droops``, ``droop-timing-rev5``,
+``droop-timing-shift-rev5``, ``rev5-reports``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision 4
+     - Revision 5
+   * - setup at ss, hold at ff (sign-off)
+     - 1.412 ns, 0.106 ns
+     - 1.407 ns, 0.106 ns
+   * - hold in shift at ff, with each cell's drop
+     - -0.010 ns (design), -0.008 ns (scan inputs)
+     - +0.040 ns, +0.058 ns
+   * - hold in shift at ss, with each cell's drop
+     - 0.200 ns
+     - 0.223 ns
+   * - setup at ss and hold at ff, functional, with each cell's drop
+     - 0.657 ns, 0.086 ns
+     - 0.658 ns, 0.086 ns
+   * - allowances: functional ss, ff; shift ss setup, ss hold, ff
+     - 52.1, 74.3, at least 195.5, 80.1, 76.5 mV
+     - 52.1, 105.8, at least 195.5, 86.7, 108.0 mV
+   * - bound case at ss, ff
+     - 42.3, 96.1 mV on 6.4, 7.6 mV
+     - 42.2, 96.1 mV on 6.4, 7.6 mV (both within their allowance)
+   * - scan shift at ss, ff
+     - 84.9, 159.9 mV
+     - 84.8 mV (within), 160.4 mV (over 108.0 mV)
+   * - worst south-row ring connection at 125 C
+     - -0.163
+     - +0.089
+   * - worst SRAM connection of the block, via4 class
+     - -0.163, +0.77
+     - +0.001 (north row, unchanged), +0.51
+   * - clock nets at their EM limit below 150 C
+     - 22 (from 134.4 C)
+     - none (worst at 150.4 C)
+   * - clk insertion delay and skew at ss
+     - 4.81 ns, 0.26 ns
+     - 4.81 ns, 0.26 ns
+   * - power at ss, decap
+     - 197.8 mW, 12.14 nF
+     - 197.8 mW, 12.14 nF
+
+Under an even drop the worst functional hold path at ff is no longer a grid
+input, and the allowance at ff rose from 74.3 to 105.8 mV, so the bound
+case at ff now passes. Shift at ff stays over its allowance: its droop
+(160.4 mV) is twice the functional one because every flop toggles, and
+what binds under an even drop is the hold of the register paths below the
+trees' common point, which revision 5 fixed only where the real drop took
+their slack under 0.05 ns. The timing with each cell's own drop, the
+criterion that nothing may fail, passes in both modes at both corners. The
+clk insertion delay stays over the plan's 4.3 ns: the ECO changed no clock
+buffer.
 
 Sign-off
 --------

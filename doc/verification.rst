@@ -585,6 +585,49 @@ Each was seen to fail once on a bad input.
        scan shift and four-state runs stand for it
      - ``make rev3-netlist``
      - not run on a bad input
+   * - make runs that share a build never build one stage or write one
+       content stamp at once
+     - ``make stamp-race-case`` (CI)
+     - ``tests/cases/stamp_race_old.mk``, the rules before release 2.1: four
+       make runs of four stand-in stages fail in the first round of every
+       one of ten runs (``mv: cannot stat .../1_floorplan.sha.new``, as in
+       release 2.0's run), and one of them built every stage twice
+   * - each droop allowance derived from its own check, and each bound case
+       judged against its own row
+     - ``make droop-allowance-cases``
+     - ``tests/cases/droop_allowance_cases.tsv``: a drop list that stops
+       short of the zero, a drop past the delay model's range, falling
+       drops, only drops past the range, a check that is neither setup nor
+       hold, a table whose static drop is another solution's
+       (``droop_allowance_other_static.tsv``) and a table without the shift
+       case (``droop_allowance_func_only.tsv``); each refused for its reason
+   * - revision 5's hold ECO refuses an endpoint that the layout lacks,
+       moves no cell and leaves no routing violation
+     - ``make rev5-cases``, ``make rev5-layout``
+     - ``tests/cases/rev5_hold_ends_missing.tsv``: ``no instance for
+       u_argmin.level_9[0][0]$_DFF_P_/D``; the stage fails on any moved cell
+       or routing violation, which its first run showed (a delay cell
+       placed by the repair's own legalizer moved a decap, and the router's
+       antenna jumper left four li1 violations)
+   * - the clock drivers' second cuts of revision 5 report a driver they
+       cannot mend
+     - ``make clock-cuts-eco-cases`` (in ``make rev5-cases``)
+     - ``tests/cases/clock_cuts_eco_blocked.def``: the hemmed-in driver is
+       reported as not fixed
+   * - the ring feeds of revision 5 refuse a column that cannot grow
+     - ``make rev5-cases``
+     - revision 4's layout with at most five cuts: ``room for 5 cuts only``
+   * - revision 5's bench holds each reset pulse of ``reset_min`` for
+       exactly its minimum
+     - ``make rev5-bench-fault``
+     - ``tests/cases/rev5_presetn_four_cycles.patch`` puts the bench's own
+       pulse back to four cycles (``presetn was low for 4 edges of its
+       clock, not 8``), and ``tests/cases/rev5_apb_reset_filter.patch`` makes
+       the APB reset miss a pulse of eight cycles (PENALTY keeps its value)
+   * - the earlier layouts rebuilt byte for byte
+     - ``make earlier-layouts-check``
+     - not run on a bad input; ``sha256sum --check`` fails on any
+       difference
 
 The EM and droop checks leave out the following. Peak currents are reported
 but not judged, because the kit gives no peak limit. The SRAMs' own ring

@@ -491,6 +491,18 @@ layout.
      - n/a
      - 4.81 ns (flow's report)
      - 4,202
+   * - `Release 2.1`_, revision 5, an ECO on revision 4 (78 delay cells at
+       shift endpoints, 22 clock drivers mended, the south row's ring
+       feeds), sign-off with the record
+     - sign-off, PASS
+     - +1.41
+     - 0
+     - +0.11
+     - 0
+     - 0 (deck)
+     - n/a
+     - 4.81 ns (flow's report)
+     - 4,280
 
 From run 2 on, the flow's routed report extracts as sign-off does (max rules
 and cut resistances at ss), so its WNS is comparable with sign-off's.
@@ -523,3 +535,4 @@ test controls, which sign-off holds constant.
 .. _Release 1.3: release_1_3.rst
 .. _Droop at placement: droop_placed.rst
 .. _Release 2.0: release_2_0.rst
+.. _Release 2.1: release_2_1.rst
