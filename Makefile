@@ -106,7 +106,7 @@ signoff:
 	for part in e1 e2 r1 r2; do test "$$(cat build/ci/chains/$$part.status 2>/dev/null)" = 0 || exit 1; done
 
 # Sign-off runs and own checks of revisions 2, 3 and 4, on the layouts that make signoff rebuilt, in
-# two lines: revision 2 then revision 3, and revision 4 with the cases that read revision 2's run
+# two lines: revision 2 then revision 3, and revision 4, then the cases that read revision 2's run once it is made
 SIGNOFF_X1 := eco-signoff-run:eco-signoff-run eco-scan-shift:eco-scan-shift eco-four-state:eco-four-state \
   eco-floorplan:eco-floorplan eco-trunks:eco-trunks eco-views:eco-views-check eco-reports:eco-reports \
   eco-em-grid:em-grid-eco eco-em-signal:em-signal-eco rev3-signoff-run:rev3-signoff-run rev3-netlist:rev3-netlist \
@@ -122,7 +122,7 @@ signoff-earlier:
 	$(MAKE) --no-print-directory eco-source rev5-source || exit 1; \
 	$(SIGNOFF_LINE1_CPUS) SIGNOFF_CHAIN_DIR=build/ci/earlier $(SIGNOFF_CHAIN) x1 -- $(SIGNOFF_X1) & line1=$$!; \
 	( $(SIGNOFF_LINE2_CPUS) SIGNOFF_CHAIN_DIR=build/ci/earlier $(SIGNOFF_CHAIN) x2 -- $(SIGNOFF_X2); \
-	  $(SIGNOFF_LINE2_CPUS) SIGNOFF_CHAIN_DIR=build/ci/earlier $(SIGNOFF_CHAIN) x3 -- $(SIGNOFF_X3) ) & line2=$$!; \
+	  $(SIGNOFF_LINE2_CPUS) SIGNOFF_CHAIN_DIR=build/ci/earlier $(SIGNOFF_CHAIN) x3 --after x1 -- $(SIGNOFF_X3) ) & line2=$$!; \
 	wait $$line1 $$line2; \
 	for part in x1 x2 x3; do cat build/ci/earlier/$$part.log; done; \
 	echo "make signoff-earlier: $$(( (SECONDS - start) / 60 )) minutes"; \
