@@ -82,8 +82,8 @@ SIGNOFF_E1 := final:final eco:eco base:base-check flow:flow-ci equiv:equiv early
   signoff-run:signoff-run busy-cycle:busy-cycle-base
 SIGNOFF_E2 := scan-shift:scan-shift-final four-state:four-state floorplan:flow-check floorplan-final:flow-check-final \
   views:views-check reports:reports em-grid:em-grid-base em-signal:em-signal-base eco-layout:eco-layout \
-  rev3-layout:rev3-layout earlier-layouts:earlier-layouts-check rev3-vias:rev3-vias-check \
-  cell-capacitance:cell-capacitance-check analysis-cases:analysis-cases
+  rev3-layout:rev3-layout earlier-layouts:earlier-layouts-check cell-capacitance:cell-capacitance-check \
+  analysis-cases:analysis-cases
 SIGNOFF_R1 := rev4-layout:rev4-layout rev5-layout:rev5-layout rev5-signoff-run:rev5-signoff-run \
   rev5-scan-shift:rev5-scan-shift rev5-four-state:rev5-four-state rev5-floorplan:rev5-floorplan \
   rev5-views:rev5-views-check rev5-reports:rev5-reports rev5-em-grid:em-grid-rev5 rev5-em-signal:em-signal-rev5 \
@@ -105,11 +105,13 @@ signoff:
 	echo "make signoff: $$(( (SECONDS - start) / 60 )) minutes"; \
 	for part in e1 e2 r1 r2; do test "$$(cat build/ci/chains/$$part.status 2>/dev/null)" = 0 || exit 1; done
 
-# Sign-off runs and own checks of revisions 2, 3 and 4, on the layouts that make signoff rebuilt, in
+# Sign-off runs and own checks of revisions 2, 3 and 4, on the layouts that make signoff rebuilt, with
+# revision 3's via list, which reads revision 2's grid solve, in
 # two lines: revision 2 then revision 3, and revision 4, then the cases that read revision 2's run once it is made
 SIGNOFF_X1 := eco-signoff-run:eco-signoff-run eco-scan-shift:eco-scan-shift eco-four-state:eco-four-state \
   eco-floorplan:eco-floorplan eco-trunks:eco-trunks eco-views:eco-views-check eco-reports:eco-reports \
-  eco-em-grid:em-grid-eco eco-em-signal:em-signal-eco rev3-signoff-run:rev3-signoff-run rev3-netlist:rev3-netlist \
+  eco-em-grid:em-grid-eco eco-em-signal:em-signal-eco rev3-vias:rev3-vias-check rev3-signoff-run:rev3-signoff-run \
+  rev3-netlist:rev3-netlist \
   rev3-floorplan:rev3-floorplan rev3-trunks:rev3-trunks rev3-views:rev3-views-check \
   rev3-views-fault:rev3-views-landing-fault rev3-em-grid:em-grid-rev3 rev3-em-signal:em-signal-rev3
 SIGNOFF_X2 := rev4-signoff-run:rev4-signoff-run rev4-scan-shift:rev4-scan-shift rev4-four-state:rev4-four-state \
