@@ -234,10 +234,18 @@ mean with 0.262 ns skew), ``rev5-cases`` and ``rev5-bench-fault`` passed.
 12 runs, lines 99.89%, branches 98.485%, mutants as revision 4's with the
 one surviving control mutant (``u_apb.irq is never reset``).
 
-CI on a clean checkout of c7e24af: 8 passed in 19 minutes (1,140 s) on
-eight CPUs, with the stamp race case, against 27 minutes for release 2.0's
-ten steps. Release 1.1's flow, equivalence and early sign-off, and revision
-2's function check moved to ``make signoff``.
+CI on clean checkouts of c7e24af and c2171aa: 8 passed in 19 minutes
+(1,140 s and 1,117 s) on eight CPUs, with the stamp race case, against 27
+minutes for release 2.0's ten steps. Release 1.1's flow, equivalence and
+early sign-off, and revision 2's function check moved to ``make signoff``.
+
+The second part of ``make signoff`` (``e2``) ran once on this build, through
+``scripts/signoff_chain.sh`` as ``make signoff`` runs it. It rebuilt
+revisions 2 and 3 and ``make earlier-layouts-check`` held all four earlier
+layouts to their checksums (a183d3e9..., c114d982..., ed994ec3...,
+cfef716f...). Release 1.1's grid EM failed as listed, and revision 3's via
+list check failed for want of revision 2's grid solve, which only ``make
+signoff-earlier`` makes now; the check moved there.
 
 Not run
 -------

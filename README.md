@@ -73,7 +73,7 @@ It lints the RTL, runs the sign-off command's lock, design and bench checks
 with coverage and mutants, takes revision 4's flow through scan stitching
 with its checks and early sign-off, proves that netlist equal to revision
 2's RTL, and runs the analyses' cases and the stamp race case. It took 19
-minutes on a clean checkout of c7e24af (8 passed, eight CPUs).
+minutes on a clean checkout of c2171aa (8 passed, eight CPUs).
 
 `make signoff` rebuilds every layout from the committed files, holds the
 earlier ones to their recorded checksums, signs off release 1.1 and revision
