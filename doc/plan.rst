@@ -1793,8 +1793,10 @@ revision 4's allowance is 52.1 mV of droop (``DROOP_ALLOWANCE_MV``). The
 first layout of revision 4, with the hold margin at every register, gave
 38.8 mV, set by the ``flow_ready`` path at 0.694 ns. The bound case at ss
 (42.3 mV) is within the allowance, and the bound case at ff (96.1 mV) is
-not. Scan shift keeps the plan's 70 mV: its setup slack at ss is 10.4 ns, so
-its check is the hold at the drop.
+not. Scan shift kept the plan's 70 mV: its setup slack at ss is 10.4 ns, so
+its check is the hold at the drop. From release 2.1 on, each case has an
+allowance of its own, derived from the check at risk there (*Allowances by
+case*), and revision 4's figures by that rule are given there.
 
 Results
 ~~~~~~~
@@ -2156,11 +2158,14 @@ IR drop, DRC and LVS. Our own scripts cover what it does not measure:
   over the busiest cycle and the timing at that droop, on each signed-off
   layout (*Electromigration*, *Supply droop*).
 
-On every landing CI runs ``signoff run --only lock,design,bench``, the flow
-through global placement with the equivalence check of its last netlist, the
-early sign-off on the placed database and the floorplan check. ``make
-signoff`` builds from a clean checkout to GDS and runs the sign-off command
-and these scripts. Until one such run passes, each miss stands in the pending
+On every landing CI runs ``signoff run --only lock,design,bench`` with
+coverage and mutants, the current layout's flow through global placement and
+scan stitching (revision 4's, on which revision 5's ECO is made) with the
+equivalence check of its last netlist, the early sign-off on the placed
+database and the floorplan check, and the analyses' and make's own cases.
+``make signoff`` builds from a clean checkout to GDS and runs the sign-off
+command and these scripts on release 1.1 and the current revision, and
+``make signoff-earlier`` signs off the layouts in between. Until one such run passes, each miss stands in the pending
 list of ``signoff/`` with its figure.
 
 .. list-table:: Figures measured since the plan was written
