@@ -240,7 +240,8 @@ minutes for release 2.0's ten steps. Release 1.1's flow, equivalence and
 early sign-off, and revision 2's function check moved to ``make signoff``.
 
 The second part of ``make signoff`` (``e2``) ran once on this build, through
-``scripts/signoff_chain.sh`` as ``make signoff`` runs it. It rebuilt
+``scripts/signoff_chain.sh`` as ``make signoff`` runs it, in 41 minutes on
+seven CPUs (12 passed, 2 failed). It rebuilt
 revisions 2 and 3 and ``make earlier-layouts-check`` held all four earlier
 layouts to their checksums (a183d3e9..., c114d982..., ed994ec3...,
 cfef716f...). Release 1.1's grid EM failed as listed, and revision 3's via
@@ -255,7 +256,10 @@ Not run
   hours: two lines, with release 1.1's and revision 5's sign-off runs side
   by side, and revision 5's droop solves after. It has not run, so its time
   is an estimate.
-* ``make signoff-earlier``: the sign-off runs of revisions 2, 3 and 4 on
-  their layouts rebuilt byte for byte. Their verdicts stand from the release
-  2.0 run on the same layouts.
+* ``make signoff-earlier`` as a whole. Its sign-off runs of revision 2
+  (``make eco-signoff-run``: SIGNOFF PASS, 31 passed, record within its
+  bars) and revision 3 (``make rev3-signoff-run``: SIGNOFF PASS, 31 passed,
+  record within its bars) ran alone, side by side, on this build, on the layouts that the trial of ``e2`` rebuilt byte for byte.
+  Revision 4's sign-off run and the earlier layouts' own checks did not run
+  again; their verdicts stand from the release 2.0 run on the same layouts.
 * Revision 5's DRC and LVS ran inside sign-off only; no other deck was run.

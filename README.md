@@ -56,8 +56,9 @@ Open (each in `signoff/pending` where a check fails):
 - every SRAM connection reaches its EM limit between 125.0 and 129.4 C
 - clk insertion delay 4.81 ns over the plan's 4.3 ns
 - grid EM of release 1.1 and revisions 2, 3 (-0.007) and 4 (-0.163)
-- the release run, and `make signoff-earlier` (sign-off of revisions 2, 3
-  and 4) in this release
+- the release run, and `make signoff-earlier` as a whole in this release
+  (revisions 2 and 3 gave SIGNOFF PASS alone on this build; revision 4's
+  verdict stands from release 2.0's run on the same layout)
 - the droop model leaves out the lanes' glitches and the SRAMs' own
   capacitance
 
