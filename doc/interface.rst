@@ -194,8 +194,10 @@ content that moved to a higher row gives a positive dy.
 While ``flow_valid`` is 0, ``flow_data`` holds the last word sent (0 after
 a core reset).
 
-A stalled tracker (``flow_ready`` low) eventually stops the engine, which then
-stops taking grid beats at a cell boundary. No word is lost or repeated.
+A stalled tracker (``flow_ready`` low) stops the engine once the flow FIFO's
+eight words are full or owed, and it then takes no grid beat until the tracker
+takes a word: at most 2,861 beats after the stall begins. The engine stops at
+a cell boundary. No word is lost or repeated.
 
 Matching
 --------
@@ -343,10 +345,14 @@ prior-clear pending bit. Both bits read back in CTRL until the core takes them
 
 STATUS.BUSY is 1 from the end of a write that sets CTRL.START until the frame
 that it starts has ended (or until a snapshot with ENABLE = 0 drops the START),
-and while any frame runs. In detail it is the OR of
+and while any frame runs, with no gap when the snapshot at a frame's end
+starts the next. In detail it is the OR of
 the start-pending bit, the start bit of the snapshot that the core is taking,
-and the core's busy level brought through a synchronizer. STATUS.CORE_RESET is
-1 while the core domain is in reset, seen through a synchronizer.
+and the core's busy level brought through a synchronizer. The core's busy
+level rises at a snapshot that starts a frame and falls only at a snapshot
+that starts none, or as the core logic enters reset. STATUS.CORE_RESET is
+1 while the core domain is in reset, seen through a synchronizer. The table
+in `Snapshots`_ bounds how long each of these takes to follow.
 STATUS.START_PENDING is the start-pending bit.
 
 IRQ_STATUS.FRAME_DONE is set when a frame has ended (its last flow word was
@@ -442,11 +448,15 @@ so later writes affect only later frames.
 2. Run. For every cell, in raster order, the engine takes one beat (while
    beats remain) and matches one cell, four rows and four columns behind the
    input. Each cell takes two cycles. Four lead-in cells at the start of
-   row 4 (beats 1,024 to 1,027) prime the window.
+   row 4 (beats 1,024 to 1,027) prime the window. The grid port buffers up
+   to two beats ahead of the cells, so with the source always valid beats
+   1,024 and 1,025 are each taken one cycle after the beat before, then one
+   beat every two cycles, the last 130,045 cycles after the first.
 3. Drain and flush. After the last beat the engine matches the last rows,
    finishes the last block row, and sends the remaining flow words.
 4. Done. The frame ends when the tracker has accepted the last flow word.
-   FRAME_COUNT and IRQ_STATUS.FRAME_DONE follow a few cycles later.
+   FRAME_COUNT and IRQ_STATUS.FRAME_DONE follow within 6 ``pclk`` cycles
+   (150 ns), as the table in `Snapshots`_ gives.
 
 With the source always valid and the tracker always ready, a frame takes
 1,024 + 4 x 2 + 65,536 x 2 = 132,104 cycles from its first beat to its last
@@ -489,6 +499,33 @@ the next frame that a START begins uses zero priors. In both cases CTRL then
 reads ENABLE and CONTINUOUS. Software that needs one outcome writes CTRL
 before the frame ends.
 
+With the APB logic out of reset, the register side follows the core within
+these bounds:
+
+.. list-table:: Bounds of the handshake delays (APB logic out of reset)
+   :header-rows: 1
+
+   * - After
+     - What follows
+     - Within
+   * - the last flow word of a frame is accepted
+     - FRAME_COUNT and IRQ_STATUS.FRAME_DONE
+     - 6 ``pclk`` cycles (150 ns)
+   * - CTRL.START or PRIOR_CLEAR is set while the core is idle, or the core
+       logic leaves reset with one pending
+     - the snapshot takes it (the bit reads 0)
+     - 500 ns
+   * - a snapshot takes a START with ENABLE set
+     - ``grid_ready`` is 1
+     - 250 ns
+   * - the last frame ends (its last word, or the core logic entering reset),
+       or a snapshot drops a START
+     - STATUS.BUSY is 0 (no START pending)
+     - 500 ns
+   * - the core logic enters or leaves reset
+     - STATUS.CORE_RESET follows, and IRQ_STATUS.CORE_RESET is set on entry
+     - 4 ``pclk`` cycles (100 ns)
+
 Resets
 ------
 
@@ -530,8 +567,12 @@ the port, and its data is then dropped. From just after that edge
 after the reset. The frame in progress ends without a FRAME_DONE, the prior
 store becomes invalid, and IRQ_STATUS.CORE_RESET is set on the APB side. The
 APB registers, pending bits and FRAME_COUNT keep their values. A core reset
-that begins while the APB logic is itself in reset sets no IRQ_STATUS bit,
-and STATUS.CORE_RESET shows it. The next beat
+that the APB side sees begin while its own logic is in reset sets no
+IRQ_STATUS bit, and STATUS.CORE_RESET shows it. The APB side sees the core's
+reset level through a two-flop synchronizer and compares it with a register
+that its own reset clears, so a core reset that enters within two ``pclk``
+cycles (50 ns) before the APB logic leaves reset may set
+IRQ_STATUS.CORE_RESET. The next beat
 taken after the following start is cell (0, 0), so the grid-update block and
 the tracker must be restarted at a frame boundary whenever ``rst_n`` is
 asserted alone.
@@ -552,7 +593,7 @@ A reset during a snapshot
 The request travels from the core to the APB side, and the answer back, as
 four-phase levels, each through a two-flop synchronizer. The core lowers the
 request exactly 8 ``clk`` cycles after it takes a snapshot, and raises busy at
-that same edge if the snapshot starts a frame. The table says what a
+the edge at which it takes the snapshot, if that snapshot starts a frame. The table says what a
 reset of either side in each phase keeps and loses.
 
 .. list-table::

@@ -250,7 +250,8 @@ side of the snapshot handshake. ``ofe_apb`` holds the registers and the APB
 side of the handshake. ``ofe_cdc`` holds the level synchronizers between the
 two (request, answer, busy, core in reset). These synchronizers have no
 reset. The core lowers the request exactly eight ``clk`` cycles after it takes
-the snapshot, and raises busy at that edge when the snapshot starts a frame.
+the snapshot, and raises busy at the edge at which it takes the snapshot, if
+that snapshot starts a frame.
 
 Reset style
 -----------
