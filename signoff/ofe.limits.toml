@@ -4,8 +4,8 @@
 kind = "block"
 kit = "sky130hd"
 
-# About 36,000 standard cells are planned. This is a ceiling of twice that.
-cells = 72000
+# About 36,000 standard cells are planned
+cells = 36000
 
 [limits]
 # Static IR drop: 3% per rail (48 mV at 1.60 V)
