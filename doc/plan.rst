@@ -2159,7 +2159,12 @@ IR drop, DRC and LVS. Our own scripts cover what it does not measure:
   layout (*Electromigration*, *Supply droop*).
 
 On every landing CI runs ``signoff run --only lock,design,bench`` with
-coverage and mutants, the current layout's flow through global placement and
+coverage and mutants on the delivered sources, revision 2's RTL (``rtl/``
+with ``eco/rtl.patch``) with revision 5's bench (``eco/bench.patch`` and
+``eco/rev5_bench.patch``), through revision 5's configuration (``make
+rev5-function`` and ``rev5-mutants``). Release 1.1's RTL and bench are
+simulated in its whole sign-off run in ``make signoff``. CI also runs the
+current layout's flow through global placement and
 scan stitching (revision 4's, on which revision 5's ECO is made) with the
 equivalence check of its last netlist, the early sign-off on the placed
 database and the floorplan check, and the analyses' and make's own cases.
