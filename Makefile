@@ -146,18 +146,21 @@ eco-signoff-run: eco-source eco-synth eco-layout
 scan-shift-final: build/flow/final/ofe.v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/flow/final/ofe.v
 
-# Checks on every landing, in two lines side by side: the simulations of the delivered sources
-# (revision 2's RTL with revision 5's bench) on SIM_CPUS, and the flow, its checks and the cases on
-# FLOW_CPUS. Both read the patched sources, which are made first, so neither line writes them.
-CI_SIM := lint:lint function:rev5-function coverage-mutants:rev5-mutants
+# Checks on every landing, in two lines side by side. The delivered sources (revision 2's RTL with
+# revision 5's bench) are simulated on SIM_CPUS (lint, then lock, design and bench) and, after the
+# flow, its checks and the cases on FLOW_CPUS, with coverage and mutants on FLOW_CPUS, one job for
+# each of FLOW_THREADS. Both lines read the patched sources, which are made first, so neither
+# line writes them.
+CI_SIM := lint:lint function:rev5-function
 CI_FLOW := rev4:rev4-ci rev4-equiv:rev4-equiv analysis-cases:analysis-cases supply-pins:supply-pin-cases \
-  stamp-race:stamp-race-case
+  stamp-race:stamp-race-case coverage-mutants:rev5-mutants
 ci:
 	@rm -rf build/ci/lines; mkdir -p build/ci/lines; start=$$SECONDS; \
 	$(MAKE) --no-print-directory eco-source rev5-source > build/ci/lines/sources.log 2>&1 \
 	  || { cat build/ci/lines/sources.log; echo "make ci: the patched sources could not be made"; exit 1; }; \
 	SIGNOFF_CHAIN_DIR=build/ci/lines $(SIGNOFF_CHAIN) sim -- $(CI_SIM) & sim=$$!; \
-	SIM_CPUS=$(FLOW_CPUS) SIGNOFF_CHAIN_DIR=build/ci/lines $(SIGNOFF_CHAIN) flow -- $(CI_FLOW) & flow=$$!; \
+	SIM_CPUS=$(FLOW_CPUS) REV5_SIGNOFF_JOBS=$(FLOW_THREADS) SIGNOFF_CHAIN_DIR=build/ci/lines \
+	  $(SIGNOFF_CHAIN) flow -- $(CI_FLOW) & flow=$$!; \
 	wait $$sim $$flow; \
 	for part in sim flow; do cat build/ci/lines/$$part.log; done; \
 	echo "make ci: $$(( (SECONDS - start) / 60 )) minutes"; \

@@ -592,6 +592,15 @@ Each was seen to fail once on a bad input.
        make runs of four stand-in stages fail in the first round of every
        one of ten runs (``mv: cannot stat .../1_floorplan.sha.new``, as in
        release 2.0's run), and one of them built every stage twice
+   * - CI simulates the delivered sources: revision 2's RTL with revision
+       5's bench, with coverage and mutants
+     - ``make ci`` steps ``function`` and ``coverage-mutants`` (``make
+       rev5-function``, ``rev5-mutants``)
+     - a trial copy of the tree with ``assign overrun = 1'b0;`` in
+       ``eco/rtl.patch``: ``make rev5-function`` failed the workload and
+       ``edges,overrun`` runs (``register 00c reads 00000001, expected
+       00000005``), while release 1.1's bench passed 16 of 16 items on the
+       same copy; the lock check failed in both, as the patch is locked
    * - each droop allowance derived from its own check, and each bound case
        judged against its own row
      - ``make droop-allowance-cases``
