@@ -503,6 +503,17 @@ layout.
      - n/a
      - 4.81 ns (flow's report)
      - 4,280
+   * - `CI on the delivered sources`_: revision 5's sign-off again with
+       the specification's size limit (36,000 planned cells), 7e8d019
+     - sign-off, PASS
+     - +1.41
+     - 0
+     - +0.11
+     - 0
+     - 0 (deck)
+     - n/a
+     - 4.81 ns (flow's report)
+     - 4,280
 
 From run 2 on, the flow's routed report extracts as sign-off does (max rules
 and cut resistances at ss), so its WNS is comparable with sign-off's.
@@ -536,3 +547,4 @@ test controls, which sign-off holds constant.
 .. _Droop at placement: droop_placed.rst
 .. _Release 2.0: release_2_0.rst
 .. _Release 2.1: release_2_1.rst
+.. _CI on the delivered sources: release_2_1_checks.rst

@@ -18,19 +18,23 @@ Release 2.1 is revision 5, a scripted ECO on revision 4's routed database:
 delay cells at 78 scan shift endpoints, second cuts at the drivers of 22
 clock nets, and new feeds of the south row's SRAM rings (plan, *Revision 5*;
 record `runs/release_2_1.rst`). `signoff run signoff/ofe_rev5.toml --record`
-gave **SIGNOFF PASS** (30 passed, DRC and LVS included). The release run of
-`make signoff SIGNOFF_FLAGS=--release` has not run yet, so release 2.1 is
-not released; release 2.0 (revision 4, commit e8b31f1) is the released
-layout. The figures below come from runs on commit 74d4fb3, whose files
-build revision 5's layout byte for byte from a clean checkout.
+on commit 7e8d019, with the specification's size limit of 36,000 planned
+cells, gave **SIGNOFF PASS** (30 passed, DRC and LVS included; record
+`runs/release_2_1_checks.rst`); the sign-off figures below come from that
+run. The other figures come from runs on commit 74d4fb3, whose files build
+revision 5's layout byte for byte from a clean checkout, as 7e8d019's do.
+The release run of `make signoff SIGNOFF_FLAGS=--release` has not run yet,
+so release 2.1 is not released; release 2.0 (revision 4, commit e8b31f1) is
+the released layout.
 
 | Target | Specification or plan | Revision 4 (release 2.0) | Revision 5 | Run |
 |---|---|---|---|---|
-| Setup at ss | 12.5 ns, 0.35 ns uncertainty | +1.412 ns | +1.407 ns | sign-off |
-| Hold at ff | 50 ps uncertainty | +0.106 ns | +0.106 ns | sign-off |
+| Cells after synthesis | about 36,000 planned, at most 54,000 | 32,956 | 32,956 | sign-off at 7e8d019 |
+| Setup at ss | 12.5 ns, 0.35 ns uncertainty | +1.412 ns | +1.407 ns | sign-off at 7e8d019 |
+| Hold at ff | 50 ps uncertainty | +0.106 ns | +0.106 ns | sign-off at 7e8d019 |
 | Max transition | 1.0 ns data, 0.5 ns clock | 0.972, 0.480 ns | 0.972, 0.480 ns | `make rev5-reports` |
-| DRC, LVS, equivalence, bench, coverage, mutants | clean, pass | pass | pass (one surviving control mutant) | sign-off |
-| ECO (frozen table, plan's bounds) | 79 cells, 226 nets | | 78 cells added, 210 nets, none moved | sign-off |
+| DRC, LVS, equivalence, bench, coverage, mutants | clean, pass | pass | pass (one surviving control mutant) | sign-off at 7e8d019 |
+| ECO (frozen table, plan's bounds) | 79 cells, 226 nets | | 78 cells added, 210 nets, none moved | sign-off at 7e8d019 |
 | Droop, bound case, against its own allowance | ss 52.1, ff 105.8 mV (derived) | 42.3 mV, **96.1 mV** (74.3) | 42.2 mV, 96.1 mV | `make rev5-droops` |
 | Droop in scan shift | ss 86.7, ff 108.0 mV (derived) | **84.9 mV** (80.1), **159.9 mV** (76.5) | 84.8 mV, **160.4 mV** | `make rev5-droops` |
 | Timing with each cell's drop | no negative slack | shift hold at ff **-0.010 ns** | functional +0.658 / +0.086 ns, shift hold +0.040 ns (ff), +0.223 ns (ss) | `make droop-timing-rev5`, `droop-timing-shift-rev5` |
@@ -38,7 +42,7 @@ build revision 5's layout byte for byte from a clean checkout.
 | Clock and signal EM | no clock net at its limit below 150 C | **22 nets** from 134.4 C | none (worst 150.4 C) | `make em-signal-rev5` |
 | clk insertion delay, skew at ss | 4.3 ns, 0.3 ns (plan) | **4.81**, 0.26 ns | **4.81**, 0.26 ns | `make rev5-reports` |
 | Views, floorplan, scan shift, four-state | pass | pass | pass | `make rev5-views-check` and the other `rev5-` checks |
-| Power at ss | | 197.8 mW | 197.8 mW (SRAMs an estimate) | sign-off |
+| Power at ss | | 197.8 mW | 197.8 mW (SRAMs an estimate) | sign-off at 7e8d019 |
 
 The droop and EM rows are the project's own analyses, and SRAM figures rest
 on the macro's typical-only view. Each droop allowance is derived on the
@@ -70,11 +74,16 @@ CI runs the test command on every landing through `.ci/run`:
 
     make ci
 
-It lints the RTL, runs the sign-off command's lock, design and bench checks
-with coverage and mutants, takes revision 4's flow through scan stitching
-with its checks and early sign-off, proves that netlist equal to revision
-2's RTL, and runs the analyses' cases and the stamp race case. It took 19
-minutes on a clean checkout of c2171aa (8 passed, eight CPUs).
+It simulates the delivered sources, revision 2's RTL (`rtl/` with
+`eco/rtl.patch`) with revision 5's bench, through the sign-off command's
+lock, design and bench checks with coverage and mutants (`make
+rev5-function`, `make rev5-mutants`). Beside that it lints the RTL, takes
+revision 4's flow through scan stitching with its checks and early
+sign-off, proves that netlist equal to revision 2's RTL, and runs the
+analyses' cases and the stamp race case. It took 16 minutes on a clean
+checkout of a2d9a69 (8 passed; seven CPUs, the flow line on four).
+Release 1.1's RTL and bench are simulated in its whole sign-off run in
+`make signoff`.
 
 `make signoff` rebuilds every layout from the committed files, holds the
 earlier ones to their recorded checksums, signs off release 1.1 and revision
