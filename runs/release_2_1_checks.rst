@@ -81,9 +81,15 @@ cloned afresh:
      - 8 passed; ``make ci`` 16 minutes; bench 215 s, rev4 163 s,
        coverage and mutants 782 s
      - 1,014 s
+   * - fe14397
+     - the defaults: flow 8 (``FLOW_CPUS=0-7``), simulation 4
+       (``SIM_CPUS=8-11``)
+     - 8 passed; ``make ci`` 11 minutes; bench 3 minutes on its line,
+       rev4 171 s, coverage and mutants 458 s
+     - 699 s
 
-Revision 5's whole sign-off took 42 minutes beside these on eight other
-CPUs. Before the change, CI took 19 minutes on eight CPUs (c2171aa,
+Revision 5's whole sign-off took 42 minutes beside the run on a2d9a69,
+on eight other CPUs; the run on fe14397 ran alone. Before the change, CI took 19 minutes on eight CPUs (c2171aa,
 1,117 s), with release 1.1's bench.
 
 Sign-off of revision 5 with the new limits
@@ -108,8 +114,6 @@ The 16 recorded figures were written to ``runs/signoff.csv`` unchanged.
 Not run
 -------
 
-* ``.ci/run`` on the CI defaults (``FLOW_CPUS=0-7``, ``SIM_CPUS=8-11``) is
-  the last entry of the README's *Building and testing* once it has run.
 * The whole sign-off runs of release 1.1 and revisions 2, 3 and 4 were not
   run again with the new limits. Their recorded synthesized netlists hold
   32,973 cells (release 1.1) and 32,956 (revisions 2, 3 and 4) in

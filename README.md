@@ -80,8 +80,10 @@ lock, design and bench checks with coverage and mutants (`make
 rev5-function`, `make rev5-mutants`). Beside that it lints the RTL, takes
 revision 4's flow through scan stitching with its checks and early
 sign-off, proves that netlist equal to revision 2's RTL, and runs the
-analyses' cases and the stamp race case. It took 16 minutes on a clean
-checkout of a2d9a69 (8 passed; seven CPUs, the flow line on four).
+analyses' cases and the stamp race case. On a clean checkout of fe14397
+it passed 8 of 8 in 699 s, `make ci` taking 11 minutes, on the default
+CPUs (the flow line on eight, the simulations on four); on seven CPUs
+(a2d9a69) it took 16 minutes.
 Release 1.1's RTL and bench are simulated in its whole sign-off run in
 `make signoff`.
 
