@@ -18,6 +18,11 @@ run records.
      - Release commit
      - Sign-off in the release run
      - Run record
+   * - 2.1
+     - Revision 5, an ECO on revision 4's routed database
+     - 077a4ee
+     - SIGNOFF PASS for all five configurations
+     - *Release 2.1: revision 5*
    * - 2.0
      - Revision 4, a supply for the lanes' droop
      - e8b31f1
@@ -49,6 +54,31 @@ release, so those figures are estimates, and so are the SRAMs' currents in
 the EM and droop analyses. The SRAM address and mask pins are held to
 1.0 ns of transition, because no cell meets the view's 0.04 ns limit at ss
 with real wire.
+
+Release 2.1
+-----------
+
+Release 2.1 is revision 5 of the block, a scripted ECO on revision 4's
+routed database: delay cells at 78 scan shift endpoints, second cuts at the
+drivers of 22 clock nets, and new feeds of the south row's SRAM rings (plan,
+*Revision 5*, and integration notes, *Revision 5*). Its figures are in the
+README and in the run record *Release 2.1: revision 5*.
+
+The release commit is 077a4ee. ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of it took 85 minutes, and ``make signoff-earlier
+SIGNOFF_FLAGS=--release`` then took 88 minutes on the same build. All
+five layouts were rebuilt byte for byte as recorded (revision 5's DEF
+95f8b2a3...). The sign-off command gave SIGNOFF PASS with the release bars
+for revision 5 (31 passed), release 1.1 (30), revision 2 (31), revision 3
+(31) and revision 4 (30). The own steps that failed are the listed
+misses: the shift droop of revision 5 at ff and the grid EM of release 1.1
+and revisions 2, 3 and 4 (``signoff/pending``).
+
+Open at release 2.1: the droop in scan shift at ff (160.4 mV against its
+108.0 mV allowance), every SRAM connection reaching its EM limit between
+125.0 and 129.4 C, the ``clk`` insertion delay of 4.81 ns against the plan's
+4.3 ns, the grid EM of the earlier layouts, and the droop model's omission
+of the lanes' glitches and the SRAMs' own capacitance.
 
 Release 2.0
 -----------

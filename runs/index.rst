@@ -503,6 +503,17 @@ layout.
      - n/a
      - 4.81 ns (flow's report)
      - 4,280
+   * - `Release 2.1`_, release run: ``make signoff`` from a clean checkout
+       of 077a4ee and ``make signoff-earlier``, all five configurations
+     - sign-off, release, PASS (all five)
+     - +1.41
+     - 0
+     - +0.11
+     - 0
+     - 0 (deck)
+     - n/a
+     - 4.81 ns (flow's report)
+     - 4,280
    * - `CI on the delivered sources`_: revision 5's sign-off again with
        the specification's size limit (36,000 planned cells), 7e8d019
      - sign-off, PASS

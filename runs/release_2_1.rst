@@ -19,7 +19,8 @@ rev5-reports``, ``rev5-floorplan``, ``rev5-views-check``,
 copies of revision 4's DEF with revision 4's sign-off run
 (``EM_SIGNED_DEF``), and the allowances of revision 4 ``make
 droop-allowance`` on a copy of its solved droop. The release run of ``make
-signoff`` has not run yet (*Not run*).
+signoff`` and ``make signoff-earlier`` gave the same figures (*Release
+run*).
 
 ECO stages
 ----------
@@ -248,18 +249,58 @@ cfef716f...). Release 1.1's grid EM failed as listed, and revision 3's via
 list check failed for want of revision 2's grid solve, which only ``make
 signoff-earlier`` makes now; the check moved there.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean checkout of
+077a4ee, the release commit, in a cleared environment, in 85 minutes on this
+machine's 15 CPUs. ``make signoff-earlier SIGNOFF_FLAGS=--release`` then
+ran on the same build in 88 minutes. Every layout was rebuilt
+from the committed files: the four earlier layouts matched their recorded
+checksums (``earlier-layouts-check``) and revision 5's DEF was 95f8b2a3...
+again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Sign-off with the release bars
+     - Target
+   * - Revision 5 (``signoff/ofe_rev5.toml``)
+     - SIGNOFF PASS, 31 passed, record within its bars
+     - ``make signoff``
+   * - Release 1.1 (``signoff/ofe.toml``)
+     - SIGNOFF PASS, 30 passed, record within its bars
+     - ``make signoff``
+   * - Revision 2 (``signoff/ofe_eco.toml``)
+     - SIGNOFF PASS, 31 passed, record within its bars
+     - ``make signoff-earlier``
+   * - Revision 3 (``signoff/ofe_rev3.toml``)
+     - SIGNOFF PASS, 31 passed, record within its bars
+     - ``make signoff-earlier``
+   * - Revision 4 (``signoff/ofe_rev4.toml``)
+     - SIGNOFF PASS, 30 passed, record within its bars
+     - ``make signoff-earlier``
+
+Of ``make signoff``'s 38 steps 36 passed (lines ``e1`` 9 of 9, ``e2`` 12
+of 13, ``r1`` 12 of 12, ``r2`` 3 of 4). The two that failed are listed
+misses: ``em-grid`` (release 1.1's grid EM, 61 arrays, -0.656, row
+``em-grid-base``) and ``rev5-droop`` (scan shift at ff, 160.4 mV against
+108.0 mV, row ``droop-shift-rev5``). In ``rev5-droop`` the bound case gave
+42.2 mV at ss and 96.1 mV at ff, both within their allowances, and shift
+at ss 84.8 mV; the timing at the drop (``rev5-droop-timing``,
+``rev5-droop-timing-shift``) and ``rev5-allowance-cases`` passed. Of
+``make signoff-earlier``'s 27 steps 24 passed; the failures
+are the grid EM of revision 2 (-0.656, ``em-grid-eco``), revision 3
+(-0.007, ``em-grid-rev3``) and revision 4 (-0.163, ``em-grid-rev4``), each
+listed. Revision 5's figures were those of the runs above to the last
+digit.
+
+The base flow wrote release 1.1's picture, ``doc/images/routed.png``,
+again: its pixels equal the committed file's and only the time stamps in
+its metadata differ, so the committed file is kept.
+
 Not run
 -------
 
-* The release run of ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-  checkout of the release commit. It is planned at about three and a half
-  hours: two lines, with release 1.1's and revision 5's sign-off runs side
-  by side, and revision 5's droop solves after. It has not run, so its time
-  is an estimate.
-* ``make signoff-earlier`` as a whole. Its sign-off runs of revision 2
-  (``make eco-signoff-run``: SIGNOFF PASS, 31 passed, record within its
-  bars) and revision 3 (``make rev3-signoff-run``: SIGNOFF PASS, 31 passed,
-  record within its bars) ran alone, side by side, on this build, on the layouts that the trial of ``e2`` rebuilt byte for byte.
-  Revision 4's sign-off run and the earlier layouts' own checks did not run
-  again; their verdicts stand from the release 2.0 run on the same layouts.
 * Revision 5's DRC and LVS ran inside sign-off only; no other deck was run.

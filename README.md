@@ -23,9 +23,12 @@ cells, gave **SIGNOFF PASS** (30 passed, DRC and LVS included; record
 `runs/release_2_1_checks.rst`); the sign-off figures below come from that
 run. The other figures come from runs on commit 74d4fb3, whose files build
 revision 5's layout byte for byte from a clean checkout, as 7e8d019's do.
-The release run of `make signoff SIGNOFF_FLAGS=--release` has not run yet,
-so release 2.1 is not released; release 2.0 (revision 4, commit e8b31f1) is
-the released layout.
+Release 2.1 is released at commit 077a4ee: its release run, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout and then `make
+signoff-earlier SIGNOFF_FLAGS=--release` on the same build, gave SIGNOFF
+PASS with the release bars for all five configurations, rebuilt every
+layout byte for byte, and failed only in listed misses (`runs/release_2_1.rst`,
+*Release run*). Later commits change documents and records only.
 
 | Target | Specification or plan | Revision 4 (release 2.0) | Revision 5 | Run |
 |---|---|---|---|---|
@@ -52,7 +55,9 @@ figure of the specification. Bold figures miss their target.
 Closed in revision 5: hold in shift at the drop, the bound droop at ff,
 the droop in shift at ss, grid EM of the south row's ring columns, the 22
 clock nets, `reset_min` at the interface's 8-cycle minimum (a bench patch
-of its own), stamp races in `make signoff`, the pending list, CI time.
+of its own), stamp races in `make signoff`, the pending list, CI time,
+CI on the delivered sources, and the size limit at the specification's
+36,000 planned cells.
 
 Open (each in `signoff/pending` where a check fails):
 - droop in scan shift at ff, 160.4 mV over its 108.0 mV allowance; the
@@ -60,13 +65,10 @@ Open (each in `signoff/pending` where a check fails):
 - every SRAM connection reaches its EM limit between 125.0 and 129.4 C
 - clk insertion delay 4.81 ns over the plan's 4.3 ns
 - grid EM of release 1.1 and revisions 2, 3 (-0.007) and 4 (-0.163)
-- the release run, and `make signoff-earlier` as a whole in this release
-  (revisions 2 and 3 gave SIGNOFF PASS alone on this build; revision 4's
-  verdict stands from release 2.0's run on the same layout)
 - the droop model leaves out the lanes' glitches and the SRAMs' own
   capacitance
 
-The history of releases 1.0 to 2.0 is in [doc/releases.rst](doc/releases.rst).
+The history of releases 1.0 to 2.1 is in [doc/releases.rst](doc/releases.rst).
 
 ## Building and testing
 
@@ -90,8 +92,9 @@ Release 1.1's RTL and bench are simulated in its whole sign-off run in
 `make signoff` rebuilds every layout from the committed files, holds the
 earlier ones to their recorded checksums, signs off release 1.1 and revision
 5, and runs revision 5's own checks and analyses in two lines of at most
-two sign-off runs (planned at about three and a half hours; not run yet).
-`make signoff-earlier` signs off revisions 2, 3 and 4. `SIGNOFF_FLAGS` adds
+two sign-off runs (85 minutes in release 2.1's release run).
+`make signoff-earlier` signs off revisions 2, 3 and 4 on that build
+(88 minutes). `SIGNOFF_FLAGS` adds
 `--release` or `--record`. The flow also runs stage by stage (`make synth`
 to `make final`, `make rev4-layout`, `make rev5-layout`). Results go to
 `build/`, which is never committed.
@@ -115,5 +118,5 @@ to `make final`, `make rev4-layout`, `make rev5-layout`). Results go to
 - [Integration notes](doc/integration.rst), for the SoC team
 - [Verification](doc/verification.rst)
 - [Design review](doc/design_review.rst)
-- [Releases](doc/releases.rst), from 1.0 to 2.0
+- [Releases](doc/releases.rst), from 1.0 to 2.1
 - [Runs](runs/index.rst), the table of runs and their records
